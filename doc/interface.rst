@@ -1,7 +1,7 @@
 PIMSEQ interface
 ================
 
-PIMSEQ is one HBM3 channel's near-bank atomic command sequencer. This page gives what is seen at its ports and registers, fully enough to build a testbench from. Internal structure is in the plan (``plan.rst``). All times are in core cycles of 1.25 ns unless a port's own clock is named.
+PIMSEQ is one HBM3 channel's near-bank atomic command sequencer. This page gives what is seen at its ports and registers, fully enough to build a testbench from. Internal structure is in the plan. All times are in core cycles of 1.25 ns unless a port's own clock is named.
 
 Clocks and resets
 -----------------
@@ -17,7 +17,7 @@ Clocks and resets
      - Core clock, 800 MHz (1.25 ns). Every port below without another clock is sampled and launched on its rising edge.
    * - ``clk_lane0`` .. ``clk_lane3``
      - in
-     - Read-lane clocks, 800 MHz each, from the PHY's divided read strobes. Mesochronous to the core with an unknown phase that may drift; asynchronous to the core and to each other. They run whenever the slice is out of reset.
+     - Read-lane clocks, 800 MHz each, from the PHY's divided read strobes. Mesochronous to the core with an unknown phase that may drift; asynchronous to the core and to each other. They run continuously, during every reset as well.
    * - ``clk_csr``
      - in
      - Register-port clock, 100 MHz (10 ns), asynchronous to all others.
@@ -83,7 +83,7 @@ Fabric request link
      - out
      - One credit returned in this cycle (a one-cycle pulse per credit).
 
-The slice is the receiver of a credit link with an 8-entry request buffer. The sender leaves reset with zero credits and may send one request for each credit that it holds, at most one a cycle. After ``rst_core_n`` is released, the slice waits 16 cycles and then returns its 8 credits as pulses on 8 consecutive cycles; after that it returns one credit for each request that leaves its buffer. The two ends of the link must leave reset within 8 cycles of each other. A request sent without a credit is a protocol error with undefined outcome.
+The slice is the receiver of a credit link with an 8-entry request buffer. The sender leaves reset with zero credits and may send one request for each credit that it holds, at most one a cycle. After ``rst_core_n`` is released, the slice waits 16 cycles and then returns its 8 credits as pulses on 8 consecutive cycles; after that it returns one credit for each request that leaves its buffer. The two ends of the link must leave reset within 8 cycles of each other, counted between the rising edges of their reset pins. A request sent without a credit is a protocol error with undefined outcome.
 
 .. list-table:: Request fields (``req_data``)
    :header-rows: 1
@@ -202,7 +202,9 @@ The PHY has no back-pressure. A PC's operand-load beats and its returned beats s
 - if ``w < r``, then ``r - w > t_wtr`` (write-to-read turnaround);
 - if ``r < w``, then ``w - r > t_rtw`` (read-to-write turnaround).
 
-With traffic spread over both PCs and batches of eight banks or more, the slice accepts one request a cycle. A stream to one PC alone is limited by that PC's data bus: a batch of ``k`` quads needs ``k`` write cycles, two return cycles and both turnarounds, so at most ``b`` requests in ``k + 2 + t_wtr + t_rtw`` cycles for batches of ``b`` banks over ``k`` quads (8 banks over 4 quads with both turnarounds at 1: 8 requests in 8 cycles, one a cycle, at best).
+Two commands of one PC are at least three cycles apart.
+
+With traffic spread over both PCs and batches of eight banks or more, the slice accepts one request a cycle. A stream to one PC alone is limited by that PC's data bus and the sequencer's per-batch overhead; the plan derives that rate.
 
 Read lanes
 ----------
@@ -304,7 +306,7 @@ A core reset during an access never gives a second acknowledge. A write acknowle
      - read
      - Read 0; writes are ignored.
 
-``TIMING`` must be written only while no batch is outstanding (after reset, before the first request). ``PACK`` may be written at any time and takes effect within 2 cycles of the acknowledge.
+``TIMING`` must be written only while no batch is outstanding (after reset, before the first request), and only with legal values; other values give undefined bus timing. ``PACK`` may be written at any time and takes effect within 2 cycles of the acknowledge.
 
 Test ports
 ----------

@@ -1,0 +1,116 @@
+PIMSEQ design review
+====================
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary traffic, limits, errors and mode changes, and the budgets recomputed. Each row below is a fault shown by its failing case, with the fix now in the plan and what covers it. No requirement was eased. Rows DR-17 to DR-20 came from the same kind of reading while the specification was written, and changed it.
+
+The test column names runs of the testbench (``test=NAME``), checks of the sign-off command by name, and the project's checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 9 29 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - The PHY cannot stall, and a PC's operand beats and its returns share the PC's data pins. All traffic on PC0 in 8-bank batches needs 4 write and 2 return cycles every 8 cycles plus turnarounds, and a backlog of one-quad batches needs more than the whole bus.
+     - serious
+     - The sequencer schedules each PC's data bus (write beats, the return pair at the read latency, both turnarounds, all from register fields). The sustained rate is stated for traffic over both PCs, and the single-PC rate is derived in the plan.
+     - The PHY model asserts in all runs that no two uses of a PC's bus overlap. ``test=single_pc`` measures the derived rate.
+   * - DR-2
+     - Issue reads win the operand SRAM, so writes wait in the holding queue. A request for bank 12 joins the head group, which closes and issues a few cycles later, and the quad 3 beat reads bank 12's entry before it is written. A stale operand and tag reach the PHY.
+     - serious
+     - Each bank has a committed tail that advances only when its entry is in the SRAM. A closed group is ready only when all its entries are committed. A full holding queue stalls the packer.
+     - ``test=sram_worst`` streams banks {0, 4, 8, 12} while issue reads hold the SRAMs, checked by the scoreboard. The operand store asserts that no issue read addresses an uncommitted entry.
+   * - DR-3
+     - The ring's valid flop was gated by itself. A flit at cycle 0 and none at cycle 1 leave stage 1 holding the flit with its valid set, and ``ring_out`` repeats it every cycle.
+     - serious
+     - The valid flops run ungated. Only the data flops are gated, by their stage's input valid.
+     - ``test=ring`` with isolated and back-to-back flits: each flit leaves once, two cycles after it entered.
+   * - DR-4
+     - A synchronous reset needs a clock edge. A gated register whose enable is low during reset never gets one and stays unknown.
+     - serious
+     - The reset is ORed into the enable of each clock gate whose registers it clears (narrowed by DR-18).
+     - The four-state reset simulation: no control output unknown after reset.
+   * - DR-5
+     - The core reset cleared the ring, which carries the fabric's traffic. A channel reset destroyed the two staged flits and all flits that arrived during the reset.
+     - serious
+     - The ring has its own reset ``rst_ring_n``, which clears only its valid flops. The core reset leaves the ring alone.
+     - ``test=ring`` and ``test=resets_alone`` with a core reset in mid-ring traffic: each flit leaves once.
+   * - DR-6
+     - A lane reset moved the write pointer from 5 (Gray 0111) to 0 in one step while the core synchronizer sampled it. The core could read 6, pop a word written eight entries earlier and answer with a stale old value and good status.
+     - serious
+     - A lane reset alone holds the write enable and keeps the pointer. Pointers go to zero only in the joint core reset, and the core ignores a synchronized write pointer until the lane reports ready. The core discards by stepping its read pointer one count at a time.
+     - ``test=gray`` lands a lane reset in each cycle of a pointer transfer, with the scoreboard checking each response. The elastic buffer asserts that a synchronized pointer moves by at most one Gray step.
+   * - DR-7
+     - The ends of a credit link leave reset at different times. A preloaded sender loses a request sent into a receiver still in reset, and a receiver's first credit is lost if the sender is still in reset. Either leak is permanent.
+     - serious
+     - Senders leave reset with no credits. Each receiver waits after its release for longer than the allowed release skew, then returns its credits as pulses. The integration notes state the skew limit.
+     - ``test=credit_skew`` releases the fabric model up to the allowed skew before and after the slice, and checks that credits are conserved and every request is answered.
+   * - DR-8
+     - The response unit read a slot and then emitted it, so 8-bank batches on one PC gave 0.8 responses a cycle and backed up the request link.
+     - moderate
+     - The next complete slot is read into a second register set while the current one emits.
+     - ``test=workload`` checks response-link occupancy over its steady window and reports the request rate, which the sign-off check goals holds to at least one a cycle.
+   * - DR-9
+     - The operand SRAM budget claimed 75%. Batches of banks {0, 4, 8, 12, 1, 5, 9, 13} with a new row every eight requests keep SRAM 0 fully busy (four writes and four reads in eight cycles).
+     - moderate
+     - The plan states the 100% case. Each holding queue has at least four entries, and writes take every cycle that a read leaves free.
+     - ``test=sram_worst`` and ``test=workload``, which both contain this bank pattern.
+   * - DR-10
+     - After a lane reset the slice answered commanded batches with a plain error, though the banks had executed them. A requester that retries adds twice.
+     - moderate
+     - Commanded batches are answered with status 1 (executed, old value lost), which forbids a retry. Batches not yet commanded wait out the settle time.
+     - ``test=resets_alone`` and ``test=gray`` check the status of each response against the model.
+   * - DR-11
+     - The core raised its acknowledge, then a core reset cleared its read-data register while the acknowledge was still crossing, and ``csr_ack`` rose with zero data.
+     - moderate
+     - Register-port inputs are captured and ``csr_ack`` and ``csr_rdata`` launched by ``clk_csr`` flops. The core's read-data hold register has no reset and holds from before its acknowledge until the request falls.
+     - ``test=csr`` lands a core reset in each cycle of a register read.
+   * - DR-12
+     - The fakeram signal pins lie on one long edge (west in R0, on M4) and cannot face south. Turned by 90 degrees the eight operand SRAMs need 336 um of a 236 um core. In one row the ten macros left 40 um for all channels.
+     - serious
+     - Two macro rows. The operand SRAMs stand in mirrored pairs facing shared pin channels, the result SRAMs face a central channel, and the ring band lies between the rows. The floorplan document derives channels and halos.
+     - The floorplan check in CI (``tests/check_floorplan.py``: macro orientation, pin edge facing its channel, keep-outs), the sign-off check macros and the placed layout picture.
+   * - DR-13
+     - Request B for bank 5 follows request A for bank 5 by one cycle. Without A's update, B joins A's group, which then holds bank 5 twice. The whole search is therefore in the one-cycle loop: about 16 levels, about 1.01 ns at SS in RVT against 1.16 ns, with little margin at 24 groups.
+     - moderate
+     - The whole search is in the loop, with the previous request's group forwarded and SLVT cells on the path. The loop must close at the ``OPEN_GROUPS`` value that the size sets.
+     - ``test=ordering`` sends back-to-back same-bank requests. The placed timing report of the loop at the slow corner, and the sign-off check slack.
+   * - DR-14
+     - With the register file on the core clock the 4 ns port delays fail against a 1.25 ns edge by 2.79 ns, and declaring the clocks apart leaves the ports unconstrained.
+     - moderate
+     - The register port is timed on ``clk_csr`` flops (see DR-11).
+     - ``signoff run --early`` in CI (checks sdc and constrained): each register-port bit has its 4 ns budget against ``clk_csr``.
+   * - DR-15
+     - The drops of the top and the slice add, yet the slice took the whole 2%.
+     - moderate
+     - None. The slice is this project's only level, the 2% is the specification's figure for the block fed at its pins, and the drop to those pins is the top's budget. The integration notes say so.
+     - The sign-off check ir on the routed block.
+   * - DR-16
+     - A 256-bit context word cannot hold sixteen 16-bit tags and a 16-bit mask.
+     - minor
+     - The context word holds the tags only. The member masks live in a slot table of flops. The tag is 16 bits.
+     - All runs draw tags over the full 16 bits, and ``test=full`` includes batches of all 16 banks.
+   * - DR-17
+     - Resets were asserted asynchronously into logic that resets synchronously. A reset that lands during a transfer can tear it: a register write with some data bits captured and others cleared, a command row partly cleared, a pointer half updated.
+     - serious
+     - Each reset pin passes through two plain flip-flops in each domain that it clears, so assertion and release are both synchronous, and no register has an asynchronous reset pin. In ``test_mode`` the pin bypasses the synchronizer. The minimum reset lengths count the cycles that this costs.
+     - ``test=resets_alone`` and ``test=resets_together``. Static timing of the reset paths in the sign-off check slack: each reset now arrives from a register in its domain and is timed as data.
+   * - DR-18
+     - With the reset ORed into all clock gates (DR-4), a reset overwrites registers that must hold through it: the read-data hold register during a core reset, and unread elastic buffer entries and the write pointer during a lane reset.
+     - serious
+     - The reset is ORed into a gate's enable only where that reset clears the registers behind the gate. Registers that hold through a reset have gates enabled by their load condition alone.
+     - ``test=csr`` (a core reset in each cycle of a read) and ``test=gray`` (a lane reset in each cycle of a pointer transfer).
+   * - DR-19
+     - Abutted slices seal off the west register-port pins and the east ring reset from the top's wires. The ring's 600 ps budgets at both ends also left the slice-to-slice path 10 ps short before any wire.
+     - serious
+     - The top keeps a routing channel between neighbouring slices. ``ring_out`` has an output delay of 660 ps, which leaves the channel's wire about 50 ps.
+     - The constraints (the ``ring_out`` output delay), the sign-off check sdc on port budgets, and the integration notes.
+   * - DR-20
+     - A core reset while the host still holds ``csr_req`` repeated a finished access and gave a second acknowledge.
+     - moderate
+     - The ``clk_csr`` side drops its internal request when it sees the core acknowledge and captures the read data. ``csr_ack`` stays high until ``csr_req`` falls, and a new access starts only after ``csr_req`` has fallen and the core acknowledge is low. The core reset's minimum length covers the capture window.
+     - ``test=csr``.

@@ -1,0 +1,574 @@
+PIMSEQ plan
+===========
+
+PIMSEQ is the near-bank atomic command sequencer of one HBM3 channel. It takes atomic requests from the memory fabric, gathers requests that hit one DRAM row in different banks into batches, loads each batch's operands into the bank ALUs through the PHY, fires one all-bank command per batch and turns the returned old values into responses. It also carries the fabric's 576-bit ring segment through two pipeline stages. The ALUs sit in the HBM banks. The slice holds the queues, the packer, the sequencer and the read-return path.
+
+The block is one flat level, top module ``pimseq``, on ASAP7 at 800 MHz. It has about 50,000 instances and 12 SRAM macros. What is seen at the ports and registers is given in the interface page (*PIMSEQ interface*). This page gives the structure behind it, the clocking and the budgets. Outline, rows, channels, halos and power grid are in the floorplan document (*PIMSEQ floorplan*).
+
+Data flow
+---------
+
+Requests enter at the north edge. The ingress splits them by pseudo-channel (PC0 in the west half, PC1 in the east half), and each PC's packer writes the operand into a per-bank queue and the request into an open row group. Closed groups pass through the group store to the batch stage, and the issue sequencer sends each batch south to the PHY as operand-load beats followed by one all-bank command.
+
+Old values come back at the south edge on four read lanes, each on a clock of its own. Each lane word is written at the lane's pins into an elastic buffer. The deskew unit joins the even and odd lane of a PC into one 256-bit beat, which goes north into the PC's result memory. The response unit reads complete result slots and sends one response per member bank on the fabric response link.
+
+The ring runs east to west across both flows and shares nothing with them but the core clock.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 8 16 58
+
+   * - Unit
+     - Copies
+     - Clock
+     - Job
+   * - ``req_ingress``
+     - 1
+     - core
+     - Credit receiver of the request link, 8-entry request buffer, field decode, split by PC.
+   * - ``row_packer``
+     - 2
+     - core
+     - Open-group table (``OPEN_GROUPS`` entries), row match and group update in one cycle, close policy, bank queue tails.
+   * - ``operand_store``
+     - 2
+     - core
+     - Four 256x64 SRAMs, a write holding queue per SRAM, committed tail and read head per bank, issue reads.
+   * - ``group_store``
+     - 2
+     - core
+     - FIFO of closed groups in one 256x32 SRAM, with a prefetch register.
+   * - ``batch_stage``
+     - 2
+     - core
+     - Two batch descriptors and their states.
+   * - ``issue_seq``
+     - 2
+     - core
+     - Data-bus schedule of the PC, operand-load beats, all-bank command, result-slot reservation, tag context.
+   * - ``lane_ebuf``
+     - 4
+     - lane write, core read
+     - Elastic buffer of 8 entries of 128 bits with Gray-coded pointers and two-stage synchronizers.
+   * - ``deskew_join``
+     - 2
+     - core
+     - Pairs the heads of the PC's two lane buffers into one beat, discards words after a lane reset.
+   * - ``result_store``
+     - 2
+     - core
+     - One 64x256 SRAM holding 21 slots, the slot table in flops, port arbitration.
+   * - ``rsp_egress``
+     - 1
+     - core
+     - Response formation per PC with a read-ahead register set, round-robin merge, credit sender of the response link.
+   * - ``ring_stage``
+     - 1
+     - core (ring reset)
+     - Two stages of valid plus 576 data bits.
+   * - ``csr_port``
+     - 1
+     - register and core
+     - Register-port handshake on ``clk_csr``, register file on the core clock.
+
+SRAMs, clock gates and synchronizers are reached only through their wrappers (``sram_256x64``, ``sram_256x32``, ``sram_64x256``, ``clock_gate``, ``sync_2ff``, ``reset_sync``).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Clock
+     - Registers
+     - Tree
+     - Relation
+   * - ``clk_core``
+     - All units but the lane write sides and the ``clk_csr`` side of the register port, and all SRAMs.
+     - Skew at most 80 ps, insertion at most 350 ps
+     - Reference of the block
+   * - ``clk_lane0`` .. ``clk_lane3``
+     - Write side of one elastic buffer each (entries, write pointer, read-pointer synchronizer, lane status)
+     - Local to the buffer, skew at most 80 ps, insertion at most 350 ps
+     - Mesochronous to the core with drifting phase, timed as asynchronous
+   * - ``clk_csr``
+     - Port registers and handshake of the register port
+     - Small, at the west edge
+     - Asynchronous
+
+SDC clock names equal the port names. All clocks have 40 ps setup and 8 ps hold uncertainty. The core insertion limit lets the top balance the slice against the channel row. The lane insertion limit is the capture window that the PHY assumes.
+
+Modes
+~~~~~
+
+We sign off two modes.
+
+- ``func``: ``scan_en`` and ``test_mode`` are 0 by case analysis, and the clocks run at the rates of the interface page, section Clocks and resets.
+- ``shift``: ``scan_en`` and ``test_mode`` are 1 by case analysis, and all clocks run at 5 ns. A chain holds registers of one clock domain only, so no shift path crosses domains.
+
+Reset structure
+~~~~~~~~~~~~~~~
+
+Every reset pin passes through a ``reset_sync`` (two plain flip-flops) in each domain that it clears. Assertion and release are therefore both synchronous, and no register in the block has an asynchronous reset pin. Registers that hold control state (valid, state, pointer and counter bits) reset synchronously from the synchronized reset. Data registers have no reset.
+
+We chose synchronous assertion because an asynchronously asserted reset that feeds synchronous reset logic can tear a transfer that outlives it. A register write can capture some data bits while others clear, a command row can be partly cleared, and a pointer can be caught half updated. The price is that every clock that a reset reaches must run while the reset is asserted, and the minimum lengths count these cycles. In ``test_mode`` the reset pin bypasses the synchronizer, so test controls every reset directly.
+
+.. list-table:: Reset synchronizers
+   :header-rows: 1
+
+   * - Pin
+     - Synchronized in
+     - Instances
+   * - ``rst_core_n``
+     - core, and each lane domain
+     - ``u_rst_core``, ``u_rst_core_lane0`` .. ``u_rst_core_lane3``
+   * - ``rst_laneN_n``
+     - lane N
+     - ``u_rst_lane0`` .. ``u_rst_lane3``
+   * - ``rst_csr_n``
+     - register
+     - ``u_rst_csr``
+   * - ``rst_ring_n``
+     - core
+     - ``u_rst_ring``
+
+The core learns of a lane reset only through that lane's ready flag (lane out of both the lane reset and the core reset), which crosses into the core through a ``sync_2ff``.
+
+While its logic is in reset no port accepts a transfer. The request credit register, the response valid, both PHY valid registers and the port acknowledge are cleared by their domain's reset, and a lane's write enable is held low while either of its resets is asserted in the lane domain.
+
+A reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outcomes at the ports are given in the interface page, section Clocks and resets. Inside the block they come about as follows.
+
+Core reset
+   All core registers that have a reset clear, except the ring. Both fabric link counters clear and the request credit wait starts again. In each lane domain the core reset clears the write pointer and the lane's ready flag, and the core side zeroes its read pointers. A pointer jumps to zero only in this joint reset, while the core side ignores that lane's synchronized write pointer until the lane reports ready again. The core's read-data hold register of the register port has no reset and its clock gate is enabled by an access alone, so a read answer that is still crossing to ``clk_csr`` is not disturbed. The ring keeps running.
+
+Lane reset
+   The lane holds its write enable low and keeps its write pointer and its unread entries, so no pointer that crosses ever jumps (DR-6). When the core sees the lane's ready flag fall, the PC of that lane does three things.
+
+   - Each result slot of the PC whose command has been sent and whose beats are still missing is marked lost. Its members are answered with status 1, which forbids a retry (DR-10).
+   - The deskew unit discards the words of both of the PC's lanes by stepping each read pointer one count at a time towards its synchronized write pointer, for as long as the lane is in reset and through the settle time.
+   - The sequencer sends nothing more. A batch that has not been commanded, even one whose operand-load beats have started, keeps its remaining beats and its command until both lanes of the PC have been seen ready for the settle time in consecutive core cycles.
+
+   The settle time outlasts the lane-pins-to-beat latency and a pointer round trip, so all words written before the PHY's drop has reached the core side and been discarded, and the lane side's synchronized read pointer has caught up, before the first new command. The other PC is not touched.
+
+Register-port reset
+   The ``clk_csr`` handshake state clears and ``csr_ack`` falls. The internal request falls, the core sees it and drops its acknowledge. After release a new access starts only once ``csr_req`` has been seen low, so an access that the host still holds across the reset is not started twice.
+
+Ring reset
+   The two ring valid flops clear. The data flops keep their contents and are ignored.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+The minimum lengths are given in the interface page, section Clocks and resets. A reset must stay asserted until all that it clears has cleared and any handshake that it cuts has come to rest. A ``reset_sync`` output follows its pin within three cycles of its clock (one cycle to the first sampling edge, which may resolve either way, and two stages), and the registers clear one edge later.
+
+.. list-table:: Derivation of the minimum reset lengths
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Reset
+     - What must complete while it is asserted
+     - Cycles needed
+   * - ``rst_ring_n``
+     - Synchronizer (3) and the clearing edge (1).
+     - 4 core
+   * - ``rst_csr_n``
+     - Synchronizer (3) and the clearing edge (1). The internal request's fall crosses into the core and the core acknowledge falls, in under one ``clk_csr`` cycle. The acknowledge's fall crosses back (up to 3).
+     - 8 ``clk_csr``
+   * - ``rst_laneN_n``
+     - Lane synchronizer (3) and the clearing edge of the ready flag (1). Ready synchronizer into the core (3) and the core edge that acts on it (1). The minimum keeps as much again in hand.
+     - 8 lane
+   * - ``rst_core_n``
+     - In each lane domain the synchronizer (3 lane cycles), the clearing edge (1), up to one cycle of phase and three cycles for the zeroed pointers to settle through their synchronizers in both directions: 8 core cycles. The register port sets the length (below).
+     - 32 core
+
+The register port sets the core reset's length. The ``clk_csr`` side captures the held read data when it sees the core acknowledge, which can happen up to four ``clk_csr`` cycles (32 core cycles) after the acknowledge rose. A core reset that arrives inside that window clears the acknowledge but not the hold register, and the core must stay in reset until the capture is over and the internal request's fall has crossed into the core. Otherwise the core would serve the request again after reset. Since the acknowledge rose before the reset reached the core, a reset of 32 core cycles outlasts the whole window. A tighter count shows the margin. The last capture comes at most two ``clk_csr`` cycles (16 core cycles) after the reset cut the acknowledge, the request's fall then takes three core cycles to cross, and the synchronizer release may come one cycle early, which gives 20 core cycles.
+
+Packing
+-------
+
+Packing rule
+~~~~~~~~~~~~
+
+An address is (PC, bank, row, column). Open groups are kept in age order. A request joins an open group of its row only if that group is younger than every open group that already holds the request's bank. Among the eligible groups it takes the oldest. If none is eligible it opens a new group at the tail. The head group closes when a new group is needed and the table is full, when it has been open for ``PACK.close_timeout`` cycles, or after ``PACK.idle_close`` cycles without a request. A closed group is written to the group store as ``{row[15:0], bank_mask[15:0]}``, and groups issue in closing order.
+
+The rule keeps per-address order. Let request A arrive before request B, both to one bank. If A's group is still open when B arrives, it holds the bank, so B may join only a younger group. If it has closed, all open groups are younger. Either way B lands in a group younger than A's. Groups close oldest first and issue in closing order, and the PHY executes one PC's commands in order, so B's batch executes after A's. A group never holds a bank twice, so two atomics to one address never share a batch.
+
+The same argument fixes the operand order. Each bank has a 64-entry queue in arrival order, and by the rule the groups that hold a bank, taken in age order, hold that bank's requests in arrival order. A batch therefore pops the head entry of each member bank.
+
+The packer loop
+~~~~~~~~~~~~~~~
+
+A request's eligibility depends on the table update made by the request before it (request B for bank 5 must see that A, one cycle earlier, put bank 5 in a group). The row match, the bank eligibility, the oldest-eligible select and the table update therefore form a one-cycle loop over all open groups (DR-13). Two measures keep it short.
+
+- The youngest open group holding each bank is a register per bank. It is read for the request in the input register a cycle ahead. If that request has the same bank as the request ahead of it, the group that request chose is forwarded in its place through a 2:1 mux late in the path.
+- The loop's cells may be SLVT. Its budget is in the section Timing budgets.
+
+Operand queues, holding queue and committed tail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bank ``b`` of a PC lives in SRAM ``b mod 4`` of that PC, at address ``{b div 4, index[5:0]}``. An entry is the request's low 64 bits (operand, tag, opcode, type, column). Each bank has a 7-bit wrapping tail (packer), read head and committed tail (operand store).
+
+Issue reads own the SRAMs. A read beat reads one quad at once, each SRAM whose bank in that quad is a member. An SRAM without a member in the beat is free for a write in that cycle. Writes wait in a holding queue of at least four entries per SRAM and use each cycle that a read leaves free. The worst case is 100% of one SRAM (DR-9). A batch of banks {0, 4, 8, 12, 1, 5, 9, 13} with a new row every eight requests needs four reads of SRAM 0 and four writes to it in eight cycles.
+
+Because writes can wait, a bank's committed tail advances only when its entry is in the SRAM, and a group becomes ready to issue only when each of its entries is below the committed tail (DR-2). The operand store asserts that no issue read addresses an uncommitted entry. A full bank queue, a full holding queue or a full group store stalls the packer, and the ingress then stops returning request credits.
+
+Batch descriptors
+-----------------
+
+Each PC has two batch descriptors, which the batch stage fills in turn while the sequencer drains them. Ownership passes only by the state, and only the batch stage writes the state. The sequencer asks for a change with a one-cycle pulse.
+
+.. list-table:: Batch descriptor states
+   :header-rows: 1
+   :widths: 12 40 30 18
+
+   * - State
+     - Meaning
+     - Moved out by
+     - To
+   * - empty
+     - Holds nothing.
+     - Batch stage, when the group store offers a closed group and this descriptor is next in turn.
+     - filling
+   * - filling
+     - Holds row and member mask. Some member's entry is not yet committed.
+     - Batch stage, when each member bank's committed tail lies beyond the entry of this batch (counting the pop still owed by an older descriptor).
+     - ready
+   * - ready
+     - All operands of the batch are in the SRAMs.
+     - Batch stage, on the sequencer's ``batch_start``. The older ready descriptor goes first.
+     - issuing
+   * - issuing
+     - Owned by the sequencer, which reads the operands, sends the beats and then the command.
+     - Batch stage, on the sequencer's ``batch_release`` after the command.
+     - empty
+
+The sequencer also pulses ``batch_reads_done`` when the last operand read of the issuing descriptor has been made, so that the batch stage's commit count for the other descriptor no longer owes that pop. A core reset returns both descriptors to empty.
+
+This follows the handover rules of *Ping Pong Buffer Design: The Handover Rules That Stop Tearing*, sections The Cycle That Must Not Break and The Four Ways Ownership Goes Wrong, and *Ping-Pong vs Ring Buffers in FPGA Data Acquisition*, section Treat ownership as state, not a changing address bit.
+
+- The writer fills only an empty descriptor, and only the batch stage writes the state, so no two agents own one descriptor.
+- The completion flag is data driven. A descriptor becomes ready from the committed tails, not from a guessed delay, so it cannot be raised while an operand write is still in the holding queue.
+- The descriptor returns to empty only on the sequencer's release.
+- Both agents agree on the boundary. A descriptor is one closed group.
+
+Issue and the data-bus schedule
+-------------------------------
+
+For a ready batch the sequencer reserves a result slot, reads the operands of each quad that has a member (in ascending quad order, one quad per cycle), and sends each quad as an operand-load beat. A beat reaches the pins three cycles after the sequencer decides its read (read request register, SRAM, PHY output register), so the bus rules are checked for that cycle. The tags of the beat's entries are collected into the context register. After the last beat the sequencer sends the all-bank command, writes the context to the slot and releases the descriptor.
+
+The PHY has no back-pressure, and a PC's beats and returns share its data bus (DR-1). The sequencer keeps a reservation of the PC's bus for the next cycles (read latency plus two plus the largest turnaround), marking each as write, return or free. It holds a beat or a command until it obeys the rules of the interface page, section PHY command and write data. In addition it keeps two commands of one PC at least three cycles apart, so the return pairs of two commands never abut. The elastic buffers are sized on that rule.
+
+Single-PC rate
+~~~~~~~~~~~~~~
+
+A batch of ``b`` banks over ``k`` quads uses its bus for ``k`` write cycles and two return cycles. When the return pair of each batch lies between write bursts, each batch also costs one write-to-read and one read-to-write turnaround, so the bus period is
+
+  P = k + 2 + t_wtr + t_rtw cycles, and a stream to one PC gets b / P requests a cycle, at most one.
+
+With both turnarounds at their reset values, eight banks over four quads give 8 / 8, one request a cycle. Four banks in one quad give 4 / 5. A single-bank stream gives 1 / 5. Batches of one or two quads can have return pairs separated by a single idle cycle instead of two turnarounds, and then do slightly better, so the formula is the rate that the slice at least reaches.
+
+The result memory port can bind before the bus. A batch takes ``2 + 2h`` port accesses, where ``h`` is the number of beats with members (see Result slots). With both turnarounds at their reset values ``P >= 2 + 2h`` for any batch (a batch with members in both beats has at least two quads), so the bus binds. With both turnarounds written to 0 a two-quad batch that spans both beats needs six port cycles against a bus period of four, and slot back-pressure then limits the PC to one batch in six cycles. No data is lost.
+
+With traffic spread over both PCs and batches of eight banks or more, each PC needs a batch every 16 cycles at one request a cycle, and its bus is at most half busy.
+
+Read return
+-----------
+
+Elastic buffers
+~~~~~~~~~~~~~~~
+
+Each lane has an 8-entry by 128-bit elastic buffer, fenced at the lane's pins. Its write side is on the lane tree. Its read side is on the core tree. Lane pins go straight into the entries without a register.
+
+- Write. On a lane cycle with ``laneN_valid``, the lane ready and the buffer not full, the word is written into the entry at the write pointer, and the pointer advances in the same edge. The entry's clock gate is enabled by that write alone.
+- Pointers. Write and read pointers are 4-bit Gray codes (three address bits and a wrap bit, so full and empty differ). The write pointer crosses into the core and the read pointer back into the lane, each through a ``sync_2ff``. These are the eight Gray pointer buses.
+- Full and empty. The writer sees full against its synchronized read pointer and the reader sees empty against its synchronized write pointer, so both views are conservative.
+- Overflow. A word that arrives while the writer sees full is dropped and sets the lane's sticky overflow flag, which reaches ``STATUS`` through a synchronizer.
+
+The entry data cross without synchronizers. A word is read only after the core's synchronized write pointer covers its entry, at least two core edges after the entry was written, and the entry holds until the writer sees it freed. Its paths are bounded like the pointers' (see Timing budgets), so the data have settled long before they are read.
+
+The pointer buses are held to at most 800 ps from the launching register to the first synchronizer flop, and at most 150 ps from the earliest to the latest bit, at the slow and the fast corner. Gray coding changes one bit a step, and a pointer steps at most once a source cycle. With a spread far below one period a destination edge always sees either the old or the new pointer. The spread bound is hardening. The safety argument is the one-bit step, as *Torn Bus Bug* (CDC and RDC course, Debug and Case Studies), section Common pitfall, insists. The delay bound feeds the latency budget below. Both are met by placing the two ends of every bus at its buffer and bounding it in the constraints. The elastic buffer asserts that a synchronized pointer moves by at most one Gray step. The project's Gray-bus script reports delay and spread of all eight buses from extracted parasitics.
+
+The handover rules apply here too. The writer writes only an entry that it owns (not full as it sees the buffer). The pointer that announces a word moves only in the edge that writes it and crosses through a synchronizer. Each pointer has one writer. The reader releases an entry only by moving its pointer, and the writer reuses it only after seeing that. The buffer has a stated policy at full (drop and flag), as *Ping-Pong vs Ring Buffers in FPGA Data Acquisition*, section Compare the worst service gap, then decide, asks.
+
+Buffer depth. An entry written at lane edge W can be reused by the writer at the latest about 10.4 ns later: the partner lane's word up to 2.5 ns later, its pointer to the core and two synchronizer edges (3.3 ns), the pop (1.25 ns), and the read pointer back through two lane edges (3.3 ns). That is nine lane cycles. Because two commands of a PC are at least three cycles apart, a lane writes at most six words in any nine cycles, and eight entries leave two to spare. A continuous stream of returns would need nine, which is why the command spacing rule exists.
+
+Deskew and latency
+~~~~~~~~~~~~~~~~~~
+
+The deskew unit pops both lane buffers of a PC together when both have a word, and loads the 256-bit beat register with the even lane's word in bits [127:0] and the odd lane's in [255:128]. Alignment is by count, not by time. Both lanes receive the same number of words per return, so pairing the heads aligns them at any phase and through any drift. The beat register then writes the oldest open result slot.
+
+.. list-table:: Lane pins to aligned beat
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Stage
+     - Worst case
+     - Core cycles
+   * - Word at the pins until the lane edge that writes it
+     - 1.25 ns
+     - 1
+   * - Partner lane's word later (one core cycle plus a phase difference under one cycle)
+     - 2.5 ns
+     - 2
+   * - Write pointer to the first synchronizer flop, and a core edge that surely captures it
+     - 0.8 + 1.25 ns
+     - 2
+   * - Second synchronizer stage
+     - 1.25 ns
+     - 1
+   * - Non-empty compare, pop and load of the beat register
+     - 1.25 ns
+     - 1
+   * - Total
+     - 8.3 ns
+     - 7
+
+The total is within the specification's 8 core cycles with one cycle in hand. The beat's write into the result SRAM is not in the budget.
+
+Result slots
+~~~~~~~~~~~~
+
+Each PC's 64x256 result SRAM holds 21 slots of three words: the tag context (sixteen 16-bit tags, tag of bank ``b`` in bits ``[16b+15:16b]``), beat 0 and beat 1. The member mask and the slot state live in a slot table of flops (DR-16). Slots are reserved in issue order and complete in command order, so both the deskew unit and the response unit work on the oldest slot of their own kind.
+
+A slot is free, reserved (the sequencer has it), commanded (waiting for beats), complete or lost. It returns to free when its last response has left, so the count of outstanding batches equals the count of slots.
+
+The SRAM has a single port, shared by three agents in fixed priority.
+
+#. Beat writes. The PHY cannot be stalled, so a beat always gets the port in the cycle after the beat register loads.
+#. Context writes. A waiting context write holds the sequencer's context register and so delays the next batch's beats.
+#. Response reads, which fill the read-ahead register set.
+
+A beat whose half of the mask (banks 0 to 7 for beat 0, 8 to 15 for beat 1) has no member is neither written nor read. A batch with ``h`` such beats takes one context write, ``h`` beat writes and ``1 + h`` reads, six accesses at most. At one request a cycle, batches of eight banks come no more often than every eight cycles, so the port is at most 75% busy. The bound for every batch is derived in the section Single-PC rate. Commands of a PC are at least three cycles apart, so beat writes take at most two of every three cycles.
+
+Responses
+---------
+
+Each PC has two response register sets, each holding a slot's context, its beats, its mask and its state. While one set emits, the next complete slot is read into the other (DR-8). An emitting set sends one response a cycle, its members in bank order, with status 0 and the bank's old value, or with status 1 and zero if the slot is lost. After the last member the slot is freed and the sets swap roles by a pointer. Responses to one address therefore leave in execution order.
+
+The egress merges the two PCs round robin into one registered response a cycle, when it holds a credit. The unchosen PC keeps its response for the next cycle.
+
+Credits
+-------
+
+Both fabric links give credits rather than preload them (DR-7). The counts, the wait after release and the release skew that the ends may have are given in the interface page, sections Fabric request link and Fabric response link.
+
+- Request link. The slice is the receiver. Its wait after release is longer than the allowed release skew, so the sender is out of reset before the first credit pulse arrives, and the sender, which leaves reset with zero credits, cannot send into a receiver still in reset. The margin between wait and skew also covers the two synchronizers, one at each end, which can shift each end's release by a cycle. Eight credits sustain one request a cycle for a credit loop of eight cycles. The slice takes three of them (input register, buffer, credit register), so the fabric's part of the loop, from sampling a credit to presenting the request that uses it, should stay within five.
+- Response link. The slice is the sender. It leaves reset with zero credits and ignores credit pulses while in reset. A 5-bit counter holds the credits.
+
+The fabric resets its ends of both links with ``rst_core_n``, so a core reset empties both links at once.
+
+Ring
+----
+
+The ring stage is two stages of a valid flop and 576 data flops. The valid flops run ungated and are cleared only by the ring reset (DR-3, DR-5). Each stage's data flops sit behind a clock gate enabled by that stage's input valid. The data have no reset, so the reset is not ORed into these gates. Stage 1 is fenced at the east edge and stage 2 at the west edge. The wire between them has a full cycle.
+
+Slices are not abutted. The top keeps a routing channel between neighbouring slices, which carries the ring segment and gives the top's wires access to the west register-port pins and the east ring reset (see the floorplan document for its width). The ring pins occupy the same span of the east and west edges so that the channel wire runs straight.
+
+Each slice checks its side of the slice-to-slice path against 40 ps of uncertainty, so with both sides at the specification's 600 ps the real path (one 40 ps uncertainty) would be 10 ps short even with no wire:
+
+  (1250 - 600 - 40) + (1250 - 600 - 40) = 1220 ps > 1250 - 40 = 1210 ps.
+
+We therefore constrain ``ring_out`` with an output delay of 660 ps, 60 ps tighter than the budget. The slice's stage 2 to ``ring_out`` path then has 550 ps, and 550 + 610 = 1160 ps leaves about 50 ps for the channel's wire. The neighbour's 600 ps input budget holds unchanged.
+
+Register port
+-------------
+
+Every register-port input is captured, and ``csr_ack`` and ``csr_rdata`` are launched, by ``clk_csr`` flops, so the port's budgets are against the 10 ns register clock (DR-14). The access fields are loaded into a held register only while no access is open, and stay stable from a cycle before the internal request rises until after it falls. The register file is on the core clock.
+
+The handshake runs as follows.
+
+#. ``csr_req`` is registered. If the request had been seen low since the last access and the core acknowledge is low, the internal request rises.
+#. The internal request crosses into the core. The core performs the access once, loads the read-data hold register (for a read) and raises its acknowledge.
+#. The acknowledge crosses back. In the cycle it is seen, the ``clk_csr`` side captures the held read data into ``csr_rdata``, raises ``csr_ack`` and drops the internal request.
+#. ``csr_ack`` stays high until ``csr_req`` falls. The core drops its acknowledge when it sees the internal request low.
+
+A host may therefore hold ``csr_req`` after ``csr_ack`` for as long as it likes, and a core reset cannot repeat a finished access (DR-20). The read-data hold register has no reset, and its clock gate is enabled by the access alone, which is held low during a core reset (DR-11, DR-18).
+
+An acknowledge takes about seven ``clk_csr`` cycles: request register (1), internal request (1), crossing into the core, access and acknowledge (under 1), the acknowledge's crossing back with a possibly lost first sample (3), and the capture (1). The interface page's bound leaves a wide margin.
+
+Scan and clock gating
+---------------------
+
+The design is full scan. All flip-flops, the synchronizer flops included, are scan flops, which is possible because none has an asynchronous reset. Scan is inserted in the layout. The flops are swapped after the floorplan, and the chains are stitched by location after a first global placement, each within one clock domain. The chains hold about 1,100 flops each, so one load takes about 5.5 us at the shift period. The chain assignment is given in the interface page, section Test ports. The lane chains stay inside the fenced buffers, and each lane's scan pins sit near its lane pins.
+
+Clock gates are ICG cells behind ``clock_gate``, with the test enable on ``scan_en``, so all gates are open during shift. Wide data registers that load under an enable sit behind a gate.
+
+- A gate whose registers are cleared by a reset has that reset ORed into its enable, so the synchronous reset gets its clock edge (DR-4).
+- A gate whose registers must hold through a reset is enabled by its load condition alone (DR-18). This covers the register port's read-data hold register through a core reset, and the elastic buffers' unread entries and write pointer through a lane reset. The write pointer is cleared by the core reset only.
+- Data registers without a reset (ring data, buffer entries, response sets, holding queues) have gates enabled by their load condition alone.
+
+A four-state simulation checks that no control output is unknown after reset.
+
+Floorplan and clock trees
+-------------------------
+
+The floorplan follows the data flow, in two macro rows because the SRAM pins lie on one long edge (DR-12). The floorplan document gives the outline, the rows, channels, halos and grid, and shows that they fit.
+
+- The fabric links and ``clk_core`` are at the north edge. The ingress, the response units and the egress sit under them, between the two result SRAMs.
+- The group SRAMs sit beside their packers, at the west end for PC0 and the east end for PC1.
+- The ring has a band across the full width, with no macros, between the two macro rows. The north-south flows cross it on vertical layers.
+- The eight operand SRAMs stand in mirrored pairs facing shared pin channels (their pins lie on one long edge). Each channel carries the pair's 128 write-data bits south to the PC's PHY output registers at the south edge.
+- The middle of the operand row carries the 512 beat bits north from the deskew units to the result SRAMs.
+- Each elastic buffer is fenced at its lane's pins, and the register port sits at the west edge with ``clk_csr``.
+
+The core tree is built from ``clk_core`` with a designed trunk on the upper layers and strong buffers, and reaches the SRAM clock pins as well as the registers. The port registers of each interface hang on one balanced branch, so they sit near the mean arrival that the port budgets count from. Each lane tree is local to its buffer's write side. Signals use M1 to M7. The grid's straps on M8 and M9 end in the block's supply pins.
+
+Sizes and budgets
+-----------------
+
+.. list-table:: Planned size
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Instances
+     - about 50,000, plus 12 SRAM macros (8 fakeram_256x64, 2 fakeram7_256x32, 2 fakeram7_64x256)
+   * - ``OPEN_GROUPS``
+     - 16, within the legal 8 to 24. It is set after the first synthesis to come nearest 50,000 instances.
+   * - Macro area
+     - 8 x 16.72 x 42.0 + 2 x 8.36 x 42.0 + 2 x 33.25 x 46.8 = 9,430 um2
+   * - Flip-flops
+     - about 16,500 (estimate, below)
+   * - Standard-cell area
+     - about 8,800 um2 (estimate)
+   * - Core
+     - about 236 x 147 um (1.6:1) at 52% starting utilization, fixed at RTL freeze
+
+Most flip-flops are wide data registers.
+
+.. list-table:: Flip-flop estimate at 16 open groups
+   :header-rows: 1
+
+   * - Registers
+     - Flops
+   * - Elastic buffer entries, 4 x 8 x 128
+     - 4,096
+   * - Response register sets, 4 x (256 context + 512 beats + mask and state)
+     - 3,150
+   * - Operand holding queues, 8 SRAMs x 4 entries x 72
+     - 2,300
+   * - Ring, 2 x 577
+     - 1,150
+   * - Open-group tables, 2 x (``OPEN_GROUPS`` + 1) slots of row, mask, valid and timestamp
+     - 1,400
+   * - Bank pointers, beat and context registers, PHY output registers, request buffer, slot tables, synchronizers and control
+     - 4,400
+   * - Total
+     - about 16,500
+
+A scan flop is 0.36 um2 and the average logic cell about 0.08 um2, so 16,500 x 0.36 + 33,500 x 0.08 = 8,620 um2, and clock gates and tree buffers bring it to about 8,800 um2. Then (9,430 + 8,800) / (236 x 147) is 52.5%, within rounding of the starting utilization. The first synthesis fixes the figure, and the floorplan document sets the outline from it. Each open group adds its registers and a slice of the search to both packers, so the instance count moves with ``OPEN_GROUPS``.
+
+SLVT cells are limited to 35% of instances. We expect them on the packer loop and a few other critical paths, well under the limit.
+
+Timing budgets
+--------------
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the port registers, with minimum delays of 0. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 4 fF. The inside figure is what is left for the path inside the block after the outside delay and the 40 ps setup uncertainty.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay
+     - Inside
+   * - ``req_valid``, ``req_data``, ``rsp_credit``
+     - ``clk_core``
+     - 550 ps in
+     - 660 ps
+   * - ``req_credit``, ``rsp_valid``, ``rsp_data``
+     - ``clk_core``
+     - 500 ps out
+     - 710 ps
+   * - ``phy0_*``, ``phy1_*``
+     - ``clk_core``
+     - 440 ps out
+     - 770 ps
+   * - ``laneN_valid``, ``laneN_data``
+     - ``clk_laneN``
+     - 450 ps in
+     - 760 ps
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``clk_core``
+     - 600 ps in
+     - 610 ps
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``clk_core``
+     - 660 ps out (the specification's 600 ps, tightened, see Ring)
+     - 550 ps
+   * - ``csr_*``
+     - ``clk_csr``
+     - 4 ns in and out
+     - 5.96 ns
+   * - all ports in ``shift``
+     - the chain's
+     - 40% of 5 ns
+     - 2.96 ns
+
+The port registers stand within the clock check's distance of their tree's mean arrival. A lane's inputs are timed against that lane's clock, which arrives at the pins beside them.
+
+Crossings
+~~~~~~~~~
+
+Each crossing is a listed scheme, and its paths have a bounded delay: ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``. No bound exceeds 800 ps, the specification's longest.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 34 22 24 20
+
+   * - Crossing
+     - From, to
+     - Scheme
+     - Bound
+   * - Write and read pointers (8 buses)
+     - lane to core, core to lane
+     - Gray code, ``sync_2ff``
+     - 800 ps, spread 150 ps
+   * - Elastic buffer entries to the deskew unit
+     - lane to core
+     - qualified by the synchronized write pointer
+     - 800 ps
+   * - Lane ready and overflow flags
+     - lane to core
+     - level, ``sync_2ff``
+     - 800 ps
+   * - Overflow clear
+     - core to lane
+     - pulse sent as a toggle, ``sync_2ff``
+     - 800 ps
+   * - Internal request and acknowledge of the register port
+     - ``clk_csr`` to core, core to ``clk_csr``
+     - four-phase handshake, ``sync_2ff``
+     - 800 ps
+   * - Held access fields, read-data hold register
+     - ``clk_csr`` to core, core to ``clk_csr``
+     - held stable across the handshake
+     - 800 ps
+   * - Reset pins
+     - pin to the first ``reset_sync`` flop
+     - ``reset_sync``
+     - 800 ps
+
+After its synchronizer a reset comes from a register in its domain, so it is timed as data (DR-17).
+
+Packer loop
+~~~~~~~~~~~
+
+At the slow corner (SS, 0.63 V, 100 C) the loop has 1.25 ns less 40 ps uncertainty, clock-to-output and setup, about 1.16 ns. With 16 open groups the path is about 16 gate levels (row compare, eligibility, age-ordered search, oldest select, table update mux) or about 1.01 ns in RVT cells, 150 ps in hand. At 24 groups the two search trees grow by a level each, about 1.14 ns, which leaves almost nothing without SLVT cells on the path (DR-13). The placed timing of the loop at the slow corner is reported after every placement, and the value of ``OPEN_GROUPS`` chosen for size must close it.
+
+Sign-off timing
+~~~~~~~~~~~~~~~
+
+The block is one flat level. The sign-off's timing check times the flat layout with extracted parasitics in both modes at the slow and the fast corner, so it is the flat timing of the block, and no separate flat-timing run exists. Setup is checked at the slow corner with OCV, hold at both.
+
+IR drop
+-------
+
+Static drop must stay within 2% per rail, measured at the block's M8 and M9 supply pins. The macros are counted at 2.5 mW for each 256x64 and 64x256 macro and 1.2 mW for each 256x32 macro, and the standard cells at the power of the sustained workload. The top's drop down to those pins is the top's own budget, and the two add (DR-15).
