@@ -306,7 +306,7 @@ A core reset during an access never gives a second acknowledge. A write acknowle
      - read
      - Read 0; writes are ignored.
 
-``TIMING`` must be written only while no batch is outstanding (after reset, before the first request), and only with legal values; other values give undefined bus timing. ``PACK`` may be written at any time and takes effect within 2 cycles of the acknowledge.
+``TIMING`` must be written only while no batch is outstanding (after reset, before the first request), and only with legal values; other values give undefined bus timing. ``PACK`` may be written at any time and takes effect within 2 cycles of the acknowledge. close_timeout and idle_close must not both be 0, because the last open group would then never close.
 
 Test ports
 ----------
