@@ -1,0 +1,208 @@
+// Register port on clk_csr with a four-phase handshake into the core register file.
+module csr_port (
+  input  logic        clk_csr,
+  input  logic        rst_csr_n,
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+  input  logic        scan_en,
+
+  input  logic        csr_req,
+  input  logic        csr_write,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [11:0] csr_addr,            // byte address, [1:0] ignored
+  input  logic [31:0] csr_wdata,           // [31:24] holds no field
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        csr_ack,
+  output logic [31:0] csr_rdata,
+
+  output logic [4:0]  read_latency,
+  output logic [1:0]  t_rtw,
+  output logic [1:0]  t_wtr,
+  output logic [9:0]  close_timeout,
+  output logic [7:0]  idle_close,
+  output logic [3:0]  lane_overflow_clear,
+  input  logic [3:0]  lane_ready,
+  input  logic [3:0]  lane_overflow
+);
+
+  localparam logic [9:0] ADDR_ID     = 10'h000;
+  localparam logic [9:0] ADDR_TIMING = 10'h001;
+  localparam logic [9:0] ADDR_PACK   = 10'h002;
+  localparam logic [9:0] ADDR_STATUS = 10'h003;
+
+  localparam logic [31:0] ID_VALUE = 32'h5053_0001;
+
+  // clk_csr side
+  logic        port_req;
+  logic        port_ack;
+  logic [31:0] port_rdata;
+  logic        req_released;               // csr_req seen low since the last start
+  logic        host_request;
+  logic        host_ack;
+  logic        start;
+  logic        capture;
+  logic        held_enable;
+  logic        held_clk;
+  logic        held_write;
+  logic [9:0]  held_addr;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [23:0] held_wdata;                 // [15:14] holds no field
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        rdata_clk;
+
+  // clk_core side
+  logic        core_request;
+  logic        core_served;
+  logic        core_ack;
+  logic        access;
+  logic        write_access;
+  logic        hold_clk;
+  logic [31:0] read_value;
+  logic [31:0] read_hold;
+
+  // PORT CAPTURE
+  always_ff @(posedge clk_csr) begin
+    port_req <= csr_req;
+  end
+
+  // The access fields reload only while no access is open, so they are stable
+  // from one cycle before host_request rises until after it falls.
+  assign held_enable = !port_req && !host_request;
+
+  clock_gate u_held_gate (
+    .clk       (clk_csr),
+    .enable    (held_enable),
+    .scan_en   (scan_en),
+    .gated_clk (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_write <= csr_write;
+    held_addr  <= csr_addr[11:2];
+    held_wdata <= csr_wdata[23:0];
+  end
+
+  // HOST HANDSHAKE
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_ack_sync (
+    .clk (clk_csr),
+    .d   (core_ack),
+    .q   (host_ack)
+  );
+
+  assign start   = rst_csr_n && port_req && req_released && !port_ack && !host_request && !host_ack;
+  assign capture = host_request && host_ack;
+
+  // req_released follows csr_req through a port reset and has no reset of its
+  // own. A request still held from an acknowledged access is then not served
+  // again after the reset, while one raised during the reset is.
+  always_ff @(posedge clk_csr) begin
+    req_released <= !port_req || (req_released && !start);
+  end
+
+  always_ff @(posedge clk_csr) begin
+    if (!rst_csr_n) begin
+      host_request <= 1'b0;
+      port_ack     <= 1'b0;
+    end else begin
+      host_request <= start || (host_request && !host_ack);
+      port_ack     <= capture || (port_ack && port_req);
+    end
+  end
+
+  // READ DATA RETURN
+  clock_gate u_rdata_gate (
+    .clk       (clk_csr),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    port_rdata <= read_hold;
+  end
+
+  assign csr_ack   = port_ack;
+  assign csr_rdata = port_rdata;
+
+  // CORE HANDSHAKE
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_request_sync (
+    .clk (clk_core),
+    .d   (host_request),
+    .q   (core_request)
+  );
+
+  // No access in reset, so the read hold register keeps an answer that is
+  // still crossing to clk_csr when a core reset arrives.
+  assign access       = rst_core_n && core_request && !core_served;
+  assign write_access = access && held_write;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_served <= 1'b0;
+      core_ack    <= 1'b0;
+    end else begin
+      core_served <= core_request;
+      core_ack    <= core_served && core_request;
+    end
+  end
+
+  // REGISTER FILE
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      read_latency <= 5'd12;
+      t_rtw        <= 2'd1;
+      t_wtr        <= 2'd1;
+    end else if (write_access && held_addr == ADDR_TIMING) begin
+      read_latency <= held_wdata[4:0];
+      t_rtw        <= held_wdata[9:8];
+      t_wtr        <= held_wdata[13:12];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      close_timeout <= 10'd256;
+      idle_close    <= 8'd32;
+    end else if (write_access && held_addr == ADDR_PACK) begin
+      close_timeout <= held_wdata[9:0];
+      idle_close    <= held_wdata[23:16];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      lane_overflow_clear <= 4'd0;
+    end else if (write_access && held_addr == ADDR_STATUS) begin
+      lane_overflow_clear <= held_wdata[11:8];
+    end else begin
+      lane_overflow_clear <= 4'd0;
+    end
+  end
+
+  // READ HOLD
+  always_comb begin
+    case (held_addr)
+      ADDR_ID:     read_value = ID_VALUE;
+      ADDR_TIMING: read_value = {18'd0, t_wtr, 2'd0, t_rtw, 3'd0, read_latency};
+      ADDR_PACK:   read_value = {8'd0, idle_close, 6'd0, close_timeout};
+      ADDR_STATUS: read_value = {20'd0, lane_overflow, 4'd0, lane_ready};
+      default:     read_value = 32'd0;
+    endcase
+  end
+
+  clock_gate u_hold_gate (
+    .clk       (clk_core),
+    .enable    (access),
+    .scan_en   (scan_en),
+    .gated_clk (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    read_hold <= read_value;
+  end
+
+endmodule
