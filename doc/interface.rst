@@ -58,7 +58,7 @@ Every reset may be asserted and released at any time relative to any clock. Each
 A reset of one domain alone does the following.
 
 - ``rst_core_n`` clears all core state except the ring: the request buffer, open groups, operand queues, group stores, batch descriptors, result slots, responses in progress and both credit counters. It also clears the write pointers of the four elastic buffers in their lane domains. Requests that were accepted and not answered are lost; the fabric resets its ends of both links with the slice (see `Fabric request link`_). The PHY drops every return that is still outstanding. The ring keeps running.
-- ``rst_laneN_n`` alone holds lane N's write enable low and keeps its write pointer. The pseudo-channel (PC) of the lane discards every word that is in or still reaches both of its lane buffers. Each batch of that PC whose command had been sent is answered, bank by bank, with status 1 ("executed, old value lost"). A batch whose command had not been sent waits. The PC sends no operand-load beat and no command until both of its lanes have been out of reset, as seen by the core, for 32 core cycles (the settle time). The other PC is not affected.
+- ``rst_laneN_n`` alone holds lane N's write enable low and keeps its write pointer. The pseudo-channel (PC) of the lane discards every word that is in or still reaches both of its lane buffers. Each batch of that PC whose command had been sent is answered, bank by bank, with status 1 ("executed, old value lost"). The core sees the lane reset two to three core cycles after the lane does; a command already decided by then (at most one, within four cycles) still goes out and its batch is also answered with status 1. Every other batch waits. The PC sends no operand-load beat and no command until both of its lanes have been out of reset, as seen by the core, for 32 core cycles (the settle time). The other PC is not affected.
 - ``rst_csr_n`` alone clears the ``clk_csr`` side of the register port. ``csr_ack`` falls. An access that was in progress completes inside the core at most once; its acknowledge is lost, and the host starts again.
 - ``rst_ring_n`` alone clears the two ring valid bits. Flits in the ring are lost, and flits that arrive during the reset are dropped.
 
