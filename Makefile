@@ -1,0 +1,161 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+KEYS := $(BUILD)/keys
+THREADS := 8
+OPEN_GROUPS ?= 16
+
+RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
+BENCH := $(wildcard tb/*.sv tb/macros/*.v)
+FLOW_FILES := flow/config.mk $(wildcard flow/*.tcl)
+
+include tools/tools.mk
+
+# ORFS
+ORFS_WORK := $(abspath $(BUILD)/flow)
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/pimseq/base
+ORFS_LOGS := $(ORFS_WORK)/logs/asap7/pimseq/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/pimseq/base
+ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS)
+
+.PHONY: all synth floorplan place cts route finish views check-place eqcheck early sim model signoff ci clean tools-check FORCE
+all: views check-place eqcheck early sim
+
+# CONTENT KEYS
+# A key file is rewritten only when the hash of its inputs changes, so a stage runs again
+# on a change of content and never on a change of date alone.
+# $(1) key name, $(2) input files, $(3) settings
+define content_key
+$(KEYS)/$(1).key: $(filter $(KEYS)/%,$(2)) FORCE
+	@mkdir -p $$(@D)
+	@new=$$@.$$$$$$$$; { sha256sum $(2) /dev/null; echo '$(3)'; } | sha256sum > $$$$new; \
+	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call content_key,synth,$(RTL) rtl/files.f constraints/func.sdc tools/synth.tcl tools/tools.mk,$(OPEN_GROUPS) $(SYNTH_VERSION)))
+$(eval $(call content_key,floorplan,$(KEYS)/synth.key $(FLOW_FILES),$(LAYOUT_VERSION)))
+$(eval $(call content_key,place,$(KEYS)/floorplan.key,))
+$(eval $(call content_key,cts,$(KEYS)/place.key,))
+$(eval $(call content_key,route,$(KEYS)/cts.key,))
+$(eval $(call content_key,finish,$(KEYS)/route.key,))
+$(eval $(call content_key,views,$(KEYS)/finish.key constraints/shift.sdc,))
+$(eval $(call content_key,eqcheck,$(KEYS)/place.key tools/eqcheck.yaml,$(EQUIV_VERSION)))
+$(eval $(call content_key,early,$(KEYS)/place.key signoff/pimseq.toml signoff/pimseq.limits.toml constraints/shift.sdc,))
+$(eval $(call content_key,sim,$(RTL) $(BENCH) design.json,))
+
+# SYNTHESIS
+synth: $(BUILD)/synth/done
+$(BUILD)/synth/done: $(KEYS)/synth.key
+	mkdir -p $(@D)
+	$(call run_synthesis,$(BUILD)/synth,rtl/files.f,constraints/func.sdc,$(OPEN_GROUPS))
+	$(call write_reference,$(BUILD)/synth,$(OPEN_GROUPS))
+	mkdir -p $(ORFS_RESULTS)
+	cp $(BUILD)/synth/pimseq.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	touch $@
+
+# LAYOUT STAGES
+floorplan: $(BUILD)/flow/floorplan.done
+$(BUILD)/flow/floorplan.done: $(KEYS)/floorplan.key $(BUILD)/synth/done
+	$(ORFS) do-floorplan
+	touch $@
+
+place: $(BUILD)/flow/place.done
+$(BUILD)/flow/place.done: $(KEYS)/place.key $(BUILD)/flow/floorplan.done
+	$(ORFS) do-place
+	touch $@
+
+cts: $(BUILD)/flow/cts.done
+$(BUILD)/flow/cts.done: $(KEYS)/cts.key $(BUILD)/flow/place.done
+	$(ORFS) do-cts
+	touch $@
+
+route: $(BUILD)/flow/route.done
+$(BUILD)/flow/route.done: $(KEYS)/route.key $(BUILD)/flow/cts.done
+	$(ORFS) do-route
+	touch $@
+
+finish: $(BUILD)/flow/finish.done
+$(BUILD)/flow/finish.done: $(KEYS)/finish.key $(BUILD)/flow/route.done
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	touch $@
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, so the fast view keeps fast arcs
+views: $(BUILD)/views/done
+$(BUILD)/views/done: $(KEYS)/views.key $(BUILD)/flow/finish.done
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(ORFS) CORNERS=slow do-generate_abstract
+	mv $(ORFS_RESULTS)/pimseq_slow.lib $(@D)/pimseq_slow.lib
+	$(ORFS) CORNERS=fast do-generate_abstract
+	mv $(ORFS_RESULTS)/pimseq_fast.lib $(@D)/pimseq_fast.lib
+	cp $(ORFS_RESULTS)/pimseq.lef $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_final.v $(ORFS_RESULTS)/6_final.spef $(@D)/
+	cp constraints/func.sdc constraints/shift.sdc $(@D)/
+	touch $@
+
+# PLACEMENT CHECK
+# Unconstrained endpoints, names that match nothing, illegal macros and open supplies all fail
+check-place: $(BUILD)/flow/place.done
+	mkdir -p $(BUILD)/check
+	$(call check_placed,$(ORFS_RESULTS)/3_place.odb,$(BUILD)/check/placed.log)
+	grep -q '^CHECK done' $(BUILD)/check/placed.log
+	! grep -v '^\[INFO' $(BUILD)/check/placed.log | grep -E 'not found|matches nothing|[Uu]nconstrained|missing set_|no clock|DPL-|PSM-|[Uu]nconnected|ERROR'
+
+# EQUIVALENCE
+# The placed netlist holds scan, buffers and resized cells; it is proved against the RTL
+eqcheck: $(BUILD)/eqcheck/done
+$(BUILD)/eqcheck/done: $(KEYS)/eqcheck.key $(BUILD)/flow/place.done
+	mkdir -p $(BUILD)/placed
+	$(call write_layout_netlist,$(ORFS_RESULTS)/3_place.odb,$(BUILD)/placed/pimseq.v)
+	$(call run_eqcheck,$(BUILD)/eqcheck,$(BUILD)/placed/pimseq.v,$(BUILD)/synth)
+	touch $@
+
+# EARLY SIGN-OFF ON THE PLACED DESIGN
+early: $(BUILD)/early/done
+$(BUILD)/early/done: $(KEYS)/early.key $(BUILD)/flow/place.done
+	mkdir -p $(@D)
+	$(call write_layout_def,$(ORFS_RESULTS)/3_place.odb,$(BUILD)/early/pimseq.def)
+	signoff run signoff/pimseq.toml --early $(BUILD)/early/pimseq.def
+	touch $@
+
+# SIMULATION
+# One Verilator build of the top bench, run once for each of the bench's runs
+sim: $(BUILD)/sim/done
+$(BUILD)/sim/done: $(KEYS)/sim.key
+	rm -rf $(@D) && mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module pimseq_tb -Mdir $(@D)/obj \
+	  $(RTL) tb/macros/*.v $(BENCH_FILES) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+	python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"] or [""]]' \
+	  > $(@D)/runs.txt
+	while read -r run; do \
+	  name=$$(echo "$${run:-default}" | tr -c 'A-Za-z0-9=_\n' '_'); \
+	  $(@D)/obj/Vpimseq_tb $$run +period_ns=1.25 > $(@D)/$$name.log 2>&1 || true; \
+	  tail -1 $(@D)/$$name.log | grep -qx 'BENCH PASS' || { echo "sim $$name failed"; tail -20 $(@D)/$$name.log; exit 1; }; \
+	  echo "sim $$name: BENCH PASS"; \
+	done < $(@D)/runs.txt
+	touch $@
+
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# MODEL
+model:
+	$(MAKE) -C model/murphi
+
+# SIGN-OFF
+# Everything from a clean build folder to GDS, then the sign-off command and the project's own checks
+signoff:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/eqcheck $(BUILD)/early $(BUILD)/placed $(KEYS)
+	$(MAKE) views eqcheck sim
+	signoff run signoff/pimseq.toml
+	python3 tests/check_floorplan.py
+
+ci:
+	.ci/run
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/eqcheck $(BUILD)/early $(BUILD)/placed $(BUILD)/sim $(KEYS)

@@ -1,0 +1,169 @@
+# CLOCKS
+create_clock -name clk_core -period 1250 [get_ports clk_core]
+foreach lane {0 1 2 3} {
+  create_clock -name clk_lane$lane -period 1250 [get_ports clk_lane$lane]
+}
+create_clock -name clk_csr -period 10000 [get_ports clk_csr]
+
+set_clock_uncertainty -setup 40 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# TEST PINS
+# The flow runs with scan_en free so that repair also fixes hold on the shift paths
+if {![info exists ::env(PIMSEQ_SCAN_EN_FREE)]} {
+  # Functional mode holds the scan muxes and the clock-gate test enables off
+  set_case_analysis 0 [get_ports scan_en]
+}
+# Functional mode takes every reset through its synchronizers, not through the test bypass
+set_case_analysis 0 [get_ports test_mode]
+
+# DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAMs have a typical view only, so they get twice the standard derate
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+
+source /opt/signoff/sdc.tcl
+
+# FABRIC LINKS
+set core [at_mean_arrival clk_core]
+set fabric_in [get_ports {req_valid req_data[*] rsp_credit}]
+set fabric_out [get_ports {req_credit rsp_valid rsp_data[*]}]
+set_input_delay {*}$core -max 550 $fabric_in
+set_input_delay {*}$core -min 0 $fabric_in
+set_output_delay {*}$core -max 500 $fabric_out
+set_output_delay {*}$core -min 0 $fabric_out
+
+# PHY COMMANDS AND WRITE DATA
+set phy_out [get_ports {phy0_* phy1_*}]
+set_output_delay {*}$core -max 440 $phy_out
+set_output_delay {*}$core -min 0 $phy_out
+
+# RING
+set ring_in [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$core -max 600 $ring_in
+set_input_delay {*}$core -min 0 $ring_in
+# The neighbour slice samples ring_in 600 ps after its edge, and about 50 ps of channel wire and
+# 10 ps of uncertainty lie between the two slices, so the launch side keeps 60 ps more than the port budget
+set_output_delay {*}$core -max 660 $ring_out
+set_output_delay {*}$core -min 0 $ring_out
+
+# READ LANES
+foreach lane {0 1 2 3} {
+  set lane_in [get_ports "lane${lane}_valid lane${lane}_data\[*\]"]
+  set lane_clock [at_mean_arrival clk_lane$lane]
+  set_input_delay {*}$lane_clock -max 450 $lane_in
+  set_input_delay {*}$lane_clock -min 0 $lane_in
+}
+
+# REGISTER PORT
+set csr [at_mean_arrival clk_csr]
+set csr_in [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]
+set csr_out [get_ports {csr_ack csr_rdata[*]}]
+set_input_delay {*}$csr -max 4000 $csr_in
+set_input_delay {*}$csr -min 0 $csr_in
+set_output_delay {*}$csr -max 4000 $csr_out
+set_output_delay {*}$csr -min 0 $csr_out
+
+# SCAN PORTS
+# Chains 0 to 3 shift on the lane clocks, chain 4 on clk_csr and chains 5 to 15 on clk_core
+for {set chain 0} {$chain < 16} {incr chain} {
+  if {$chain < 4} {
+    set chain_clock clk_lane$chain
+    set budget 500
+  } elseif {$chain == 4} {
+    set chain_clock clk_csr
+    set budget 4000
+  } else {
+    set chain_clock clk_core
+    set budget 500
+  }
+  set chain_start [at_mean_arrival $chain_clock]
+  set_input_delay {*}$chain_start -max $budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$chain_start -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$chain_start -max $budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$chain_start -min 0 [get_ports "scan_out\[$chain\]"]
+}
+if {[info exists ::env(PIMSEQ_SCAN_EN_FREE)]} {
+  set_input_delay {*}$core -max 500 [get_ports scan_en]
+  set_input_delay {*}$core -min 0 [get_ports scan_en]
+}
+
+# RESETS
+# Reset pins are asynchronous. The zero input delays only give their paths a start, and the
+# bound below takes the place of the clock relation.
+set_input_delay 0 -clock clk_core [get_ports {rst_core_n rst_ring_n}]
+set_input_delay 0 -clock clk_csr [get_ports rst_csr_n]
+foreach lane {0 1 2 3} {
+  set_input_delay 0 -clock clk_lane$lane [get_ports rst_lane${lane}_n]
+  set_input_delay 0 -clock clk_lane$lane -add_delay [get_ports rst_core_n]
+}
+# Every reset pin reaches only the first stage of its reset synchronizers here
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_*}]
+# No hold relation exists to an asynchronous pin
+set_false_path -hold -from [get_ports {rst_*}]
+
+# LANE CROSSINGS
+foreach lane {0 1 2 3} {
+  set ebuf u_ebuf$lane
+
+  # Gray write pointer into the core, held to the pointer budget
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_lane$lane] -to [get_cells $ebuf.u_sync_wr_gray.stage1*]
+  # Asynchronous, so no hold relation
+  set_false_path -hold -from [get_clocks clk_lane$lane] -to [get_cells $ebuf.u_sync_wr_gray.stage1*]
+
+  # Gray read pointer into the lane, held to the pointer budget
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells $ebuf.u_sync_rd_gray.stage1*]
+  # Asynchronous, so no hold relation
+  set_false_path -hold -from [get_clocks clk_core] -to [get_cells $ebuf.u_sync_rd_gray.stage1*]
+
+  # Lane-ready level into its core synchronizer
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_lane$lane] -to [get_cells $ebuf.u_sync_ready.stage1*]
+  # Asynchronous, so no hold relation
+  set_false_path -hold -from [get_clocks clk_lane$lane] -to [get_cells $ebuf.u_sync_ready.stage1*]
+
+  # Overflow flag into its core synchronizer
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_lane$lane] -to [get_cells $ebuf.u_sync_overflow.stage1*]
+  # Asynchronous, so no hold relation
+  set_false_path -hold -from [get_clocks clk_lane$lane] -to [get_cells $ebuf.u_sync_overflow.stage1*]
+
+  # Overflow-clear toggle into its lane synchronizer
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells $ebuf.u_sync_clear.stage1*]
+  # Asynchronous, so no hold relation
+  set_false_path -hold -from [get_clocks clk_core] -to [get_cells $ebuf.u_sync_clear.stage1*]
+
+  # Buffer words are read only after the write pointer has passed two core synchronizer stages,
+  # so the word path gets the pointer bound and stays well inside that time
+  set_max_delay 800 -ignore_clock_latency -from [get_cells $ebuf.g_entry*.entry_q*] -to [get_clocks clk_core]
+  # Asynchronous, so no hold relation
+  set_false_path -hold -from [get_cells $ebuf.g_entry*.entry_q*] -to [get_clocks clk_core]
+}
+
+# REGISTER PORT CROSSINGS
+# Request level into the core synchronizer
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_csr] -to [get_cells u_csr.u_request_sync.stage1*]
+# Asynchronous, so no hold relation
+set_false_path -hold -from [get_clocks clk_csr] -to [get_cells u_csr.u_request_sync.stage1*]
+
+# Acknowledge level into the clk_csr synchronizer
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells u_csr.u_ack_sync.stage1*]
+# Asynchronous, so no hold relation
+set_false_path -hold -from [get_clocks clk_core] -to [get_cells u_csr.u_ack_sync.stage1*]
+
+# Access fields are held from before the request rises until it falls, and the core reads them only
+# behind its synchronized request
+set_max_delay 800 -ignore_clock_latency -from [get_cells u_csr.held_*] -to [get_clocks clk_core]
+# Asynchronous, so no hold relation
+set_false_path -hold -from [get_cells u_csr.held_*] -to [get_clocks clk_core]
+
+# Read data are held from before the acknowledge rises until the request falls, and clk_csr takes
+# them only behind its synchronized acknowledge
+set_max_delay 800 -ignore_clock_latency -from [get_cells u_csr.read_hold*] -to [get_clocks clk_csr]
+# Asynchronous, so no hold relation
+set_false_path -hold -from [get_cells u_csr.read_hold*] -to [get_clocks clk_csr]

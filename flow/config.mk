@@ -1,0 +1,65 @@
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = pimseq
+export DESIGN_NICKNAME = pimseq
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# LIBRARIES AND CORNERS
+# The first flavour gives the flops, ties and clock buffers. The SRAM views are typical only,
+# so the same files stand in both corners.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+MACRO_NAMES = fakeram_256x64 fakeram7_256x32 fakeram7_64x256
+MACRO_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# SYNTHESIS
+# Synthesis runs ahead of the flow; the flow only reads its netlist and constraints.
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/pimseq.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# The flow leaves scan_en free, so that repair also sees the shift paths
+export PIMSEQ_SCAN_EN_FREE = 1
+
+# FLOORPLAN
+# The floorplan script sizes the core from the netlist and places macros, taps and fences,
+# so the flow's own outline is only a start and its tap step has nothing left to do.
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.625
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pins.tcl
+export TAPCELL_TCL = $(FLOW_HOME)/scripts/noop.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+
+# PLACEMENT
+# Every pin is placed with the floorplan, so the flow skips its first placement without pins;
+# the chains are stitched after the real global placement instead.
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+# CLOCK TREE
+# Port budgets follow the built tree, so repair waits until the constraints are read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+export PIMSEQ_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# FINAL REPORT
+# The platform gives M8 and M9 no resistance, which stops the drop analysis of the report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_rc.tcl
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1

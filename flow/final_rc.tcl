@@ -1,0 +1,3 @@
+# Values of the extraction rules for the two strap layers
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
