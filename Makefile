@@ -5,7 +5,7 @@ SHELL := /bin/bash
 BUILD := build
 KEYS := $(BUILD)/keys
 THREADS := 8
-OPEN_GROUPS ?= 16
+OPEN_GROUPS ?= 24
 
 RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 BENCH := $(wildcard tb/*.sv tb/macros/*.v)

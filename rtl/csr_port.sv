@@ -52,6 +52,14 @@ module csr_port (
 
   // clk_core side
   logic        core_request;
+  logic        core_taken;
+  logic        core_take;
+  logic        take_clk;
+  logic        core_write;
+  logic [9:0]  core_addr;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [23:0] core_wdata;                 // [15:14] holds no field
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        core_served;
   logic        core_ack;
   logic        access;
@@ -135,17 +143,37 @@ module csr_port (
     .q   (core_request)
   );
 
+  // ACCESS CAPTURE
+  // The held fields are copied into core flops one cycle before the access,
+  // so the crossing ends at a register and the decode stays inside the core.
+  assign core_take = rst_core_n && core_request && !core_taken;
+
+  clock_gate u_take_gate (
+    .clk       (clk_core),
+    .enable    (core_take),
+    .scan_en   (scan_en),
+    .gated_clk (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    core_write <= held_write;
+    core_addr  <= held_addr;
+    core_wdata <= held_wdata;
+  end
+
   // No access in reset, so the read hold register keeps an answer that is
   // still crossing to clk_csr when a core reset arrives.
-  assign access       = rst_core_n && core_request && !core_served;
-  assign write_access = access && held_write;
+  assign access       = rst_core_n && core_taken && core_request && !core_served;
+  assign write_access = access && core_write;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
+      core_taken  <= 1'b0;
       core_served <= 1'b0;
       core_ack    <= 1'b0;
     end else begin
-      core_served <= core_request;
+      core_taken  <= core_request;
+      core_served <= core_taken && core_request;
       core_ack    <= core_served && core_request;
     end
   end
@@ -156,10 +184,10 @@ module csr_port (
       read_latency <= 5'd12;
       t_rtw        <= 2'd1;
       t_wtr        <= 2'd1;
-    end else if (write_access && held_addr == ADDR_TIMING) begin
-      read_latency <= held_wdata[4:0];
-      t_rtw        <= held_wdata[9:8];
-      t_wtr        <= held_wdata[13:12];
+    end else if (write_access && core_addr == ADDR_TIMING) begin
+      read_latency <= core_wdata[4:0];
+      t_rtw        <= core_wdata[9:8];
+      t_wtr        <= core_wdata[13:12];
     end
   end
 
@@ -167,17 +195,17 @@ module csr_port (
     if (!rst_core_n) begin
       close_timeout <= 10'd256;
       idle_close    <= 8'd32;
-    end else if (write_access && held_addr == ADDR_PACK) begin
-      close_timeout <= held_wdata[9:0];
-      idle_close    <= held_wdata[23:16];
+    end else if (write_access && core_addr == ADDR_PACK) begin
+      close_timeout <= core_wdata[9:0];
+      idle_close    <= core_wdata[23:16];
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       lane_overflow_clear <= 4'd0;
-    end else if (write_access && held_addr == ADDR_STATUS) begin
-      lane_overflow_clear <= held_wdata[11:8];
+    end else if (write_access && core_addr == ADDR_STATUS) begin
+      lane_overflow_clear <= core_wdata[11:8];
     end else begin
       lane_overflow_clear <= 4'd0;
     end
@@ -185,7 +213,7 @@ module csr_port (
 
   // READ HOLD
   always_comb begin
-    case (held_addr)
+    case (core_addr)
       ADDR_ID:     read_value = ID_VALUE;
       ADDR_TIMING: read_value = {18'd0, t_wtr, 2'd0, t_rtw, 3'd0, read_latency};
       ADDR_PACK:   read_value = {8'd0, idle_close, 6'd0, close_timeout};

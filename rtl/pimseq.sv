@@ -1,6 +1,6 @@
 // Top level of the PIMSEQ channel slice.
 module pimseq #(
-  parameter int OPEN_GROUPS = 16
+  parameter int OPEN_GROUPS = 24
 ) (
   input  logic         clk_core,
   input  logic         clk_lane0,
