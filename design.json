@@ -94,12 +94,29 @@
   "bench": {
     "top": "pimseq_tb",
     "files": [
+      "model/pimseq_model.sv",
+      "tb/clock_source.sv",
+      "tb/phy_model.sv",
       "tb/pimseq_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=drift +seed=1",
+      "+test=resets_alone +seed=1",
+      "+test=resets_together +seed=1",
+      "+test=ordering +seed=1",
+      "+test=sram_worst +seed=1",
+      "+test=full +seed=1",
+      "+test=credit_skew +seed=1",
+      "+test=ring +seed=1",
+      "+test=csr +seed=1",
+      "+test=gray +seed=1",
+      "+test=single_pc +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/",
