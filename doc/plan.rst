@@ -3,7 +3,7 @@ PIMSEQ plan
 
 PIMSEQ is the near-bank atomic command sequencer of one HBM3 channel. It takes atomic requests from the memory fabric, gathers requests that hit one DRAM row in different banks into batches, loads each batch's operands into the bank ALUs through the PHY, fires one all-bank command per batch and turns the returned old values into responses. It also carries the fabric's 576-bit ring segment through two pipeline stages. The ALUs sit in the HBM banks. The slice holds the queues, the packer, the sequencer and the read-return path.
 
-The block is one flat level, top module ``pimseq``, on ASAP7 at 800 MHz. It has about 50,000 instances and 12 SRAM macros. What is seen at the ports and registers is given in the interface page (*PIMSEQ interface*). This page gives the structure behind it, the clocking and the budgets. Outline, rows, channels, halos and power grid are in the floorplan document (*PIMSEQ floorplan*).
+The block is one flat level, top module ``pimseq``, on ASAP7 at 800 MHz. It has about 44,000 synthesized cells and 12 SRAM macros. What is seen at the ports and registers is given in the interface page (*PIMSEQ interface*). This page gives the structure behind it, the clocking and the budgets. Outline, rows, channels, halos and power grid are in the floorplan document (*PIMSEQ floorplan*).
 
 Data flow
 ---------
@@ -428,7 +428,9 @@ Sizes and budgets
    * - Instances
      - about 50,000, plus 12 SRAM macros (8 fakeram_256x64, 2 fakeram7_256x32, 2 fakeram7_64x256)
    * - ``OPEN_GROUPS``
-     - 16, within the legal 8 to 24. It is set after the first synthesis to come nearest 50,000 instances.
+     - 24, the value within the legal 8 to 24 that comes nearest 50,000 instances (see below)
+   * - Synthesized cells
+     - 43,897 at 24 open groups (41,250 at 16), the corrected planned size
    * - Macro area
      - 8 x 16.72 x 42.0 + 2 x 8.36 x 42.0 + 2 x 33.25 x 46.8 = 9,430 um2
    * - Flip-flops
@@ -461,6 +463,57 @@ Most flip-flops are wide data registers.
      - about 16,500
 
 A scan flop is 0.36 um2 and the average logic cell about 0.08 um2, so 16,500 x 0.36 + 33,500 x 0.08 = 8,620 um2, and clock gates and tree buffers bring it to about 8,800 um2. Then (9,430 + 8,800) / (236 x 147) is 52.5%, within rounding of the starting utilization. The first synthesis fixes the figure, and the floorplan document sets the outline from it. Each open group adds its registers and a slice of the search to both packers, so the instance count moves with ``OPEN_GROUPS``.
+
+The first synthesis (OPEN_GROUPS 16, registers kept) gave 41,250 cells and 17,940 flip-flops, so our flip-flop estimate was close. Each open group adds about 330 cells over the two packers, and 24 groups give 43,897 cells and 18,628 flip-flops. No legal value reaches 50,000 synthesized cells, so we set 24 and take about 44,000 synthesized cells as the corrected planned size. Nothing was added or removed to reach a count. Placement, the clock tree and hold repair add taps and buffers, so the placed instance count is higher than the synthesized one.
+
+.. list-table:: Synthesized cells by unit at 16 open groups
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+   * - Response egress
+     - 5,339
+     - 3,324
+   * - Row packers (2)
+     - 8,542
+     - 2,196
+   * - Operand stores (2)
+     - 6,491
+     - 2,808
+   * - Result stores (2)
+     - 4,701
+     - 1,008
+   * - Elastic buffers (4)
+     - 4,634
+     - 4,268
+   * - Deskew units (2)
+     - 2,602
+     - 516
+   * - Ring stage
+     - 1,737
+     - 1,154
+   * - Request ingress
+     - 1,492
+     - 954
+   * - Issue sequencers (2)
+     - 1,582
+     - 1,214
+   * - Batch stages (2)
+     - 1,099
+     - 148
+   * - Group stores (2)
+     - 569
+     - 190
+   * - Register port
+     - 297
+     - 138
+   * - Reset synchronizers, port buffers and ties
+     - 2,165
+     - 22
+   * - Total
+     - 41,250
+     - 17,940
 
 SLVT cells are limited to 35% of instances. We expect them on the packer loop and a few other critical paths, well under the limit.
 
@@ -561,7 +614,7 @@ After its synchronizer a reset comes from a register in its domain, so it is tim
 Packer loop
 ~~~~~~~~~~~
 
-At the slow corner (SS, 0.63 V, 100 C) the loop has 1.25 ns less 40 ps uncertainty, clock-to-output and setup, about 1.16 ns. With 16 open groups the path is about 16 gate levels (row compare, eligibility, age-ordered search, oldest select, table update mux) or about 1.01 ns in RVT cells, 150 ps in hand. At 24 groups the two search trees grow by a level each, about 1.14 ns, which leaves almost nothing without SLVT cells on the path (DR-13). The placed timing of the loop at the slow corner is reported after every placement, and the value of ``OPEN_GROUPS`` chosen for size must close it.
+At the slow corner (SS, 0.63 V, 100 C) the loop has 1.25 ns less 40 ps uncertainty, clock-to-output and setup, about 1.16 ns. With 16 open groups the path is about 16 gate levels (row compare, eligibility, age-ordered search, oldest select, table update mux) or about 1.01 ns in RVT cells, 150 ps in hand. At 24 groups the two search trees grow by a level each, about 1.14 ns, which leaves almost nothing without SLVT cells on the path (DR-13). The placed timing of the loop at the slow corner is reported after every placement, and the value of ``OPEN_GROUPS`` chosen for size must close it. Synthesized alone at the slow corner in RVT, the loop's carry-scan search (the oldest-eligible scan runs beside the bank's suffix OR rather than after it) arrives at 771 ps at 16 groups and 878 ps at 24, so 24 groups need no SLVT cells on the loop.
 
 Sign-off timing
 ~~~~~~~~~~~~~~~
