@@ -23,7 +23,7 @@ The test column names runs of the testbench (``test=NAME``), checks of the sign-
      - Issue reads win the operand SRAM, so writes wait in the holding queue. A request for bank 12 joins the head group, which closes and issues a few cycles later, and the quad 3 beat reads bank 12's entry before it is written. A stale operand and tag reach the PHY.
      - serious
      - Each bank has a committed tail that advances only when its entry is in the SRAM. A closed group is ready only when all its entries are committed. A full holding queue stalls the packer.
-     - ``test=sram_worst`` streams banks {0, 4, 8, 12} while issue reads hold the SRAMs, checked by the scoreboard. The operand store asserts that no issue read addresses an uncommitted entry.
+     - ``test=sram_worst`` streams banks {0, 4, 8, 12} while issue reads hold the SRAMs. In every run the PHY model checks that each bank executes exactly the oldest pending request of that bank (tag, operand, opcode, type, column, row), so a stale entry fails. The message model of ``make model`` checks that no issue read targets an uncommitted entry.
    * - DR-3
      - The ring's valid flop was gated by itself. A flit at cycle 0 and none at cycle 1 leave stage 1 holding the flit with its valid set, and ``ring_out`` repeats it every cycle.
      - serious
@@ -43,7 +43,7 @@ The test column names runs of the testbench (``test=NAME``), checks of the sign-
      - A lane reset moved the write pointer from 5 (Gray 0111) to 0 in one step while the core synchronizer sampled it. The core could read 6, pop a word written eight entries earlier and answer with a stale old value and good status.
      - serious
      - A lane reset alone holds the write enable and keeps the pointer. Pointers go to zero only in the joint core reset, and the core ignores a synchronized write pointer until the lane reports ready. The core discards by stepping its read pointer one count at a time.
-     - ``test=gray`` lands a lane reset in each cycle of a pointer transfer, with the scoreboard checking each response. The elastic buffer asserts that a synchronized pointer moves by at most one Gray step.
+     - ``test=gray`` lands a lane reset in each cycle of a pointer transfer, with the scoreboard checking each response. The read-path unit bench (``tb/unit/readpath_tb.sv``) checks that each synchronized pointer moves by at most one Gray step per cycle over ten lane phase pairs and two lane resets.
    * - DR-7
      - The ends of a credit link leave reset at different times. A preloaded sender loses a request sent into a receiver still in reset, and a receiver's first credit is lost if the sender is still in reset. Either leak is permanent.
      - serious

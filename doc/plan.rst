@@ -269,7 +269,22 @@ A batch of ``b`` banks over ``k`` quads uses its bus for ``k`` write cycles and 
 
   P = k + 2 + t_wtr + t_rtw cycles, and a stream to one PC gets b / P requests a cycle, at most one.
 
-With both turnarounds at their reset values, eight banks over four quads give 8 / 8, one request a cycle. Four banks in one quad give 4 / 5. A single-bank stream gives 1 / 5. Batches of one or two quads can have return pairs separated by a single idle cycle instead of two turnarounds, and then do slightly better, so the formula is the rate that the slice at least reaches.
+With both turnarounds at their reset values, eight banks over four quads give 8 / 8, one request a cycle, as the bus's bound. The sequencer does not reach the bound. It decides each batch's command only after the batch's last operand read has left its pipeline, and it places the next batch's beats greedily in the gaps that the pending returns leave, so some gaps stay empty. The single-PC run (``test=single_pc``) measures what remains:
+
+.. list-table:: Single-PC rate, 8-bank batches over 4 quads
+   :header-rows: 1
+
+   * - Read latency, t_rtw, t_wtr
+     - Bus bound
+     - Measured
+   * - 12, 1, 1 (reset values)
+     - 1.0
+     - 0.89
+   * - 16, 2, 3
+     - 0.727
+     - 0.52 to 0.57
+
+A stream to one PC alone is therefore limited to about 0.9 requests a cycle at the reset timing. The throughput target is for traffic spread over both PCs, which is not affected (next paragraphs).
 
 The result memory port can bind before the bus. A batch takes ``2 + 2h`` port accesses, where ``h`` is the number of beats with members (see Result slots). With both turnarounds at their reset values ``P >= 2 + 2h`` for any batch (a batch with members in both beats has at least two quads), so the bus binds. With both turnarounds written to 0 a two-quad batch that spans both beats needs six port cycles against a bus period of four, and slot back-pressure then limits the PC to one batch in six cycles. No data is lost.
 

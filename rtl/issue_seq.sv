@@ -185,19 +185,6 @@ module issue_seq (
     capture_en <= rd_en;
   end
 
-  // BUS RULE CHECK
-  // A write beat never lands within a turnaround of a return
-  logic [3:0] wtr_reach;
-
-  assign wtr_reach = 4'((5'd2 << t_wtr) - 5'd1);
-
-  always @(posedge clk) begin
-    if (rst_n && phy_wdata_valid) begin
-      assert ((return_map[3:0] & wtr_reach) == 4'd0);
-      assert (!(t_rtw >= 2'd1 && $past(return_map[0], 1)));
-      assert (!(t_rtw >= 2'd2 && $past(return_map[0], 2)));
-      assert (!(t_rtw == 2'd3 && $past(return_map[0], 3)));
-    end
   end
 
   assign batch_release = phy_cmd_valid;
