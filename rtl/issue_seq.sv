@@ -185,8 +185,6 @@ module issue_seq (
     capture_en <= rd_en;
   end
 
-  end
-
   assign batch_release = phy_cmd_valid;
   assign slot_command = phy_cmd_valid;
 
