@@ -1,0 +1,110 @@
+# INPUTS
+# Defaults point at the flow's results, and each can be set on make's command line
+OWN_BUILD ?= $(BUILD)/own
+FINAL_DEF ?= $(ORFS_RESULTS)/6_final.def
+FINAL_V ?= $(ORFS_RESULTS)/6_final.v
+# ASAP7 has a single set of extraction rules, so both corners read the same parasitics by default
+SPEF_SLOW ?= $(ORFS_RESULTS)/6_final.spef
+SPEF_FAST ?= $(ORFS_RESULTS)/6_final.spef
+CHAIN_FILE ?= $(ORFS_RESULTS)/scan_chains.tsv
+READPATH_LOG ?= $(BUILD)/unit/readpath.log
+
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+OWN_MACROS := fakeram_256x64 fakeram7_256x32 fakeram7_64x256
+cell_liberty = $(foreach flavour,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(firstword $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_$(1)_nldm_2*.lib*))))
+CELL_LIBERTY_SLOW ?= $(call cell_liberty,SS)
+# The SRAM views are typical only, so both corners read the same files
+LIBERTY_SLOW ?= $(CELL_LIBERTY_SLOW) $(foreach macro,$(OWN_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+LIBERTY_FAST ?= $(call cell_liberty,FF) $(foreach macro,$(OWN_MACROS),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+LEF_FILES ?= $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavour,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(foreach macro,$(OWN_MACROS),$(ASAP7_DIR)/lef/$(macro).lef)
+MACRO_MODELS ?= $(foreach macro,$(OWN_MACROS),tb/macros/$(macro).v)
+
+# LIMITS
+GRAY_DELAY_LIMIT_PS ?= 800
+GRAY_SPREAD_LIMIT_PS ?= 150
+CLOCK_SKEW_LIMIT_PS ?= 80
+CLOCK_INSERTION_LIMIT_PS ?= 350
+SLVT_LIMIT_PCT ?= 35
+BEAT_LIMIT_CYCLES ?= 8
+XCHECK_SEED ?= 1
+
+# $(1) log, $(2) command. The log keeps everything, and the terminal shows only the result lines.
+define own_run
+	@mkdir -p $(dir $(1))
+	@echo "log: $(1)"
+	@status=0; $(2) > $(1) 2>&1 || status=$$?; \
+	  grep -v -e '^Warning' -e '^\[WARNING' -e '^\[INFO' $(1) | tail -60; exit $$status
+endef
+
+.PHONY: own-checks gray-buses clock-trees targets scan-shift xcheck
+own-checks: gray-buses clock-trees targets scan-shift xcheck
+
+# GRAY POINTER BUSES
+gray-buses:
+	$(call own_run,$(OWN_BUILD)/gray_buses.log,\
+	  env NETLIST=$(FINAL_V) LIBERTY_SLOW="$(LIBERTY_SLOW)" LIBERTY_FAST="$(LIBERTY_FAST)" \
+	  SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
+	  GRAY_DELAY_LIMIT_PS=$(GRAY_DELAY_LIMIT_PS) GRAY_SPREAD_LIMIT_PS=$(GRAY_SPREAD_LIMIT_PS) \
+	  sta -no_splash -exit scripts/gray_buses.tcl)
+
+# CLOCK TREES
+clock-trees:
+	$(call own_run,$(OWN_BUILD)/clock_trees.log,\
+	  env FINAL_DEF=$(FINAL_DEF) LEF_FILES="$(LEF_FILES)" \
+	  LIBERTY_SLOW="$(LIBERTY_SLOW)" LIBERTY_FAST="$(LIBERTY_FAST)" SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
+	  CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) \
+	  openroad -no_splash -threads 4 -exit scripts/clock_trees.tcl)
+
+# SLVT SHARE, UTILIZATION AND READ PATH LATENCY
+targets:
+	$(call own_run,$(OWN_BUILD)/targets.log,\
+	  python3 scripts/targets.py --def $(FINAL_DEF) --lef $(LEF_FILES) --readpath-log $(READPATH_LOG) \
+	  --slvt-limit $(SLVT_LIMIT_PCT) --beat-limit $(BEAT_LIMIT_CYCLES))
+
+# SCAN SHIFT
+# The simulator command comes from the tool include as $(call SCAN_SIM,FILE_LIST,TOP)
+scan-shift:
+	@test -n "$(strip $(call SCAN_SIM,files,top))" || { echo "SCAN_SIM is not defined"; exit 1; }
+	$(call own_run,$(OWN_BUILD)/scan_shift/generate.log,\
+	  python3 scripts/scan_shift.py --chains $(CHAIN_FILE) --netlist $(FINAL_V) --liberty $(CELL_LIBERTY_SLOW) \
+	  --macro-models $(MACRO_MODELS) --testbench tb/scan_shift_tb.sv --out $(OWN_BUILD)/scan_shift)
+	$(call own_run,$(OWN_BUILD)/scan_shift/sim.log,$(call SCAN_SIM,$(OWN_BUILD)/scan_shift/run.f,scan_shift_tb))
+	tail -1 $(OWN_BUILD)/scan_shift/sim.log | grep -qx 'BENCH PASS'
+
+# FOUR-STATE RESET CHECK
+# The simulator command comes from the tool include as $(call XCHECK_SIM,FILE_LIST,TOP,SEED).
+# With XCHECK_NETLIST set, the netlist runs with cell models written from Liberty in place of the RTL.
+XCHECK_NETLIST ?=
+xcheck:
+	@test -n "$(strip $(call XCHECK_SIM,files,top,1))" || { echo "XCHECK_SIM is not defined"; exit 1; }
+	mkdir -p $(OWN_BUILD)/xcheck
+ifeq ($(XCHECK_NETLIST),)
+	{ cat rtl/files.f; echo $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
+	  printf '%s\n' $(MACRO_MODELS) tb/xcheck_tb.sv; } > $(OWN_BUILD)/xcheck/files.f
+else
+	python3 scripts/scan_shift.py --models-only --netlist $(XCHECK_NETLIST) --liberty $(CELL_LIBERTY_SLOW) \
+	  --out $(OWN_BUILD)/xcheck
+	printf '%s\n' $(XCHECK_NETLIST) $(OWN_BUILD)/xcheck/cells.v $(MACRO_MODELS) tb/xcheck_tb.sv \
+	  > $(OWN_BUILD)/xcheck/files.f
+endif
+	$(call own_run,$(OWN_BUILD)/xcheck/sim.log,$(call XCHECK_SIM,$(OWN_BUILD)/xcheck/files.f,xcheck_tb,$(XCHECK_SEED)))
+	grep -qx 'BENCH PASS' $(OWN_BUILD)/xcheck/sim.log
+
+# READ PATH BENCH
+# The read-return unit bench gives the lane-pins-to-beat figure that the targets check reads
+READPATH_FILES := tb/unit/readpath_tb.sv rtl/lane_ebuf.sv rtl/deskew_join.sv rtl/result_store.sv \
+  rtl/sram_64x256.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv tb/macros/fakeram7_64x256.v \
+  $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: readpath
+targets: $(READPATH_LOG)
+readpath: $(READPATH_LOG)
+$(READPATH_LOG): $(filter-out $(ASAP7_DIR)/%,$(READPATH_FILES))
+	@mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal --top-module readpath_tb -Mdir $(@D)/obj $(READPATH_FILES) \
+	  > $(@D)/readpath_build.log 2>&1 || { tail -20 $(@D)/readpath_build.log; exit 1; }
+	$(@D)/obj/Vreadpath_tb > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	mv $@.tmp $@
