@@ -54,8 +54,8 @@ define run_eqcheck
 	cp $(3)/reference/pimseq.v* $(1)/in/
 	cp -r $(3)/stages $(1)/in/stages
 	perl -0pe 's/,\s*scan_out(\s*\))/$$1/; s/\bscan_out,\s*//; s/^(\s*)output (.*) scan_out;/$$1wire $$2 scan_out;/m' $(2) > $(1)/in/netlist.v
-	sed -e 's|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(strip $(CELL_LIBERTY) $(MACRO_LIBERTY)))|' tools/eqcheck.yaml > $(1)/job.yaml
-	cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	sed -e 's|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(strip $(CELL_LIBERTY) $(MACRO_LIBERTY)))|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml > $(1)/job.yaml
+	cd $$(realpath $(1)); status=0; eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
 	  tail -5 eqcheck.log; test $$status -eq 0
 endef
 
@@ -65,9 +65,20 @@ tools-check:
 	  command -v $$tool > /dev/null || { echo "$$tool is not on PATH"; exit 1; }; \
 	done
 
-# $(1) placed database, $(2) log
+# Tool messages that fail the placement check: names that match nothing, unconstrained or unclocked
+# pins, placement faults and supply faults
+CHECK_FAULTS := not found|matches nothing|[Uu]nconstrained|missing set_|no clock|unclocked|DPL-|PSM-|[Uu]nconnected|ERROR
+
+# $(1) placed database, $(2) mode's SDC, $(3) log, $(4) timing report
 define check_placed
-	PLACED_DB=$(1) MODE_SDCS="constraints/func.sdc constraints/shift.sdc" \
-	  $(LAYOUT_EXE) -no_splash -threads $(THREADS) -exit .ci/check_placed.tcl > $(2) 2>&1 \
-	  || { tail -20 $(2); exit 1; }
+	PLACED_DB=$(1) MODE_SDC=$(2) TIMING_REPORT=$(4) \
+	  $(LAYOUT_EXE) -no_splash -threads $(THREADS) -exit .ci/check_placed.tcl > $(3) 2>&1 \
+	  || { grep '^CHECK\|ERROR' $(3) | tail -30; exit 1; }
+	grep -q '^CHECK done' $(3)
+	! grep -v '^\[INFO' $(3) | grep -E '$(CHECK_FAULTS)'
 endef
+
+# FOUR-STATE SIMULATION
+# The project's own checks: $(1) file list, $(2) top, $(3) seed
+XCHECK_SIM = poppy sim -f $(1) --top $(2) --seed $(3)
+SCAN_SIM = poppy sim -f $(1) --top $(2) --seed 1
