@@ -1,0 +1,53 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner in the functional mode unless the row says otherwise; hold is the worst of both corners. Each run has a record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `r01 <r01_first_placement.rst>`_
+     - first flow, ``OPEN_GROUPS`` 16
+     - clock tree
+     - -69.2 (placed)
+     - -595
+     - +10.7 after 11,003 hold buffers
+     - not reached
+     - not reached
+     - 41,289 cells, 58.3% placed
+   * - `r02 <r02_register_port_copy.rst>`_
+     - register port copies its held fields into the core; ``OPEN_GROUPS`` 24
+     - placement
+     - +65.9 (placed)
+     - 0
+     - not reached
+     - not reached
+     - not reached
+     - 44,090 cells, 58.6% placed
+   * - `r03 <r03_designed_trees.rst>`_
+     - designed clock trees, SRAM clocks on the register tree, hold margin 5 ps
+     - GDS
+     - met in both modes (flow; see r04)
+     - 0
+     - +5.0 (flow)
+     - 0
+     - 0
+     - 59,872 instances, 61.3%
+   * - `r04 <r04_first_signoff.rst>`_
+     - whole sign-off of r03
+     - sign-off, both modes
+     - +160.2
+     - 0
+     - +3.2 func FF, -62.6 shift SS
+     - 0
+     - 0 (drc and lvs pass)
+     - die 34,351 um2, core 33,534 um2
