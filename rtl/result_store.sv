@@ -77,10 +77,24 @@ module result_store (
   logic [5:0]             read_base;
   logic                   read_grant;
 
+  // Slot pointers are 5 bits wide and never pass 20; the table reads zero-extended
+  // copies so that no read is out of range.
+  logic [31:0]       pending_wide;
+  logic [31:0]       returned_wide;
+  logic [31:0]       has_ctx_wide;
+  logic [31:0]       lost_wide;
+  logic [31:0][15:0] member_mask_wide;
+
+  assign pending_wide = 32'(pending);
+  assign returned_wide = 32'(returned);
+  assign has_ctx_wide = 32'(has_ctx);
+  assign lost_wide = 32'(lost);
+  assign member_mask_wide = 512'(member_mask);
+
   assign slot_avail = (used_count != 5'(Slots));
   assign ctx_ack = ctx_valid & ~beat_valid;
-  assign return_done = beat_valid & beat_index & pending[return_slot];
-  assign fetch_start = ~fetch_active & returned[fetch_slot] & has_ctx[fetch_slot] & slot_room;
+  assign return_done = beat_valid & beat_index & pending_wide[return_slot];
+  assign fetch_start = ~fetch_active & returned_wide[fetch_slot] & has_ctx_wide[fetch_slot] & slot_room;
   assign read_grant = fetch_active & ~beat_valid & ~ctx_valid;
 
   always_ff @(posedge clk) begin
@@ -168,8 +182,8 @@ module result_store (
     word_index <= fetch_word;
     if (fetch_start) begin
       read_base <= fetch_base;
-      word_mask <= member_mask[fetch_slot];
-      word_lost <= lost[fetch_slot];
+      word_mask <= member_mask_wide[fetch_slot];
+      word_lost <= lost_wide[fetch_slot];
     end
   end
 
