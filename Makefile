@@ -87,24 +87,42 @@ $(BUILD)/flow/finish.done: $(KEYS)/finish.key $(BUILD)/flow/route.done
 
 # HAND-OFF VIEWS
 # Each corner's timing view is written in a session of its own, so the fast view keeps fast arcs
+VIEW_LIBERTY_slow = $(CELL_LIBERTY) $(MACRO_LIBERTY)
+VIEW_LIBERTY_fast = $(subst _SS_,_FF_,$(CELL_LIBERTY)) $(MACRO_LIBERTY)
+
+# $(1) corner, $(2) further settings
+define write_view
+	env VIEW_LIBERTY="$(VIEW_LIBERTY_$(1))" VIEW_DB=$(ORFS_RESULTS)/6_final.odb VIEW_SDC=$(@D)/func_views.sdc \
+	  VIEW_SPEF=$(ORFS_RESULTS)/6_final.spef VIEW_OUT=$(@D)/pimseq_$(1).lib $(2) \
+	  $(LAYOUT_EXE) -no_splash -threads $(THREADS) -exit flow/views.tcl > $(@D)/$(1).log 2>&1 \
+	  || { tail -20 $(@D)/$(1).log; exit 1; }
+	grep -q '^ *cell *( *"pimseq" *)' $(@D)/pimseq_$(1).lib
+endef
+
 views: $(BUILD)/views/done
 $(BUILD)/views/done: $(KEYS)/views.key $(BUILD)/flow/finish.done
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(ORFS) CORNERS=slow do-generate_abstract
-	mv $(ORFS_RESULTS)/pimseq_slow.lib $(@D)/pimseq_slow.lib
-	$(ORFS) CORNERS=fast do-generate_abstract
-	mv $(ORFS_RESULTS)/pimseq_fast.lib $(@D)/pimseq_fast.lib
-	cp $(ORFS_RESULTS)/pimseq.lef $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_final.v $(ORFS_RESULTS)/6_final.spef $(@D)/
+	ls $(VIEW_LIBERTY_fast) > /dev/null
+	sed '/^set_driving_cell/d' constraints/func.sdc > $(@D)/func_views.sdc
+	$(call write_view,slow,VIEW_LEF=$(@D)/pimseq.lef)
+	$(call write_view,fast,)
+	cp $(ORFS_RESULTS)/6_final.gds $(@D)/pimseq.gds
+	cp $(ORFS_RESULTS)/6_final.v $(@D)/pimseq.v
+	cp $(ORFS_RESULTS)/6_final.spef $(@D)/pimseq.spef
 	cp constraints/func.sdc constraints/shift.sdc $(@D)/
+	env PICTURE_LEFS="$(LEF_FILES)" PICTURE_DEF=$(ORFS_RESULTS)/6_final.def PICTURE_OUT=$(@D)/layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/layout_picture.tcl \
+	  > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 	touch $@
 
 # PLACEMENT CHECK
 # Unconstrained endpoints, names that match nothing, illegal macros and open supplies all fail
+# Each mode is checked in a session of its own, and func also reports its slack at the slow corner
 check-place: $(BUILD)/flow/place.done
-	mkdir -p $(BUILD)/check
-	$(call check_placed,$(ORFS_RESULTS)/3_place.odb,$(BUILD)/check/placed.log)
-	grep -q '^CHECK done' $(BUILD)/check/placed.log
-	! grep -v '^\[INFO' $(BUILD)/check/placed.log | grep -E 'not found|matches nothing|[Uu]nconstrained|missing set_|no clock|DPL-|PSM-|[Uu]nconnected|ERROR'
+	rm -rf $(BUILD)/check && mkdir -p $(BUILD)/check
+	$(call check_placed,$(ORFS_RESULTS)/3_place.odb,constraints/func.sdc,$(BUILD)/check/func.log,$(BUILD)/check/func_timing.rpt)
+	$(call check_placed,$(ORFS_RESULTS)/3_place.odb,constraints/shift.sdc,$(BUILD)/check/shift.log,$(BUILD)/check/shift_timing.rpt)
+	head -3 $(BUILD)/check/func_timing.rpt
 
 # EQUIVALENCE
 # The placed netlist holds scan, buffers and resized cells; it is proved against the RTL
@@ -120,7 +138,7 @@ early: $(BUILD)/early/done
 $(BUILD)/early/done: $(KEYS)/early.key $(BUILD)/flow/place.done
 	mkdir -p $(@D)
 	$(call write_layout_def,$(ORFS_RESULTS)/3_place.odb,$(BUILD)/early/pimseq.def)
-	signoff run signoff/pimseq.toml --early $(BUILD)/early/pimseq.def
+	signoff run signoff/pimseq.toml -D build=$(BUILD) --early $(BUILD)/early/pimseq.def
 	touch $@
 
 # SIMULATION
@@ -147,12 +165,21 @@ model:
 	$(MAKE) -C model/murphi
 
 # SIGN-OFF
-# Everything from a clean build folder to GDS, then the sign-off command and the project's own checks
+# Everything from a clean build folder to GDS, then the sign-off command and the project's own checks.
+# Every check runs whatever an earlier one gave, and the target fails at the end if any failed.
 signoff:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/eqcheck $(BUILD)/early $(BUILD)/placed $(KEYS)
-	$(MAKE) views eqcheck sim
-	signoff run signoff/pimseq.toml
-	python3 tests/check_floorplan.py
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/eqcheck $(BUILD)/early $(BUILD)/placed $(BUILD)/own $(KEYS)
+	$(MAKE) BUILD=$(BUILD) views
+	status=0; \
+	  $(MAKE) BUILD=$(BUILD) eqcheck || status=1; \
+	  $(MAKE) BUILD=$(BUILD) sim || status=1; \
+	  signoff run signoff/pimseq.toml -D build=$(BUILD) || status=1; \
+	  $(MAKE) -k BUILD=$(BUILD) own-checks || status=1; \
+	  python3 tests/check_floorplan.py --def $(ORFS_RESULTS)/6_final.def --config flow/config.mk \
+	    --outline $(ORFS_REPORTS)/floorplan_outline.txt --chains $(ORFS_RESULTS)/scan_chains.tsv || status=1; \
+	  exit $$status
+
+include scripts/own_checks.mk
 
 ci:
 	.ci/run

@@ -1,10 +1,13 @@
 include = "signoff/pimseq.limits.toml"
 design = "design.json"
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/pimseq.v"
-def = "build/flow/results/asap7/pimseq/base/6_final.def"
-gds = "build/flow/results/asap7/pimseq/base/6_final.gds"
+synth = "$build/synth/pimseq.v"
+def = "$build/flow/results/asap7/pimseq/base/6_final.def"
+gds = "$build/flow/results/asap7/pimseq/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -52,7 +55,7 @@ reason = "asynchronous reset pins, released through two-stage reset synchronizer
 
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_lane0_n", "rst_lane1_n", "rst_lane2_n", "rst_lane3_n", "rst_csr_n", "rst_ring_n"]
+from = ["rst_core_n", "rst_lane0_n", "rst_lane1_n", "rst_lane2_n", "rst_lane3_n"]
 modes = ["shift"]
 reason = "test mode takes each reset pin past its synchronizers, and the tester drives it in step with the clocks"
 
@@ -86,7 +89,7 @@ reason = "reserved request bits, ignored by the slice"
 
 [[allow]]
 what = "unread_input"
-names = ["csr_addr[0]", "csr_addr[1]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+names = ["csr_addr[0]", "csr_addr[1]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
 reason = "byte-address bits below the word and write-data bits that hold no register field"
 
 [[allow]]
@@ -96,5 +99,5 @@ reason = "reserved response bits, always zero"
 
 [[allow]]
 what = "constant_output"
-names = ["scan_out"]
-reason = "scan outputs stay tied low until the chains are stitched"
+names = ["rsp_data[49]"]
+reason = "high bit of the response status, which has only the values 0 and 1"

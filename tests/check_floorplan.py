@@ -403,7 +403,7 @@ def check_scan(design, lef, chains_path, report):
             driver, _pin = drivers[net]
             if driver in flops:
                 return domains.get(driver) != domains.get(name)
-            if not re.match(r"(BUF|INV|HB)", components[driver]["master"]):
+            if not re.match(r"(BUF|INV|HB|CKINV)", components[driver]["master"]):
                 return False
             net = pin_nets.get((driver, "A"))
         return False
@@ -414,7 +414,7 @@ def check_scan(design, lef, chains_path, report):
     while frontier:
         net = frontier.pop()
         for inst, pin in loads.get(net, []):
-            if re.match(r"(BUF|INV|HB)", components[inst]["master"]):
+            if re.match(r"(BUF|INV|HB|CKINV)", components[inst]["master"]):
                 out = pin_nets.get((inst, "Y"))
                 if out and out not in enable_nets:
                     enable_nets.add(out)
@@ -427,7 +427,7 @@ def check_scan(design, lef, chains_path, report):
             current = frontier.pop()
             found_ports += ports_on.get(current, [])
             for inst, pin in loads.get(current, []):
-                if re.match(r"(BUF|INV|HB)", components[inst]["master"]):
+                if re.match(r"(BUF|INV|HB|CKINV)", components[inst]["master"]):
                     out = pin_nets.get((inst, "Y"))
                     if out and out not in visited:
                         visited.add(out)
