@@ -640,3 +640,8 @@ IR drop
 -------
 
 Static drop must stay within 2% per rail, measured at the block's M8 and M9 supply pins. The macros are counted at 2.5 mW for each 256x64 and 64x256 macro and 1.2 mW for each 256x32 macro, and the standard cells at the power of the sustained workload. The top's drop down to those pins is the top's own budget, and the two add (DR-15).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 7801c57, the last change being the result store's in-range slot reads. The outline is fixed from here on at a core of 231.714 x 144.720 um (1.60:1) inside a die of 233.874 x 146.880 um (34,351 um2), which is 52.0% starting utilization of the frozen netlist (8,019 um2 of cells and 9,432 um2 of macros). ``FLOORPLAN_CORE_SIZE`` in the flow settings pins it. After the freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit.

@@ -22,7 +22,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # SYNTHESIS
 # Synthesis runs ahead of the flow; the flow only reads its netlist and constraints.
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
-export SYNTH_NETLIST_FILES = $(PROJECT_ROOT)/build/synth/pimseq.v
+# The netlist lies beside the flow's work folder, so a layout in another build folder reads its own
+export SYNTH_NETLIST_FILES = $(abspath $(WORK_HOME)/../synth/pimseq.v)
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 
 # The flow leaves scan_en free, so that repair also sees the shift paths
@@ -33,6 +34,8 @@ export PIMSEQ_SCAN_EN_FREE = 1
 # so the flow's own outline is only a start and its tap step has nothing left to do.
 export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.625
+# Outline frozen with the RTL: 52% starting utilization of the frozen netlist at 1.6:1
+export FLOORPLAN_CORE_SIZE = 231.714 144.720
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pins.tcl
@@ -46,16 +49,28 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 
 # CLOCK TREE
+# LVT BUFx12f tree under a BUFx24 root, sized for M5 wire; the plan's clocking section derives it
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
+  -root_buf BUFx24_ASAP7_75t_L -max_skew 50
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
+export SRAM_CLOCK_HEIGHT = 2
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+
 # Port budgets follow the built tree, so repair waits until the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export PIMSEQ_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 20
+
+# REPAIR
+# Hold is repaired at both corners after the tree and again on the global routes. Most scan and
+# lane-input paths meet hold by 0 to 20 ps, so a larger margin buys a buffer on nearly every one.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_grt.tcl
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the drop analysis of the report
