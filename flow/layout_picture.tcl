@@ -1,0 +1,11 @@
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Supply straps cover the whole block, so the picture leaves them out to show cells and signal wires
+save_image -width 1600 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/Fill\ cell false} \
+  $::env(PICTURE_OUT)
