@@ -147,7 +147,7 @@ sim: $(BUILD)/sim/done
 $(BUILD)/sim/done: $(KEYS)/sim.key
 	rm -rf $(@D) && mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module pimseq_tb -Mdir $(@D)/obj \
-	  $(RTL) tb/macros/*.v $(BENCH_FILES) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+	  $(RTL) tb/macros/*.v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(BENCH_FILES) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 	python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"] or [""]]' \
 	  > $(@D)/runs.txt
 	while read -r run; do \

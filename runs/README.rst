@@ -51,3 +51,21 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - 0
      - 0 (drc and lvs pass)
      - die 34,351 um2, core 33,534 um2
+   * - `r05 <r05_reset_hold_scan_out.rst>`_
+     - reset-pin hold repaired, scan_out port buffers
+     - slack and electrical sign-off
+     - +158.9
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - as r04
+   * - `r06 <r06_frozen_rtl.rst>`_
+     - frozen RTL, routing hook at the stage 2 fence
+     - slack and electrical sign-off
+     - +102.8
+     - 0
+     - -26.1 func FF (repair stopped)
+     - 0
+     - 0
+     - 60.4%
