@@ -214,7 +214,7 @@ Bank ``b`` of a PC lives in SRAM ``b mod 4`` of that PC, at address ``{b div 4, 
 
 Issue reads own the SRAMs. A read beat reads one quad at once, each SRAM whose bank in that quad is a member. An SRAM without a member in the beat is free for a write in that cycle. Writes wait in a holding queue of at least four entries per SRAM and use each cycle that a read leaves free. The worst case is 100% of one SRAM (DR-9). A batch of banks {0, 4, 8, 12, 1, 5, 9, 13} with a new row every eight requests needs four reads of SRAM 0 and four writes to it in eight cycles.
 
-Because writes can wait, a bank's committed tail advances only when its entry is in the SRAM, and a group becomes ready to issue only when each of its entries is below the committed tail (DR-2). The operand store asserts that no issue read addresses an uncommitted entry. A full bank queue, a full holding queue or a full group store stalls the packer, and the ingress then stops returning request credits.
+Because writes can wait, a bank's committed tail advances only when its entry is in the SRAM, and a group becomes ready to issue only when each of its entries is below the committed tail (DR-2). The message model of the protocol checks that no issue read addresses an uncommitted entry, and in every bench run the PHY model checks that each bank executes exactly its oldest pending request. A full bank queue, a full holding queue or a full group store stalls the packer, and the ingress then stops returning request credits.
 
 Batch descriptors
 -----------------
@@ -305,7 +305,7 @@ Each lane has an 8-entry by 128-bit elastic buffer, fenced at the lane's pins. I
 
 The entry data cross without synchronizers. A word is read only after the core's synchronized write pointer covers its entry, at least two core edges after the entry was written, and the entry holds until the writer sees it freed. Its paths are bounded like the pointers' (see Timing budgets), so the data have settled long before they are read.
 
-The pointer buses are held to at most 800 ps from the launching register to the first synchronizer flop, and at most 150 ps from the earliest to the latest bit, at the slow and the fast corner. Gray coding changes one bit a step, and a pointer steps at most once a source cycle. With a spread far below one period a destination edge always sees either the old or the new pointer. The spread bound is hardening. The safety argument is the one-bit step, as *Torn Bus Bug* (CDC and RDC course, Debug and Case Studies), section Common pitfall, insists. The delay bound feeds the latency budget below. Both are met by placing the two ends of every bus at its buffer and bounding it in the constraints. The elastic buffer asserts that a synchronized pointer moves by at most one Gray step. The project's Gray-bus script reports delay and spread of all eight buses from extracted parasitics.
+The pointer buses are held to at most 800 ps from the launching register to the first synchronizer flop, and at most 150 ps from the earliest to the latest bit, at the slow and the fast corner. Gray coding changes one bit a step, and a pointer steps at most once a source cycle. With a spread far below one period a destination edge always sees either the old or the new pointer. The spread bound is hardening. The safety argument is the one-bit step, as *Torn Bus Bug* (CDC and RDC course, Debug and Case Studies), section Common pitfall, insists. The delay bound feeds the latency budget below. Both are met by placing the two ends of every bus at its buffer and bounding it in the constraints. The read-path unit bench checks that each synchronized pointer moves by at most one Gray step a cycle. The project's Gray-bus script reports delay and spread of all eight buses from extracted parasitics.
 
 The handover rules apply here too. The writer writes only an entry that it owns (not full as it sees the buffer). The pointer that announces a word moves only in the edge that writes it and crosses through a synchronizer. Each pointer has one writer. The reader releases an entry only by moving its pointer, and the writer reuses it only after seeing that. The buffer has a stated policy at full (drop and flag), as *Ping-Pong vs Ring Buffers in FPGA Data Acquisition*, section Compare the worst service gap, then decide, asks.
 
