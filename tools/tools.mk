@@ -26,7 +26,9 @@ endef
 # The flow's scripts run unchanged on the layout tool, which takes OpenROAD's commands.
 LAYOUT_EXE := $(shell command -v laypnr)
 LAYOUT_VERSION = $(shell laypnr -version 2>/dev/null)
-ORFS_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE) PNR_TOOL=laypnr
+# The tree builder trades skew for slack unless its own skew bound holds it
+CTS_TOOL_ARGS := -max_skew 50
+ORFS_TOOL_VARS = OPENROAD_EXE=$(LAYOUT_EXE) PNR_TOOL=laypnr 'CTS_TOOL_ARGS=$(CTS_TOOL_ARGS)'
 
 # $(1) database, $(2) DEF to write
 define write_layout_def
@@ -45,11 +47,12 @@ endef
 # EQUIVALENCE
 comma := ,
 EQUIV_VERSION = $(shell eqcheck --version 2>/dev/null)
+EQUIV_INPUTS := tools/eqcheck.yaml
 
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level down. Scan outputs leave both sides, and scan_en is held at 0.
 # $(1) folder, $(2) netlist, $(3) synthesis folder
-define run_eqcheck
+define run_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
 	cp $(3)/reference/pimseq.v* $(1)/in/
 	cp -r $(3)/stages $(1)/in/stages
