@@ -21,8 +21,8 @@ ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/pimseq/base
 ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS)
 
-.PHONY: all synth floorplan place cts route finish views check-place eqcheck early sim model signoff ci clean tools-check FORCE
-all: views check-place eqcheck early sim
+.PHONY: all synth floorplan place cts route finish views check-place equiv early sim model signoff ci clean tools-check FORCE
+all: views check-place equiv early sim
 
 # CONTENT KEYS
 # A key file is rewritten only when the hash of its inputs changes, so a stage runs again
@@ -42,7 +42,7 @@ $(eval $(call content_key,cts,$(KEYS)/place.key,))
 $(eval $(call content_key,route,$(KEYS)/cts.key,))
 $(eval $(call content_key,finish,$(KEYS)/route.key,))
 $(eval $(call content_key,views,$(KEYS)/finish.key constraints/shift.sdc,))
-$(eval $(call content_key,eqcheck,$(KEYS)/place.key tools/eqcheck.yaml,$(EQUIV_VERSION)))
+$(eval $(call content_key,equiv,$(KEYS)/place.key $(EQUIV_INPUTS),$(EQUIV_VERSION)))
 $(eval $(call content_key,early,$(KEYS)/place.key signoff/pimseq.toml signoff/pimseq.limits.toml constraints/shift.sdc,))
 $(eval $(call content_key,sim,$(RTL) $(BENCH) design.json,))
 
@@ -126,11 +126,11 @@ check-place: $(BUILD)/flow/place.done
 
 # EQUIVALENCE
 # The placed netlist holds scan, buffers and resized cells; it is proved against the RTL
-eqcheck: $(BUILD)/eqcheck/done
-$(BUILD)/eqcheck/done: $(KEYS)/eqcheck.key $(BUILD)/flow/place.done
+equiv: $(BUILD)/equiv/done
+$(BUILD)/equiv/done: $(KEYS)/equiv.key $(BUILD)/flow/place.done
 	mkdir -p $(BUILD)/placed
 	$(call write_layout_netlist,$(ORFS_RESULTS)/3_place.odb,$(BUILD)/placed/pimseq.v)
-	$(call run_eqcheck,$(BUILD)/eqcheck,$(BUILD)/placed/pimseq.v,$(BUILD)/synth)
+	$(call run_equivalence,$(BUILD)/equiv,$(BUILD)/placed/pimseq.v,$(BUILD)/synth)
 	touch $@
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
@@ -165,15 +165,16 @@ model:
 	$(MAKE) -C model/murphi
 
 # SIGN-OFF
+SIGNOFF_FLAGS ?=
 # Everything from a clean build folder to GDS, then the sign-off command and the project's own checks.
 # Every check runs whatever an earlier one gave, and the target fails at the end if any failed.
 signoff:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/eqcheck $(BUILD)/early $(BUILD)/placed $(BUILD)/own $(KEYS)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/early $(BUILD)/placed $(BUILD)/own $(KEYS)
 	$(MAKE) BUILD=$(BUILD) views
 	status=0; \
-	  $(MAKE) BUILD=$(BUILD) eqcheck || status=1; \
+	  $(MAKE) BUILD=$(BUILD) equiv || status=1; \
 	  $(MAKE) BUILD=$(BUILD) sim || status=1; \
-	  signoff run signoff/pimseq.toml -D build=$(BUILD) || status=1; \
+	  signoff run signoff/pimseq.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) -k BUILD=$(BUILD) own-checks || status=1; \
 	  python3 tests/check_floorplan.py --def $(ORFS_RESULTS)/6_final.def --config flow/config.mk \
 	    --outline $(ORFS_REPORTS)/floorplan_outline.txt --chains $(ORFS_RESULTS)/scan_chains.tsv || status=1; \
@@ -185,4 +186,4 @@ ci:
 	.ci/run
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/eqcheck $(BUILD)/early $(BUILD)/placed $(BUILD)/sim $(KEYS)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/early $(BUILD)/placed $(BUILD)/sim $(KEYS)

@@ -51,7 +51,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 # CLOCK TREE
 # LVT BUFx12f tree under a BUFx24 root, sized for M5 wire; the plan's clocking section derives it
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
-  -root_buf BUFx24_ASAP7_75t_L -max_skew 50
+  -root_buf BUFx24_ASAP7_75t_L $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
 export SRAM_CLOCK_HEIGHT = 2
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
