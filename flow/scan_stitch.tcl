@@ -185,6 +185,20 @@ dict for {chain members} $chains {
 }
 close $record
 
+# SCAN INPUT BUFFERS
+# The ports were buffered before the chains existed, so a chain input is a bare port net. A buffer of
+# its own, placed at the port, gives hold repair a cell to pad behind, since no hold cell can sit at a port.
+dict for {chain members} $chains {
+  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set bare 0
+  foreach iterm [$port_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} { set bare 1 }
+  }
+  if {!$bare} { continue }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$port_net getName] \
+    -buffer_name scan_in_buffer -net_name scan_in_chain
+}
+
 # SCAN ENABLE
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach inst [$block getInsts] {

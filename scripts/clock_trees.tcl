@@ -72,9 +72,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports $clocks]
 set_propagated_clock [all_clocks]
 
 # A driver whose net has no load has nothing to annotate, so only loaded nets count
-proc unannotated_nets {spef_name} {
+proc unannotated_nets {} {
   sta::redirect_string_begin
-  report_parasitic_annotation -name $spef_name -report_unannotated
+  report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
   if {![regexp {Found (\d+) unannotated drivers} $text]} { return -1 }
   set missing {}
@@ -99,8 +99,9 @@ proc unannotated_nets {spef_name} {
 }
 
 # PARASITICS
-read_spef -name $corner [input_file SPEF_$upper]
-set missing [unannotated_nets $corner]
+# A named set would be counted but never used for delays, so the session reads the file unnamed
+read_spef [input_file SPEF_$upper]
+set missing [unannotated_nets]
 if {$missing eq "-1"} {
   puts "clock trees: no annotation summary for the $corner parasitics"
   exit 2

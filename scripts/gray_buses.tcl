@@ -84,7 +84,9 @@ proc unannotated_nets {spef_name} {
 set failures 0
 foreach corner $corners {
   set upper [string toupper $corner]
+  # A named set is only counted, never used for delays, so the file is read once more for the corner itself
   read_spef -name $corner -corner $corner [input_file SPEF_$upper]
+  read_spef -corner $corner [input_file SPEF_$upper]
   set missing [unannotated_nets $corner]
   if {$missing eq "-1"} {
     puts "gray buses: no annotation summary for the $corner parasitics"
