@@ -174,7 +174,7 @@ The macro rows block M1 to M4 only, so M2 in the band and M6 over the macros rem
 Fences
 ------
 
-Every fence is an exclusive region (``odb::dbRegion_create`` with a group of its cells). A fence is sized for its members at 55% density, counting each plain flop at the size of its scan twin. Cells that feed only members (enable decode, reset gating) join the fence too.
+Every fence is an exclusive region (``odb::dbRegion_create`` with a group of its cells). An elastic buffer fence is sized for its members at 55% density, counting each plain flop at the size of its scan twin. A ring fence is sized at 40%, because both the input and the output of every ring flop cross the fence, so its pins rather than its area set the size. At 55% the stage 2 fence was 23.2 wide, and the wires from stage 1 found no way in from the east or the north: the router took them over row A on M6 and M7 and back in from the south, up to 200 long for a 14 span, and 39 pins broke the slew limit at the slow corner (run r07). Cells that feed only members (enable decode, reset gating) join the fence too.
 
 .. list-table:: Fences
    :header-rows: 1
@@ -186,11 +186,11 @@ Every fence is an exclusive region (``odb::dbRegion_create`` with a group of its
    * - ``ring_stage1``
      - ``u_ring`` cells named ``ring_s1_*`` or under ``u_stage1``
      - east edge, inside the band (1.08 off each row)
-     - 20.7 x 18.48
+     - 28.5 x 18.48
    * - ``ring_stage2``
      - ``ring_s2_*`` or under ``u_stage2``
      - west edge, inside the band
-     - 23.2 x 18.48
+     - 31.9 x 18.48
    * - ``ebuf0_write`` .. ``ebuf3_write``
      - every cell clocked from ``clk_laneN`` (storage, write pointer, read-pointer and reset synchronizers)
      - south edge, under the lane's pins

@@ -70,7 +70,6 @@ export SETUP_SLACK_MARGIN = 0
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/pre_grt.tcl
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the drop analysis of the report

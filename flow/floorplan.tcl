@@ -1,5 +1,5 @@
 # Hooks are sourced inside a procedure, so the names that procedures share are global
-global block dbu scan_growth fence_utilization
+global block dbu scan_growth
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -243,8 +243,7 @@ proc make_fence {name members lx ly ux uy} {
 
 # Scan flops are wider than the plain ones, so fences are sized for the scan twin
 set scan_growth [expr {1.35 / 1.08}]
-set fence_utilization 0.55
-proc fence_area {members} {
+proc fence_area {members utilization} {
   set area 0.0
   foreach name [dict keys $members] {
     set inst [$::block findInst $name]
@@ -253,10 +252,13 @@ proc fence_area {members} {
     if {[regexp {^DFFHQN} [$master getName]]} { set cell [expr {$cell * $::scan_growth}] }
     set area [expr {$area + $cell}]
   }
-  return [expr {$area / $::fence_utilization}]
+  return [expr {$area / $utilization}]
 }
 
 # Ring stage 1 at the east edge and stage 2 at the west edge, inside the band
+# Every ring flop has its input and its output crossing the fence, so the ring fences are sized
+# for their pins at 40%. At 55% the wires into stage 2 detoured over row A and broke the slew limit.
+set ring_fence_utilization 0.40
 set fence_ly [expr {$band_ly + $halo}]
 set fence_uy [expr {$band_uy - $halo}]
 foreach stage {1 2} {
@@ -267,7 +269,7 @@ foreach stage {1 2} {
     }
   }
   absorb_drivers members
-  set width [expr {int(ceil([fence_area $members] / ($fence_uy - $fence_ly) / $site_width)) * $site_width}]
+  set width [expr {int(ceil([fence_area $members $ring_fence_utilization] / ($fence_uy - $fence_ly) / $site_width)) * $site_width}]
   if {$stage == 1} {
     make_fence ring_stage1 $members [expr {$core_ux - $width}] $fence_ly $core_ux $fence_uy
   } else {
@@ -285,6 +287,7 @@ foreach inst [$block getInsts] {
     dict set lane_members $lane [$inst getName] 1
   }
 }
+set ebuf_fence_utilization 0.55
 set deskew_width [um 30.24]
 set fence_gap [um 4.32]
 set lane_pin_pitch [um 0.192]
@@ -295,7 +298,7 @@ foreach lane {1 0 2 3} {
   if {![dict exists $lane_members $lane]} { error "no registers on clk_lane$lane" }
   set members [dict get $lane_members $lane]
   absorb_drivers members
-  set width [expr {int(ceil([fence_area $members] / $ebuf_height / $site_width)) * $site_width}]
+  set width [expr {int(ceil([fence_area $members $ebuf_fence_utilization] / $ebuf_height / $site_width)) * $site_width}]
   set lane_pins [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] { $bterm getName }] "^(lane|clk_lane|rst_lane)$lane"]]
   set width [expr {max($width, int(ceil($lane_pins * $lane_pin_pitch / $site_width)) * $site_width)}]
   if {$lane < 2} {
