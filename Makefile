@@ -9,7 +9,9 @@ OPEN_GROUPS ?= 24
 
 RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 BENCH := $(wildcard tb/*.sv tb/macros/*.v)
-FLOW_FILES := flow/config.mk $(wildcard flow/*.tcl)
+# The views and picture scripts read the finished layout and are no input to it
+VIEW_FILES := flow/views.tcl flow/layout_picture.tcl
+FLOW_FILES := flow/config.mk $(filter-out $(VIEW_FILES),$(wildcard flow/*.tcl))
 
 include tools/tools.mk
 
@@ -21,7 +23,7 @@ ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/pimseq/base
 ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS)
 
-.PHONY: all synth floorplan place cts route finish views check-place equiv early sim model signoff ci clean tools-check FORCE
+.PHONY: all synth floorplan place cts route finish views picture check-place equiv early sim model signoff ci clean tools-check FORCE
 all: views check-place equiv early sim
 
 # CONTENT KEYS
@@ -41,7 +43,7 @@ $(eval $(call content_key,place,$(KEYS)/floorplan.key,))
 $(eval $(call content_key,cts,$(KEYS)/place.key,))
 $(eval $(call content_key,route,$(KEYS)/cts.key,))
 $(eval $(call content_key,finish,$(KEYS)/route.key,))
-$(eval $(call content_key,views,$(KEYS)/finish.key constraints/shift.sdc,))
+$(eval $(call content_key,views,$(KEYS)/finish.key constraints/shift.sdc $(VIEW_FILES),))
 $(eval $(call content_key,equiv,$(KEYS)/place.key $(EQUIV_INPUTS),$(EQUIV_VERSION)))
 $(eval $(call content_key,early,$(KEYS)/place.key signoff/pimseq.toml signoff/pimseq.limits.toml constraints/shift.sdc,))
 $(eval $(call content_key,sim,$(RTL) $(BENCH) design.json,))
@@ -115,6 +117,12 @@ $(BUILD)/views/done: $(KEYS)/views.key $(BUILD)/flow/finish.done
 	  > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
 	touch $@
 
+# The README's picture, written from the finished layout at a smaller width
+picture: $(BUILD)/views/done
+	env PICTURE_LEFS="$(LEF_FILES)" PICTURE_DEF=$(ORFS_RESULTS)/6_final.def PICTURE_OUT=doc/layout.png PICTURE_WIDTH=800 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/layout_picture.tcl \
+	  > $(BUILD)/views/picture_doc.log 2>&1 || { tail -20 $(BUILD)/views/picture_doc.log; exit 1; }
+
 # PLACEMENT CHECK
 # Unconstrained endpoints, names that match nothing, illegal macros and open supplies all fail
 # Each mode is checked in a session of its own, and func also reports its slack at the slow corner
@@ -153,7 +161,8 @@ $(BUILD)/sim/done: $(KEYS)/sim.key
 	while read -r run; do \
 	  name=$$(echo "$${run:-default}" | tr -c 'A-Za-z0-9=_\n' '_'); \
 	  $(@D)/obj/Vpimseq_tb $$run +period_ns=1.25 > $(@D)/$$name.log 2>&1 || true; \
-	  tail -1 $(@D)/$$name.log | grep -qx 'BENCH PASS' || { echo "sim $$name failed"; tail -20 $(@D)/$$name.log; exit 1; }; \
+	  { grep -qx 'BENCH PASS' $(@D)/$$name.log && ! grep -q '^BENCH FAIL' $(@D)/$$name.log; } \
+	    || { echo "sim $$name failed"; tail -20 $(@D)/$$name.log; exit 1; }; \
 	  echo "sim $$name: BENCH PASS"; \
 	done < $(@D)/runs.txt
 	touch $@
