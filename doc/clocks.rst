@@ -78,7 +78,7 @@ The functional constraints cut hold from the reset pins, while shift mode times 
 Results
 -------
 
-.. list-table:: Clock trees after routing, from the flow's extracted parasitics (ps)
+.. list-table:: Clock trees after routing, from the flow's extracted parasitics, run r08 (ps)
    :header-rows: 1
 
    * - Tree
@@ -87,34 +87,36 @@ Results
      - Fast insertion
      - Fast skew
    * - ``clk_core`` with SRAMs
-     - 320
-     - 74
-     - 196
-     - 50
+     - 291
+     - 57
+     - 178
+     - 34
    * - ``clk_lane0``
-     - 208
-     - 19
-     - 115
-     - 12
+     - 174
+     - 23
+     - 97
+     - 11
    * - ``clk_lane1``
-     - 216
-     - 20
-     - 120
-     - 14
+     - 174
+     - 19
+     - 97
+     - 10
    * - ``clk_lane2``
-     - 215
-     - 24
-     - 120
-     - 17
-   * - ``clk_lane3``
-     - 206
+     - 175
      - 27
-     - 116
+     - 98
+     - 14
+   * - ``clk_lane3``
+     - 177
+     - 28
+     - 100
      - 14
    * - ``clk_csr``
-     - 157
+     - 104
      - 3
-     - 90
-     - 6
+     - 61
+     - 4
 
-The SRAMs arrive up to 24 ps (slow) and 17 ps (fast) before the earliest register, which takes most of the core tree's remaining skew margin. Repair after the tree added 4,497 hold buffers and repair on the global routes 1,726, 6,223 in all, against 11,003 after the tree alone in the first run.
+The SRAMs arrive up to 19 ps (slow) and 5 ps (fast) before the earliest register, and the core tree's skew of 57 ps includes them. Repair after the tree added 4,618 hold buffers and repair on the global routes 1,730, 6,348 in all, against 11,003 after the tree alone in the first run. The sign-off command's port skew at the port registers was at most 16.1 ps against 62.5 ps.
+
+Until run r07 our clock tree script read the parasitics under a name of their own, which it counted but never timed with, so the figures that it gave for run r03 (49 ps of skew and 196 ps of insertion at SS) were without wire delay.

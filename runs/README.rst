@@ -69,3 +69,24 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - 0
      - 0
      - 60.4%
+   * - `r07 <r07_ring_fences.rst>`_
+     - scan input buffers; trials on the ring fence size and placement density
+     - slack and electrical sign-off
+     - +137.3
+     - 0
+     - +4.6
+     - 4,406 tracks over adjusted capacity, all with free tracks
+     - 0
+     - 60.8%
+   * - `r08 <r08_signoff_pass.rst>`_
+     - ring fences sized at 40%, routing strip hook removed; ``make signoff`` at commit 3ea76a0
+     - whole sign-off, both modes: SIGNOFF PASS
+     - +119.6
+     - 0
+     - +3.4 func FF
+     - 387 tracks over adjusted capacity, all with free tracks
+     - 0 (drc and lvs pass)
+     - die 34,351 um2, 60.9%
+
+``signoff.csv`` holds the figures that r08 recorded (``signoff run --record``); the sign-off command writes it, and its ``record`` check compares later runs against it.
+

@@ -1,0 +1,55 @@
+r08: whole sign-off of the frozen RTL
+=====================================
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit 3ea76a0 rebuilt the slice from an empty build folder to GDS (eight threads, under five minutes to GDS) and ran the sign-off command in both modes, the equivalence check, the bench and the project's own checks. The sign-off command passed every check that applies::
+
+  PASS  slack        36 of 36 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  clocks       40 of 40 items passed
+  PASS  crossings    10 of 10 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  mutants      2 of 2 items passed
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS pimseq: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Main items
+   :header-rows: 1
+
+   * - Item
+     - Result
+     - Path or place
+   * - Setup, func, SS
+     - +119.6 ps
+     - ``u_ingress.pc0_bank[3]`` to ``u_packer0.slot_valid[21]``
+   * - Hold, func, FF
+     - +3.4 ps
+     - ``req_data[29]`` to ``u_ingress.in_data[29]``
+   * - Hold, func and shift, SS
+     - +21.0 ps
+     - ``lane1_data[83]`` to ``u_ebuf1.g_entry[2].entry_q[83]``
+   * - Slew, SS
+     - 0 pins over, worst 0.256 ns against 0.32 ns
+     - ``rebuffer6354/A``
+   * - Port skew, func, SS
+     - at most 16.1 ps against 62.5 ps
+     - ``clk_lane3``
+   * - Static IR drop
+     - 1.45% VDD, 1.33% VSS
+     - at ``u_opstore0.g_sram[1]``
+   * - Power, test=workload, TT
+     - 68.9 mW
+     -
+   * - Coverage
+     - 100% of 561 lines and 194 branches
+     -
+   * - Mutants
+     - 27 of 30 (90%), control 19 of 20 (95%)
+     - survivors 3, 22, 30 and control 96
+
+The project's own checks all passed on the same layout: Gray pointer buses at most 188.0 ps with a 31.9 ps spread (SS), the core tree 57.4 ps of skew and 290.8 ps of insertion (SS) with the SRAM clocks in, the lane trees at most 27.6 ps and 176.9 ps, SLVT 0.1% of instances, five core cycles from lane pins to beat, a pattern through all 16 chains, the four-state reset run and the floorplan check (73,270 items).
+
+The simulation target failed in that run, and only because it read the last line of each log, where Verilator now prints its report after ``BENCH PASS``. All twelve runs passed. The target now looks for ``BENCH PASS`` and for no ``BENCH FAIL`` anywhere in the log, and a run with an unknown test name is rejected.
+
+What the sign-off left out or estimated, in its own notes: DRC ran on 72 of the die's 360 windows, as the command samples them, and 53,742 markers in 14 rules that stock blocks also break were not judged. LVS traced metal and vias to the cells' pins, since ASAP7 has no LVS deck, and extracted no devices. The SRAMs are black boxes in DRC and LVS, and their timing, power and IR figures rest on typical-only views and stated macro powers, so they are estimates. Power comes from activity without cell delays, so glitch power is left out. The shift-mode reset crossing is listed with a reason and not verified.
