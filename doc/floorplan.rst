@@ -385,4 +385,4 @@ The scripts were first developed on a netlist of our own with every port, all tw
 
 A global route of the placed design, before the clock tree and with the flow's layer adjustment of 0.25, finishes with 674 tracks over the adjusted capacity on 499 gcell edges, all with free tracks left. The most crowded edges lie in the ring band at the stage 2 fence, where the 577 wires from stage 1 and the 577 wires to the west pins cross the same cut, and at the mouths of the pair channels. With an adjustment of 0.5 the router refuses the stage 2 fence (1,707 nets against 1,250 tracks), so the band at the fences is the first place to widen if routing fails there. The fences were widened instead (run r07): with the ring fences at 40% the routed block's global route ends 387 tracks over the adjusted capacity, all with free tracks left, and detailed routing ends with no violations (run r08).
 
-The sign-off IR check on the routed block (run r08) reads 1.45% on VDD and 1.33% on VSS, worst over ``u_opstore0.g_sram[1]``, close to the estimate above. It also rests on the stated SRAM powers.
+The sign-off IR check on the routed block (run r08) reads 1.45% on VDD and 1.33% on VSS, worst over ``u_opstore0.g_sram[1]``, above the estimate of about 1% but within the 2% limit. It also rests on the stated SRAM powers.
