@@ -53,3 +53,11 @@ The project's own checks all passed on the same layout: Gray pointer buses at mo
 The simulation target failed in that run, and only because it read the last line of each log, where Verilator now prints its report after ``BENCH PASS``. All twelve runs passed. The target now looks for ``BENCH PASS`` and for no ``BENCH FAIL`` anywhere in the log, and a run with an unknown test name is rejected.
 
 What the sign-off left out or estimated, in its own notes: DRC ran on 72 of the die's 360 windows, as the command samples them, and 53,742 markers in 14 rules that stock blocks also break were not judged. LVS traced metal and vias to the cells' pins, since ASAP7 has no LVS deck, and extracted no devices. The SRAMs are black boxes in DRC and LVS, and their timing, power and IR figures rest on typical-only views and stated macro powers, so they are estimates. Power comes from activity without cell delays, so glitch power is left out. The shift-mode reset crossing is listed with a reason and not verified.
+
+Surviving mutants
+-----------------
+
+- Mutant 3 (``batch_stage``, descriptor 1 takes descriptor 0 as ahead unless it is READY, in place of unless it is EMPTY) cannot reach the ports. The two differ only while descriptor 0 is READY and unstarted and descriptor 1 is filling. Nothing reads the operand SRAMs of that PC from two cycles before that until two cycles after, the group's writes are all queued two cycles before it, and a holding queue of at most four entries drains in four free cycles, so every operand of descriptor 1 is committed by the time the unmutated stage would also call it ready. Descriptor 1 cannot start until descriptor 0's command is decided, at least four cycles later. A run of the bench's twelve runs and about 140 further directed runs (worst-SRAM pattern, small groups closing in 1 to 4 cycles, dripping and withheld response credits) against a mutated copy gave port traces equal to the unmutated design's.
+- Mutant 22 (``row_packer``, ``fire`` stuck at 1 in the tail-slot load) showed no difference at the ports in any run we could write, and we have no argument either way.
+- Mutant 30 (``issue_seq``, a return slot marked for every command) differs only at a read latency of 30 or 31, outside the field's legal 6 to 24.
+- Control mutant 96 (``operand_store``, one committed-tail bit inverted) survives with the control set at 95%.
