@@ -59,5 +59,5 @@ Surviving mutants
 
 - Mutant 3 (``batch_stage``, descriptor 1 takes descriptor 0 as ahead unless it is READY, in place of unless it is EMPTY) cannot reach the ports. The two differ only while descriptor 0 is READY and unstarted and descriptor 1 is filling. Nothing reads the operand SRAMs of that PC from two cycles before that until two cycles after, the group's writes are all queued two cycles before it, and a holding queue of at most four entries drains in four free cycles, so every operand of descriptor 1 is committed by the time the unmutated stage would also call it ready. Descriptor 1 cannot start until descriptor 0's command is decided, at least four cycles later. A run of the bench's twelve runs and about 140 further directed runs (worst-SRAM pattern, small groups closing in 1 to 4 cycles, dripping and withheld response credits) against a mutated copy gave port traces equal to the unmutated design's.
 - Mutant 22 (``row_packer``, ``fire`` stuck at 1 in the tail-slot load) showed no difference at the ports in any run we could write, and we have no argument either way.
-- Mutant 30 (``issue_seq``, a return slot marked for every command) differs only at a read latency of 30 or 31, outside the field's legal 6 to 24.
-- Control mutant 96 (``operand_store``, one committed-tail bit inverted) survives with the control set at 95%.
+- Mutant 30 (``issue_seq``, one place of the return map marked in every cycle, command or not) differs only where that place is a return place, at a read latency of 30 or 31, outside the field's legal 6 to 24.
+- Control mutant 96 (``operand_store``, bit 3 of one bank's committed tail in PC1 inverted) survives, and we have not found why. It is a weakness of the bench until a run catches it or an argument shows it unreachable.
