@@ -13,6 +13,8 @@ BENCH := $(wildcard tb/*.sv tb/macros/*.v)
 VIEW_FILES := flow/views.tcl flow/layout_picture.tcl
 FLOW_FILES := flow/config.mk $(filter-out $(VIEW_FILES),$(wildcard flow/*.tcl))
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 
 # ORFS
