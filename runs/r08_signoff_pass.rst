@@ -60,4 +60,4 @@ Surviving mutants
 - Mutant 3 (``batch_stage``, descriptor 1 takes descriptor 0 as ahead unless it is READY, in place of unless it is EMPTY) cannot reach the ports. The two differ only while descriptor 0 is READY and unstarted and descriptor 1 is filling. Nothing reads the operand SRAMs of that PC from two cycles before that until two cycles after, the group's writes are all queued two cycles before it, and a holding queue of at most four entries drains in four free cycles, so every operand of descriptor 1 is committed by the time the unmutated stage would also call it ready. Descriptor 1 cannot start until descriptor 0's command is decided, at least four cycles later. A run of the bench's twelve runs and about 140 further directed runs (worst-SRAM pattern, small groups closing in 1 to 4 cycles, dripping and withheld response credits) against a mutated copy gave port traces equal to the unmutated design's.
 - Mutant 22 (``row_packer``, ``fire`` stuck at 1 in the tail-slot load) showed no difference at the ports in any run we could write, and we have no argument either way.
 - Mutant 30 (``issue_seq``, one place of the return map marked in every cycle, command or not) differs only where that place is a return place, at a read latency of 30 or 31, outside the field's legal 6 to 24.
-- Control mutant 96 (``operand_store``, bit 3 of one bank's committed tail in PC1 inverted) survives, and we have not found why. It is a weakness of the bench until a run catches it or an argument shows it unreachable.
+- Control mutant 96 (``operand_store``, bit 3 of PC1 bank 14's committed tail inverted) changes timing only. In the mutated netlist the inverted bit also feeds the counter's incrementer, so the count that the batch stage reads toggles by 8 every cycle and bank 14 looks committed within a cycle. A stale operand read would need one SRAM read for five cycles in a row, while the sequencer reads one SRAM at most four cycles in a row and leaves at least three idle cycles between batches, so the holding queue (four entries) always drains first. Against a copy of the mutant the port traces matched the unmutated design's except that some PC1 beats and commands came a few cycles later, with the same data and order. A fault that inverts only the counter's output does deadlock, and ``test=full`` catches it. The bank-depth fills added to ``test=full`` after this run (depths 1 to 32 on every bank, exactly 21 batches per PC before the slots run out) catch that fault as well, and also pass the mutant.
