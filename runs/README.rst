@@ -87,6 +87,15 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - 387 tracks over adjusted capacity, all with free tracks
      - 0 (drc and lvs pass)
      - die 34,351 um2, 60.9%
+   * - `r09 <r09_signoff_rerun.rst>`_
+     - bench with queue-depth fills (commit 9c3c036) on r08's layout
+     - whole sign-off, both modes: SIGNOFF PASS, record check passed
+     - +119.6
+     - 0
+     - +3.4 func FF
+     - as r08
+     - 0 (drc and lvs pass)
+     - as r08
 
 ``signoff.csv`` holds the figures that r08 recorded (``signoff run --record``); the sign-off command writes it, and its ``record`` check compares later runs against it.
 
