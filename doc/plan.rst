@@ -446,6 +446,8 @@ Sizes and budgets
      - 24, the value within the legal 8 to 24 that comes nearest 50,000 instances (see below)
    * - Synthesized cells
      - 43,897 at 24 open groups (41,250 at 16), the corrected planned size
+   * - Cell ceiling
+     - 100,000 cells in the limits, twice the 50,000-instance estimate, because synthesis settings alone can move a count by half; the size check holds the synthesized netlist to 1.5 times it
    * - Macro area
      - 8 x 16.72 x 42.0 + 2 x 8.36 x 42.0 + 2 x 33.25 x 46.8 = 9,430 um2
    * - Flip-flops
