@@ -1,7 +1,7 @@
 PIMSEQ design review
 ====================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary traffic, limits, errors and mode changes, and the budgets recomputed. Each row below is a fault shown by its failing case, with the fix now in the plan and what covers it. No requirement was eased. Rows DR-17 to DR-20 came from the same kind of reading while the specification was written, and changed it.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary traffic, limits, errors and mode changes, and the budgets recomputed. Each row below is a fault shown by its failing case, with the fix now in the plan and what covers it. No requirement was eased. Rows DR-17 to DR-20 came from the same kind of reading while the specification was written, and changed it. DR-21 came from the review of the closure margins after the RTL freeze.
 
 The test column names runs of the testbench (``test=NAME``), checks of the sign-off command by name, and the project's checks.
 
@@ -114,3 +114,8 @@ The test column names runs of the testbench (``test=NAME``), checks of the sign-
      - moderate
      - The ``clk_csr`` side drops its internal request when it sees the core acknowledge and captures the read data. ``csr_ack`` stays high until ``csr_req`` falls, and a new access starts only after ``csr_req`` has fallen and the core acknowledge is low. The core reset's minimum length covers the capture window.
      - ``test=csr``.
+   * - DR-21
+     - ``TIMING.read_latency`` is five bits wide but legal only from 6 to 24. A write of 0 to 5 or 25 to 31 was taken as it stood, and the data-bus schedule then ran at a latency for which the interface page gave undefined bus timing.
+     - moderate
+     - The register port saturates the field. A read_latency written below 6 is set to 6 and one written above 24 is set to 24, and the register reads back the value set. The interface page states the rule.
+     - ``test=timing_range`` writes every value from 0 to 5 and 25 to 31 over the register port, checks each read-back and runs traffic after each write, while the PHY model checks the bus at the saturated latency.

@@ -292,7 +292,7 @@ A core reset during an access never gives a second acknowledge. A write acknowle
    * - ``0x004``
      - ``TIMING``
      - read, write
-     - ``[4:0]`` read_latency (12), legal 6 to 24; ``[9:8]`` t_rtw (1); ``[13:12]`` t_wtr (1). Other bits read 0.
+     - ``[4:0]`` read_latency (12), 6 to 24; ``[9:8]`` t_rtw (1); ``[13:12]`` t_wtr (1). Other bits read 0.
    * - ``0x008``
      - ``PACK``
      - read, write
@@ -306,7 +306,7 @@ A core reset during an access never gives a second acknowledge. A write acknowle
      - read
      - Read 0; writes are ignored.
 
-``TIMING`` must be written only while no batch is outstanding (after reset, before the first request), and only with legal values; other values give undefined bus timing. ``PACK`` may be written at any time and takes effect within 2 cycles of the acknowledge. close_timeout and idle_close must not both be 0, because the last open group would then never close.
+``TIMING`` must be written only while no batch is outstanding (after reset, before the first request). A read_latency written below 6 is set to 6, and one written above 24 is set to 24. The field reads back the value set, and the data bus follows it. ``PACK`` may be written at any time and takes effect within 2 cycles of the acknowledge. close_timeout and idle_close must not both be 0, because the last open group would then never close.
 
 Test ports
 ----------

@@ -179,13 +179,20 @@ module csr_port (
   end
 
   // REGISTER FILE
+  // A read latency written outside 6 to 24 saturates at the nearer limit
+  logic [4:0] latency_written;
+
+  assign latency_written = core_wdata[4:0] < 5'd6  ? 5'd6
+                         : core_wdata[4:0] > 5'd24 ? 5'd24
+                         : core_wdata[4:0];
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       read_latency <= 5'd12;
       t_rtw        <= 2'd1;
       t_wtr        <= 2'd1;
     end else if (write_access && core_addr == ADDR_TIMING) begin
-      read_latency <= core_wdata[4:0];
+      read_latency <= latency_written;
       t_rtw        <= core_wdata[9:8];
       t_wtr        <= core_wdata[13:12];
     end
