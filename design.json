@@ -112,7 +112,7 @@
       "+test=full +seed=1",
       "+test=credit_skew +seed=1",
       "+test=ring +seed=1",
-      "+test=csr,timing_range +seed=1",
+      "+test=csr +then=timing_range +seed=1",
       "+test=gray +seed=1",
       "+test=single_pc +seed=1"
     ],

@@ -118,4 +118,4 @@ The test column names runs of the testbench (``test=NAME``), checks of the sign-
      - ``TIMING.read_latency`` is five bits wide but legal only from 6 to 24. A write of 0 to 5 or 25 to 31 was taken as it stood, and the data-bus schedule then ran at a latency for which the interface page gave undefined bus timing.
      - moderate
      - The register port saturates the field. A read_latency written below 6 is set to 6 and one written above 24 is set to 24, and the register reads back the value set. The interface page states the rule.
-     - ``test=timing_range`` writes every value from 0 to 5 and 25 to 31 over the register port, checks each read-back and runs traffic after each write, while the PHY model checks the bus at the saturated latency.
+     - ``test=timing_range``, run after ``test=csr`` in one bench run, writes every value from 0 to 5 and 25 to 31 over the register port, checks each read-back and runs traffic after each write, while the PHY model checks the bus at the saturated latency.
