@@ -90,33 +90,50 @@ $(BUILD)/flow/finish.done: $(KEYS)/finish.key $(BUILD)/flow/route.done
 	touch $@
 
 # HAND-OFF VIEWS
-# Each corner's timing view is written in a session of its own, so the fast view keeps fast arcs
+# Each timing view is written in a layout session of its own with one corner loaded, so the fast
+# view keeps fast arcs
 VIEW_LIBERTY_slow = $(CELL_LIBERTY) $(MACRO_LIBERTY)
 VIEW_LIBERTY_fast = $(subst _SS_,_FF_,$(CELL_LIBERTY)) $(MACRO_LIBERTY)
+VIEW_RC_slow := max
+VIEW_RC_fast := min
+VIEW_MODES := func shift
+VIEW_CORNERS := slow fast
+VIEW_TOP_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk)
 
-# $(1) corner, $(2) further settings
+# The flow's own switches in the constraints are unset, so the views read them as sign-off does
+# $(1) mode, $(2) corner, $(3) further settings
 define write_view
-	env VIEW_LIBERTY="$(VIEW_LIBERTY_$(1))" VIEW_DB=$(ORFS_RESULTS)/6_final.odb VIEW_SDC=$(@D)/func_views.sdc \
-	  VIEW_SPEF=$(ORFS_RESULTS)/6_final.spef VIEW_OUT=$(@D)/pimseq_$(1).lib $(2) \
-	  $(LAYOUT_EXE) -no_splash -threads $(THREADS) -exit flow/views.tcl > $(@D)/$(1).log 2>&1 \
-	  || { tail -20 $(@D)/$(1).log; exit 1; }
-	grep -q '^ *cell *( *"pimseq" *)' $(@D)/pimseq_$(1).lib
+	env -u PIMSEQ_SCAN_EN_FREE -u PIMSEQ_PORT_HOLD_MARGIN VIEW_LIBERTY="$(VIEW_LIBERTY_$(2))" VIEW_DB=$(ORFS_RESULTS)/6_final.odb \
+	  VIEW_SDC=$(@D)/work/$(1).sdc VIEW_SPEF=$(@D)/pimseq_$(VIEW_RC_$(2)).spef \
+	  VIEW_LIBRARY=pimseq_$(1)_$(2) VIEW_OUT=$(@D)/pimseq_$(1)_$(2).lib $(3) \
+	  $(LAYOUT_EXE) -no_splash -threads $(THREADS) -exit flow/views.tcl > $(@D)/work/$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(@D)/work/$(1)_$(2).log; exit 1; }
+	grep -q '^ *cell *( *"pimseq" *)' $(@D)/pimseq_$(1)_$(2).lib
 endef
 
+# Hand-off constraints are the signed-off files. The timing views are written from copies without
+# set_driving_cell, and from the one extraction that ASAP7's single rule set gives for both RC corners.
 views: $(BUILD)/views/done
 $(BUILD)/views/done: $(KEYS)/views.key $(BUILD)/flow/finish.done
-	rm -rf $(@D) && mkdir -p $(@D)
+	rm -rf $(@D) && mkdir -p $(@D)/work
 	ls $(VIEW_LIBERTY_fast) > /dev/null
-	sed '/^set_driving_cell/d' constraints/func.sdc > $(@D)/func_views.sdc
-	$(call write_view,slow,VIEW_LEF=$(@D)/pimseq.lef)
-	$(call write_view,fast,)
+	test -n "$(VIEW_TOP_LAYER)"
+	for mode in $(VIEW_MODES); do \
+	  cp constraints/$$mode.sdc $(@D)/pimseq_$$mode.sdc; \
+	  sed '/^\s*set_driving_cell/d' constraints/$$mode.sdc > $(@D)/work/$$mode.sdc; \
+	  if grep -n set_driving_cell $(@D)/work/$$mode.sdc; then exit 1; fi; \
+	done
+	cp $(ORFS_RESULTS)/6_final.spef $(@D)/pimseq_max.spef
+	cp $(ORFS_RESULTS)/6_final.spef $(@D)/pimseq_min.spef
+	$(call write_view,func,slow,VIEW_LEF=$(@D)/pimseq.lef VIEW_TOP_LAYER=$(VIEW_TOP_LAYER))
+	$(call write_view,func,fast,)
+	$(call write_view,shift,slow,)
+	$(call write_view,shift,fast,)
 	cp $(ORFS_RESULTS)/6_final.gds $(@D)/pimseq.gds
 	cp $(ORFS_RESULTS)/6_final.v $(@D)/pimseq.v
-	cp $(ORFS_RESULTS)/6_final.spef $(@D)/pimseq.spef
-	cp constraints/func.sdc constraints/shift.sdc $(@D)/
 	env PICTURE_LEFS="$(LEF_FILES)" PICTURE_DEF=$(ORFS_RESULTS)/6_final.def PICTURE_OUT=$(@D)/layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/layout_picture.tcl \
-	  > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; exit 1; }
+	  > $(@D)/work/picture.log 2>&1 || { tail -20 $(@D)/work/picture.log; exit 1; }
 	touch $@
 
 # The README's picture, written from the finished layout at a smaller width
