@@ -99,6 +99,7 @@ VIEW_RC_fast := min
 VIEW_MODES := func shift
 VIEW_CORNERS := slow fast
 VIEW_TOP_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/config.mk)
+ABSTRACT_FILES := pimseq.lef $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),pimseq_$(mode)_$(corner).lib))
 
 # The flow's own switches in the constraints are unset, so the views read them as sign-off does
 # $(1) mode, $(2) corner, $(3) further settings
@@ -135,6 +136,11 @@ $(BUILD)/views/done: $(KEYS)/views.key $(BUILD)/flow/finish.done
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/layout_picture.tcl \
 	  > $(@D)/work/picture.log 2>&1 || { tail -20 $(@D)/work/picture.log; exit 1; }
 	touch $@
+
+# The committed abstract under views/ is the last build's LEF and timing views
+.PHONY: abstract
+abstract: $(BUILD)/views/done
+	cp $(addprefix $(BUILD)/views/,$(ABSTRACT_FILES)) views/
 
 # The README's picture, written from the finished layout at a smaller width
 picture: $(BUILD)/views/done

@@ -101,3 +101,25 @@ reason = "reserved response bits, always zero"
 what = "constant_output"
 names = ["rsp_data[49]"]
 reason = "high bit of the response status, which has only the values 0 and 1"
+
+# HAND-OFF VIEWS
+# The committed abstract is the one that make abstract copies from the build's views
+[[rebuilt]]
+committed = "views/pimseq.lef"
+built = "$build/views/pimseq.lef"
+
+[[rebuilt]]
+committed = "views/pimseq_func_slow.lib"
+built = "$build/views/pimseq_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/pimseq_func_fast.lib"
+built = "$build/views/pimseq_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/pimseq_shift_slow.lib"
+built = "$build/views/pimseq_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/pimseq_shift_fast.lib"
+built = "$build/views/pimseq_shift_fast.lib"
