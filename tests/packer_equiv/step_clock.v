@@ -1,0 +1,11 @@
+// Clock that toggles at every step of the solver.
+module step_clock (
+  output reg clk
+);
+
+  initial clk = 1'b0;
+
+  always @($global_clock)
+    clk <= !clk;
+
+endmodule
