@@ -210,6 +210,7 @@ signoff:
 	  $(MAKE) BUILD=$(BUILD) sim || status=1; \
 	  signoff run signoff/pimseq.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) -k BUILD=$(BUILD) own-checks || status=1; \
+	  $(MAKE) BUILD=$(BUILD) accept-abstract || status=1; \
 	  python3 tests/check_floorplan.py --def $(ORFS_RESULTS)/6_final.def --config flow/config.mk \
 	    --outline $(ORFS_REPORTS)/floorplan_outline.txt --chains $(ORFS_RESULTS)/scan_chains.tsv || status=1; \
 	  exit $$status

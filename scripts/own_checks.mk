@@ -108,3 +108,38 @@ $(READPATH_LOG): $(filter-out $(ASAP7_DIR)/%,$(READPATH_FILES))
 	  > $(@D)/readpath_build.log 2>&1 || { tail -20 $(@D)/readpath_build.log; exit 1; }
 	$(@D)/obj/Vreadpath_tb > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
 	mv $@.tmp $@
+
+# ABSTRACT ACCEPTANCE
+# Any input can be set on make's command line, for instance one view in place of another
+# (ABSTRACT_LIB_func_fast=...).
+ABSTRACT_DIR ?= $(BUILD)/views
+ABSTRACT_LEF ?= $(ABSTRACT_DIR)/pimseq.lef
+ABSTRACT_SDC_func ?= $(ABSTRACT_DIR)/pimseq_func.sdc
+ABSTRACT_SDC_shift ?= $(ABSTRACT_DIR)/pimseq_shift.sdc
+$(foreach mode,func shift,$(foreach corner,slow fast,\
+  $(eval ABSTRACT_LIB_$(mode)_$(corner) ?= $(ABSTRACT_DIR)/pimseq_$(mode)_$(corner).lib)))
+ABSTRACT_SPEF_max ?= $(ABSTRACT_DIR)/pimseq_max.spef
+ABSTRACT_SPEF_min ?= $(ABSTRACT_DIR)/pimseq_min.spef
+CHANNEL_WIRE_PS ?= 50
+RING_BUDGET_PS ?= 600
+VIEW_TOLERANCE_PS ?= 2
+VIEW_TOLERANCE_PCT ?= 2
+
+.PHONY: accept-abstract
+accept-abstract: $(OWN_BUILD)/clock_trees.log
+	$(call own_run,$(OWN_BUILD)/accept_abstract.log,\
+	  python3 scripts/accept_abstract.py --lef $(ABSTRACT_LEF) --tech-lef $(firstword $(LEF_FILES)) \
+	  --config flow/config.mk --top-layer $(VIEW_TOP_LAYER) \
+	  --sdc-func $(ABSTRACT_SDC_func) --sdc-shift $(ABSTRACT_SDC_shift) \
+	  --lib-func-slow $(ABSTRACT_LIB_func_slow) --lib-func-fast $(ABSTRACT_LIB_func_fast) \
+	  --lib-shift-slow $(ABSTRACT_LIB_shift_slow) --lib-shift-fast $(ABSTRACT_LIB_shift_fast) \
+	  --cells-slow "$(LIBERTY_SLOW)" --cells-fast "$(LIBERTY_FAST)" \
+	  --spef-max $(ABSTRACT_SPEF_max) --spef-min $(ABSTRACT_SPEF_min) --db $(ORFS_RESULTS)/6_final.odb \
+	  --clock-trees $(OWN_BUILD)/clock_trees.log --layout-exe $(LAYOUT_EXE) --out $(OWN_BUILD)/accept_abstract \
+	  --threads 4 --channel-ps $(CHANNEL_WIRE_PS) --ring-budget-ps $(RING_BUDGET_PS) \
+	  --tolerance-ps $(VIEW_TOLERANCE_PS) --tolerance-pct $(VIEW_TOLERANCE_PCT))
+
+# The clock-tree figures are taken from the check's own log, which is made again only when the
+# layout is newer. A failing tree still leaves its figures in the log.
+$(OWN_BUILD)/clock_trees.log: $(FINAL_DEF)
+	-$(MAKE) --no-print-directory clock-trees
