@@ -142,10 +142,10 @@ $(BUILD)/views/done: $(KEYS)/views.key $(BUILD)/flow/finish.done
 abstract: $(BUILD)/views/done
 	cp $(addprefix $(BUILD)/views/,$(ABSTRACT_FILES)) views/
 
-# The README's picture, written from the finished layout at a smaller width
+# The README's picture: placement without wires, cells coloured by unit, fences, macros and pin groups
 picture: $(BUILD)/views/done
 	env PICTURE_LEFS="$(LEF_FILES)" PICTURE_DEF=$(ORFS_RESULTS)/6_final.def PICTURE_OUT=doc/layout.png PICTURE_WIDTH=800 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/layout_picture.tcl \
+	  QT_QPA_PLATFORM=offscreen python3 flow/placement_picture.py \
 	  > $(BUILD)/views/picture_doc.log 2>&1 || { tail -20 $(BUILD)/views/picture_doc.log; exit 1; }
 
 # PLACEMENT CHECK
