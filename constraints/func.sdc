@@ -30,36 +30,44 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 
 source /opt/signoff/sdc.tcl
 
+# PORT HOLD MARGIN
+# The flow repairs hold on port paths against a margin of its own on top of the global one, so that
+# they keep the top's share (the plan, section Hold margins). Sign-off reads the plain zero minimum.
+set port_min 0
+if {[info exists ::env(PIMSEQ_PORT_HOLD_MARGIN)]} {
+  set port_min [expr {-$::env(PIMSEQ_PORT_HOLD_MARGIN)}]
+}
+
 # FABRIC LINKS
 set core [at_mean_arrival clk_core]
 set fabric_in [get_ports {req_valid req_data[*] rsp_credit}]
 set fabric_out [get_ports {req_credit rsp_valid rsp_data[*]}]
 set_input_delay {*}$core -max 550 $fabric_in
-set_input_delay {*}$core -min 0 $fabric_in
+set_input_delay {*}$core -min $port_min $fabric_in
 set_output_delay {*}$core -max 500 $fabric_out
-set_output_delay {*}$core -min 0 $fabric_out
+set_output_delay {*}$core -min $port_min $fabric_out
 
 # PHY COMMANDS AND WRITE DATA
 set phy_out [get_ports {phy0_* phy1_*}]
 set_output_delay {*}$core -max 440 $phy_out
-set_output_delay {*}$core -min 0 $phy_out
+set_output_delay {*}$core -min $port_min $phy_out
 
 # RING
 set ring_in [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
 set_input_delay {*}$core -max 600 $ring_in
-set_input_delay {*}$core -min 0 $ring_in
+set_input_delay {*}$core -min $port_min $ring_in
 # The neighbour slice samples ring_in 600 ps after its edge, and about 50 ps of channel wire and
 # 10 ps of uncertainty lie between the two slices, so the launch side keeps 60 ps more than the port budget
 set_output_delay {*}$core -max 660 $ring_out
-set_output_delay {*}$core -min 0 $ring_out
+set_output_delay {*}$core -min $port_min $ring_out
 
 # READ LANES
 foreach lane {0 1 2 3} {
   set lane_in [get_ports "lane${lane}_valid lane${lane}_data\[*\]"]
   set lane_clock [at_mean_arrival clk_lane$lane]
   set_input_delay {*}$lane_clock -max 450 $lane_in
-  set_input_delay {*}$lane_clock -min 0 $lane_in
+  set_input_delay {*}$lane_clock -min $port_min $lane_in
 }
 
 # REGISTER PORT
@@ -67,9 +75,9 @@ set csr [at_mean_arrival clk_csr]
 set csr_in [get_ports {csr_req csr_write csr_addr[*] csr_wdata[*]}]
 set csr_out [get_ports {csr_ack csr_rdata[*]}]
 set_input_delay {*}$csr -max 4000 $csr_in
-set_input_delay {*}$csr -min 0 $csr_in
+set_input_delay {*}$csr -min $port_min $csr_in
 set_output_delay {*}$csr -max 4000 $csr_out
-set_output_delay {*}$csr -min 0 $csr_out
+set_output_delay {*}$csr -min $port_min $csr_out
 
 # SCAN PORTS
 # Chains 0 to 3 shift on the lane clocks, chain 4 on clk_csr and chains 5 to 15 on clk_core
@@ -86,13 +94,21 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   set chain_start [at_mean_arrival $chain_clock]
   set_input_delay {*}$chain_start -max $budget [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$chain_start -min 0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$chain_start -min $port_min [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$chain_start -max $budget [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$chain_start -min 0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$chain_start -min $port_min [get_ports "scan_out\[$chain\]"]
 }
+
+# SCAN ENABLE IN THE FLOW
+# The flow times scan_en as the shift mode does, 2000 ps into a 5 ns shift cycle, which is four core
+# cycles. Functional mode holds scan_en at 0, and the shift mode times the same paths at 5 ns with no
+# exception, so the multicycle exists only in the flow.
 if {[info exists ::env(PIMSEQ_SCAN_EN_FREE)]} {
-  set_input_delay {*}$core -max 500 [get_ports scan_en]
-  set_input_delay {*}$core -min 0 [get_ports scan_en]
+  set_input_delay {*}$core -max 2000 [get_ports scan_en]
+  set_input_delay {*}$core -min $port_min [get_ports scan_en]
+  set_multicycle_path -setup 4 -from [get_ports scan_en]
+  # Hold stays on the launch edge
+  set_multicycle_path -hold 3 -from [get_ports scan_en]
 }
 
 # RESETS
@@ -110,33 +126,35 @@ set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_*}]
 set_false_path -hold -from [get_ports {rst_*}]
 
 # LANE CROSSINGS
+# The bounds end at the synchronizers' D pins, because scan_en and the chains reach the same flops
+# and are timed as ordinary paths
 foreach lane {0 1 2 3} {
   set ebuf u_ebuf$lane
 
   # Gray write pointer into the core, held to the pointer budget
-  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_lane$lane] -to [get_cells $ebuf.u_sync_wr_gray.stage1*]
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_lane$lane] -to [get_pins $ebuf.u_sync_wr_gray.stage1*/D]
   # Asynchronous, so no hold relation
-  set_false_path -hold -from [get_clocks clk_lane$lane] -to [get_cells $ebuf.u_sync_wr_gray.stage1*]
+  set_false_path -hold -from [get_clocks clk_lane$lane] -to [get_pins $ebuf.u_sync_wr_gray.stage1*/D]
 
   # Gray read pointer into the lane, held to the pointer budget
-  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells $ebuf.u_sync_rd_gray.stage1*]
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins $ebuf.u_sync_rd_gray.stage1*/D]
   # Asynchronous, so no hold relation
-  set_false_path -hold -from [get_clocks clk_core] -to [get_cells $ebuf.u_sync_rd_gray.stage1*]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_pins $ebuf.u_sync_rd_gray.stage1*/D]
 
   # Lane-ready level into its core synchronizer
-  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_lane$lane] -to [get_cells $ebuf.u_sync_ready.stage1*]
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_lane$lane] -to [get_pins $ebuf.u_sync_ready.stage1*/D]
   # Asynchronous, so no hold relation
-  set_false_path -hold -from [get_clocks clk_lane$lane] -to [get_cells $ebuf.u_sync_ready.stage1*]
+  set_false_path -hold -from [get_clocks clk_lane$lane] -to [get_pins $ebuf.u_sync_ready.stage1*/D]
 
   # Overflow flag into its core synchronizer
-  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_lane$lane] -to [get_cells $ebuf.u_sync_overflow.stage1*]
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_lane$lane] -to [get_pins $ebuf.u_sync_overflow.stage1*/D]
   # Asynchronous, so no hold relation
-  set_false_path -hold -from [get_clocks clk_lane$lane] -to [get_cells $ebuf.u_sync_overflow.stage1*]
+  set_false_path -hold -from [get_clocks clk_lane$lane] -to [get_pins $ebuf.u_sync_overflow.stage1*/D]
 
   # Overflow-clear toggle into its lane synchronizer
-  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells $ebuf.u_sync_clear.stage1*]
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins $ebuf.u_sync_clear.stage1*/D]
   # Asynchronous, so no hold relation
-  set_false_path -hold -from [get_clocks clk_core] -to [get_cells $ebuf.u_sync_clear.stage1*]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_pins $ebuf.u_sync_clear.stage1*/D]
 
   # Buffer words are read only after the write pointer has passed two core synchronizer stages,
   # so the word path gets the pointer bound and stays well inside that time
@@ -147,14 +165,14 @@ foreach lane {0 1 2 3} {
 
 # REGISTER PORT CROSSINGS
 # Request level into the core synchronizer
-set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_csr] -to [get_cells u_csr.u_request_sync.stage1*]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_csr] -to [get_pins u_csr.u_request_sync.stage1*/D]
 # Asynchronous, so no hold relation
-set_false_path -hold -from [get_clocks clk_csr] -to [get_cells u_csr.u_request_sync.stage1*]
+set_false_path -hold -from [get_clocks clk_csr] -to [get_pins u_csr.u_request_sync.stage1*/D]
 
 # Acknowledge level into the clk_csr synchronizer
-set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells u_csr.u_ack_sync.stage1*]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_csr.u_ack_sync.stage1*/D]
 # Asynchronous, so no hold relation
-set_false_path -hold -from [get_clocks clk_core] -to [get_cells u_csr.u_ack_sync.stage1*]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_csr.u_ack_sync.stage1*/D]
 
 # Access fields are held from before the request rises until it falls, and the core reads them only
 # behind its synchronized request

@@ -8,8 +8,9 @@ set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST PINS
-# Shift selects the scan inputs of every flop and opens every clock gate
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so one set of paths covers shift and the slow capture between shifts. The tester
+# drops it one shift cycle before capture and raises it after, so it is timed as a core input into every
+# SE pin and clock-gate test enable, the other domains included (their shift clocks are the same tester clock).
 # Test mode takes each reset pin straight to its domain, past the synchronizers
 set_case_analysis 1 [get_ports test_mode]
 
@@ -73,33 +74,35 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # LANE CROSSINGS
+# The bounds end at the synchronizers' D pins, because scan_en and the chains reach the same flops
+# and are timed as ordinary paths
 foreach lane {0 1 2 3} {
   set ebuf u_ebuf$lane
 
   # Gray write pointer into the core, held to the pointer budget
-  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_lane$lane] -to [get_cells $ebuf.u_sync_wr_gray.stage1*]
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_lane$lane] -to [get_pins $ebuf.u_sync_wr_gray.stage1*/D]
   # Asynchronous, so no hold relation
-  set_false_path -hold -from [get_clocks clk_lane$lane] -to [get_cells $ebuf.u_sync_wr_gray.stage1*]
+  set_false_path -hold -from [get_clocks clk_lane$lane] -to [get_pins $ebuf.u_sync_wr_gray.stage1*/D]
 
   # Gray read pointer into the lane, held to the pointer budget
-  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells $ebuf.u_sync_rd_gray.stage1*]
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins $ebuf.u_sync_rd_gray.stage1*/D]
   # Asynchronous, so no hold relation
-  set_false_path -hold -from [get_clocks clk_core] -to [get_cells $ebuf.u_sync_rd_gray.stage1*]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_pins $ebuf.u_sync_rd_gray.stage1*/D]
 
   # Lane-ready level into its core synchronizer
-  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_lane$lane] -to [get_cells $ebuf.u_sync_ready.stage1*]
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_lane$lane] -to [get_pins $ebuf.u_sync_ready.stage1*/D]
   # Asynchronous, so no hold relation
-  set_false_path -hold -from [get_clocks clk_lane$lane] -to [get_cells $ebuf.u_sync_ready.stage1*]
+  set_false_path -hold -from [get_clocks clk_lane$lane] -to [get_pins $ebuf.u_sync_ready.stage1*/D]
 
   # Overflow flag into its core synchronizer
-  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_lane$lane] -to [get_cells $ebuf.u_sync_overflow.stage1*]
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_lane$lane] -to [get_pins $ebuf.u_sync_overflow.stage1*/D]
   # Asynchronous, so no hold relation
-  set_false_path -hold -from [get_clocks clk_lane$lane] -to [get_cells $ebuf.u_sync_overflow.stage1*]
+  set_false_path -hold -from [get_clocks clk_lane$lane] -to [get_pins $ebuf.u_sync_overflow.stage1*/D]
 
   # Overflow-clear toggle into its lane synchronizer
-  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells $ebuf.u_sync_clear.stage1*]
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins $ebuf.u_sync_clear.stage1*/D]
   # Asynchronous, so no hold relation
-  set_false_path -hold -from [get_clocks clk_core] -to [get_cells $ebuf.u_sync_clear.stage1*]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_pins $ebuf.u_sync_clear.stage1*/D]
 
   # Buffer words are read only after the write pointer has passed two core synchronizer stages,
   # so the word path gets the pointer bound and stays well inside that time
@@ -110,14 +113,14 @@ foreach lane {0 1 2 3} {
 
 # REGISTER PORT CROSSINGS
 # Request level into the core synchronizer
-set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_csr] -to [get_cells u_csr.u_request_sync.stage1*]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_csr] -to [get_pins u_csr.u_request_sync.stage1*/D]
 # Asynchronous, so no hold relation
-set_false_path -hold -from [get_clocks clk_csr] -to [get_cells u_csr.u_request_sync.stage1*]
+set_false_path -hold -from [get_clocks clk_csr] -to [get_pins u_csr.u_request_sync.stage1*/D]
 
 # Acknowledge level into the clk_csr synchronizer
-set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells u_csr.u_ack_sync.stage1*]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to [get_pins u_csr.u_ack_sync.stage1*/D]
 # Asynchronous, so no hold relation
-set_false_path -hold -from [get_clocks clk_core] -to [get_cells u_csr.u_ack_sync.stage1*]
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins u_csr.u_ack_sync.stage1*/D]
 
 # Access fields are held from before the request rises until it falls, and the core reads them only
 # behind its synchronized request

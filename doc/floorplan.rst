@@ -262,12 +262,14 @@ Pins take the vertical layers M5 and M7 on the north and south edges, and the ho
      - M4, M6
      - 0.031
    * - West
-     - register port, ``clk_csr``, ``rst_csr_n``, ``scan_in[4]``, ``scan_out[4]`` (89)
-     - band top + 4 to core top - 4
+     - register port, ``clk_csr``, ``rst_csr_n``, ``scan_in[4]``, ``scan_out[4]`` (83)
+     - ring fence top + 4 to core top - 4
      - M4, M6
      - 0.45
 
-Ring bit i takes the same track and layer on both edges, so slices abut along the ring.
+Ring bit i takes the same track and layer on both edges, so the channel wire from one slice's ``ring_out`` to the next slice's ``ring_in`` runs straight.
+
+Slices stand 10 apart, east to west. The channel between two slices carries the 577 ring wires straight across on M4 and M6, each about 10 long and 2 fF. It also carries the top's vertical wires to the 83 register-port pins and to ``rst_ring_n``, which take about 4 of M5 tracks at 0.048, so 10 leaves room for the top's straps. The ring path's allowance of 50 ps of wire and 4 fF of load (the plan, section Ring) covers a channel several times as wide.
 
 Power grid
 ----------

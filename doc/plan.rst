@@ -105,7 +105,7 @@ Modes
 We sign off two modes.
 
 - ``func``: ``scan_en`` and ``test_mode`` are 0 by case analysis, and the clocks run at the rates of the interface page, section Clocks and resets.
-- ``shift``: ``scan_en`` and ``test_mode`` are 1 by case analysis, and all clocks run at 5 ns. A chain holds registers of one clock domain only, so no shift path crosses domains.
+- ``shift``: ``test_mode`` is 1 by case analysis, and all clocks run at 5 ns. ``scan_en`` is a timed input (section Scan enable), so the shift paths and the slow capture between shifts are both timed. A chain holds registers of one clock domain only, so no shift path crosses domains.
 
 Reset structure
 ~~~~~~~~~~~~~~~
@@ -577,12 +577,26 @@ Port delays count from the mean clock arrival at the port registers, with minimu
      - ``clk_csr``
      - 4 ns in and out
      - 5.96 ns
-   * - all ports in ``shift``
-     - the chain's
+   * - all ports in ``shift``, ``scan_en`` included
+     - the chain's (``scan_en``: ``clk_core``)
      - 40% of 5 ns
      - 2.96 ns
 
 The port registers stand within the clock check's distance of their tree's mean arrival. A lane's inputs are timed against that lane's clock, which arrives at the pins beside them.
+
+Hold margins
+~~~~~~~~~~~~
+
+The slice is placed 96 times, and the top times it flat. Flat timing of a top with copies of a block reads hold inside the block 4 to 6 ps worse than the block alone, because the boundary nets, the clock pin's slew and the common clock path are then the top's. So every hold path of the slice must have at least 6 ps of slack at sign-off, in both modes and at both corners.
+
+A port path also depends on the top's clock balance, because its other register lies outside the slice and is clocked from another branch of the top's tree. We allow 4 ps for that balance at the fast corner, about 2% of the fast corner's 180 ps insertion. So every path that starts or ends at a port must have at least 10 ps of hold slack at sign-off.
+
+The flow repairs hold at both corners to a margin of 9 ps, which is the 6 ps above with 3 ps for the difference between the flow's parasitics and the sign-off extraction (up to 3.0 ps inside the block in run r11). On port paths the constraints add 10 ps to that while the flow runs (``PIMSEQ_PORT_HOLD_MARGIN``), so the flow aims at 19 ps there. Port paths differ more, by up to 7 ps in r11, because the flow fixes its reference register for the mean clock arrival once the tree is built, while sign-off picks it again on the routed layout. The delay then goes behind the port buffers, and the hundreds of scan paths between 9 and 19 ps get no buffer. Sign-off reads the plain zero minimum delays.
+
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` is a timed input of the ``shift`` mode. The tester drops it one shift cycle before capture and raises it after, so its paths into every SE pin and every clock gate's test enable are timed at 5 ns with 40% of the cycle outside, against ``clk_core``. The lane and register domains are timed against the same edge, since all clocks come from the tester in ``shift``. The flow times it the same way, as a multicycle of four core cycles from the port, because it runs with the functional clocks. ``func`` holds ``scan_en`` at 0.
 
 Crossings
 ~~~~~~~~~

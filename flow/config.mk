@@ -62,9 +62,12 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export PIMSEQ_SDC = $(SDC_FILE)
 
 # REPAIR
-# Hold is repaired at both corners after the tree and again on the global routes. Most scan and
-# lane-input paths meet hold by 0 to 20 ps, so a larger margin buys a buffer on nearly every one.
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired at both corners after the tree and again on the global routes, to the plan's
+# margins (section Hold margins): 6 ps inside the block with 3 ps for the flow's own estimate, and
+# 10 ps more on port paths, which the constraints add where this is set. Most scan paths meet hold
+# by 5 to 20 ps, so a global margin of 19 would buy a buffer on nearly every one.
+export HOLD_SLACK_MARGIN = 9
+export PIMSEQ_PORT_HOLD_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # ROUTING

@@ -32,11 +32,6 @@ set ::clock_tree_built 1
 source $::env(PIMSEQ_SDC)
 set_propagated_clock [all_clocks]
 
-# The flow leaves scan_en free for hold repair, so the crossing bounds from clk_core also catch its
-# paths into the synchronizers' SE pins, which neither sign-off mode times. Their setup is cut here,
-# because a setup repair that cannot close them resizes and moves cells across the whole die.
-set_false_path -setup -from [get_ports scan_en]
-
 # Shift mode times the reset pins for hold, because the tester drives them in step with the clocks,
 # so the flow repairs them against the functional constraints' zero input delay as well
 unset_path_exceptions -hold -from [get_ports {rst_*}]
