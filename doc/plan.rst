@@ -661,3 +661,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 7801c57, the last change being the result store's in-range slot reads. The outline is fixed from here on at a core of 231.714 x 144.720 um (1.60:1) inside a die of 233.874 x 146.880 um (34,351 um2), which is 52.0% starting utilization of the frozen netlist (8,019 um2 of cells and 9,432 um2 of macros). ``FLOORPLAN_CORE_SIZE`` in the flow settings pins it. After the freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+After the freeze, commit ac1b78a made the register port saturate ``TIMING.read_latency`` at 6 and 24 (DR-21), for a reason from the review of the closure margins. The change adds a few cells to the register port, and the outline stays as frozen.

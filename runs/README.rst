@@ -96,6 +96,24 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - as r08
      - 0 (drc and lvs pass)
      - as r08
+   * - `r10 <r10_mutants.rst>`_
+     - read latency saturates at 6 and 24 (commit ac1b78a); proof of the packer's tail-slot load; bench test of the field
+     - bench, coverage and mutants only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - mutants 28 of 30, control 19 of 20
+   * - `r11 <r11_hold_margins.rst>`_
+     - ``scan_en`` timed in shift; hold margins of 7 to 9 ps with 5 to 12 ps more on ports, four layouts
+     - slack and electrical sign-off
+     - +192.4 (kept layout)
+     - 0
+     - +7.0 inside, +16.8 at ports, func FF
+     - not judged
+     - 0
+     - 8,455 hold buffers
 
 ``signoff.csv`` holds the figures that r08 recorded (``signoff run --record``); the sign-off command writes it, and its ``record`` check compares later runs against it.
 
