@@ -25,10 +25,47 @@ Clocks
 
 Resets are synchronous inside the slice. Each reset is sampled by two flip-flops in each domain that it clears, so it takes effect only while the clocks of those domains run. A reset applied while a lane clock is stopped (for example while the PHY retrains its strobes) has not reached that lane until the clock returns, and the minimum length counts from then.
 
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The trees were measured on the routed layout of commit 058d868 (run r12) with the extracted parasitics, from each clock pin driven by ``BUFx2_ASAP7_75t_R`` with no source latency. The top balances its own tree to these figures. The timing views carry the same insertion in their arcs and on each clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sinks
+     - Slow corner, flops (skew)
+     - Fast corner, flops (skew)
+   * - ``clk_core``
+     - 14,457 flops, 12 SRAM clock pins
+     - 249.2 to 279.0 ps (62.3 ps with the SRAMs, which sit at 216.7 to 233.0 ps)
+     - 142.7 to 169.0 ps (36.7 ps, SRAMs at 132.3 to 142.0 ps)
+   * - ``clk_lane0``
+     - 1,049 flops
+     - 157.3 to 183.4 ps (26.1 ps)
+     - 88.6 to 102.9 ps (14.3 ps)
+   * - ``clk_lane1``
+     - 1,049 flops
+     - 160.1 to 183.6 ps (23.5 ps)
+     - 90.9 to 101.6 ps (10.6 ps)
+   * - ``clk_lane2``
+     - 1,049 flops
+     - 160.0 to 180.9 ps (20.9 ps)
+     - 90.8 to 100.3 ps (9.5 ps)
+   * - ``clk_lane3``
+     - 1,049 flops
+     - 146.7 to 172.3 ps (25.6 ps)
+     - 86.5 to 98.8 ps (12.3 ps)
+   * - ``clk_csr``
+     - 73 flops
+     - 101.5 to 104.8 ps (3.3 ps)
+     - 56.6 to 60.8 ps (4.3 ps)
+
 Resets
 ------
 
-- A reset may be asserted and released at any time relative to any clock. Each must be held for its minimum length, given in the interface page, section Clocks and resets.
+- A reset may be asserted and released at any time relative to any clock. Each must be held for its minimum length, which the interface page derives in section Clocks and resets: ``rst_core_n`` 32 core cycles (40 ns), ``rst_laneN_n`` 16 cycles of its lane clock, ``rst_csr_n`` 8 ``clk_csr`` cycles and ``rst_ring_n`` 4 core cycles. Every clock that a reset reaches must run while it is asserted.
 - The fabric resets its ends of both fabric links with ``rst_core_n``, so a core reset empties both links on both sides.
 - The two ends of each link must leave reset within the release skew that the interface page allows (sections Fabric request link and Fabric response link). The receiver at the fabric end of the response link waits after its own release before it returns its first credit, as that page states.
 - ``rst_ring_n`` belongs to the owner of the ring. Its pin is at the east edge beside ``ring_in``, and the top reaches it through the routing channel.
@@ -52,48 +89,167 @@ The PHY presents the two lane words of one return in the same bus cycle. The pla
 Placement
 ---------
 
-The slices stand side by side, long edges east-west, and are not abutted. The top keeps a routing channel between neighbouring slices (see the floorplan document for its width). The channel carries the ring segment from one slice's ``ring_out`` at its west edge to the next slice's ``ring_in`` at its east edge, and gives the top's wires access to the west register-port pins and the east ring reset. The ring pins occupy the same span of both edges on M4 and M6, so the channel wire runs straight.
+The slices stand side by side, long edges east-west, 10 um apart, and are not abutted. The channel between neighbouring slices carries the ring segment from one slice's ``ring_out`` at its west edge to the next slice's ``ring_in`` at its east edge, and gives the top's wires access to the west register-port pins and the east ring reset. The ring pins occupy the same span of both edges on M4 and M6, so the channel wire runs straight. The floorplan document derives the channel width in section Pins.
 
-Ring timing. ``ring_out`` is constrained tighter than the specification's output budget, so that the slice-to-slice path closes with the neighbour's unchanged input budget and some wire between them (the plan, section Ring, derives the allowance). The top must keep the channel wire within that allowance and deliver ``clk_core`` to neighbouring slices balanced, so that the ring path sees no skew beyond the setup uncertainty that each slice already counts.
+.. list-table:: Pins
+   :header-rows: 1
 
-The fabric link pins are at the north edge, the PHY command and write-data pins and the read lanes at the south edge. The floorplan document lists the edge, layer and span of each pin.
+   * - Edge
+     - Pins
+     - Layers
+   * - North
+     - fabric request and response links, ``clk_core``, ``rst_core_n``, ``scan_en``, ``test_mode``, core scan chains
+     - M5, M7
+   * - South
+     - PHY commands and write data of both PCs, the four read lanes with their clocks, resets and scan chains
+     - M5, M7
+   * - East
+     - ``ring_in``, ``rst_ring_n``
+     - M4, M6
+   * - West
+     - ``ring_out``, register port, ``clk_csr``, ``rst_csr_n``, register scan chain
+     - M4, M6
+
+The floorplan document lists the span of each group (section Pins). No pin lies above M7.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the slice's registers, as the plan gives in section Port budgets. The ``ring_out`` budget is 60 ps tighter than the specification's 600 ps, so that the path from one slice to the next closes with the neighbour's unchanged 600 ps input budget and 50 ps of channel wire (the plan, section Ring). The top must keep the channel wire within 50 ps and 4 fF and deliver ``clk_core`` to neighbouring slices balanced within the setup uncertainty that each slice already counts. Timed from the views with that wire, the ring path has 583 ps of setup slack at the slow corner and 109 ps of hold slack at the fast corner.
+
+The slice meets hold at every port with a zero minimum delay and at least 10 ps to spare, both modes, both corners. The table gives the worst hold slack of each port group on the signed-off layout (run r12). Flat timing at the top may read up to 6 ps less inside the block (the plan, section Hold margins), so the top may count on the last column for its own clock balance between the slice and the register at the other end, and for any minimum delay below zero.
+
+.. list-table:: Hold at the ports
+   :header-rows: 1
+
+   * - Ports
+     - Fast corner
+     - Slow corner
+     - The top may count on
+   * - ``req_valid``, ``req_data``
+     - 17.1 ps
+     - 55.1 ps
+     - 11 ps
+   * - ``rsp_credit``
+     - 19.9 ps
+     - 69.0 ps
+     - 13 ps
+   * - ``laneN_valid``, ``laneN_data``
+     - 16.8 ps
+     - 44.1 ps
+     - 10 ps
+   * - ``ring_in_valid``, ``ring_in_data``
+     - 22.9 ps
+     - 61.2 ps
+     - 16 ps
+   * - register port inputs
+     - 20.8 ps
+     - 63.9 ps
+     - 14 ps
+   * - ``scan_in``
+     - 20.4 ps
+     - 60.7 ps
+     - 14 ps
+   * - ``scan_en`` (``shift``)
+     - 31.7 ps
+     - 64.7 ps
+     - 25 ps
+   * - reset pins (``shift``, where the tester drives them with the clocks)
+     - 25.9 ps
+     - 74.1 ps
+     - 19 ps
+   * - ``req_credit``, ``rsp_valid``, ``rsp_data``
+     - 48.7 ps
+     - 116.6 ps
+     - 42 ps
+   * - ``phy0_*``, ``phy1_*``
+     - 53.6 ps
+     - 120.7 ps
+     - 47 ps
+   * - ``ring_out_valid``, ``ring_out_data``
+     - 66.5 ps
+     - 144.1 ps
+     - 60 ps
+   * - ``csr_ack``, ``csr_rdata``
+     - 52.2 ps
+     - 114.8 ps
+     - 46 ps
+   * - ``scan_out``
+     - 48.6 ps
+     - 105.6 ps
+     - 42 ps
+
+In ``func`` the reset pins are asynchronous and bounded by 800 ps to their first synchronizer stage. A timing view cannot hold that bound, so the top keeps its own bound on each reset pin.
 
 Power
 -----
 
-The slice's power grid ends in straps on M8 and M9, whose block pins the top connects to its grid. The slice is held to the specification's static drop limit per rail at those pins (the plan, section IR drop). The top's drop from its supply down to those pins is the top's own budget, and the two add, so the top must plan its grid for the sum that it accepts at the cells.
+The slice's grid runs from M1 to M9. VDD and VSS are block pins on straps 1.6 um wide at a pitch of 21.6 um on M8 and M9, and the top joins its grid to them from above, at the same pitch, or feeds them from its bumps. The slice has no other supply.
+
+The sign-off measured a static drop of 1.44% (10.1 mV at 0.7 V) on VDD and 1.33% (9.3 mV) on VSS inside the slice, with the supply at the M8 and M9 pins and the SRAMs at the specification's stated powers (run r12). The specification's limit is 2% per rail. The top's drop down to those pins adds to the slice's, so if the chip holds the sum at the cells to 2%, the top's grid has 0.56% on VDD and 0.67% on VSS (3.9 mV and 4.7 mV) left. Otherwise the top plans its grid for the sum that it accepts.
 
 Test
 ----
 
-The slice is full scan, with the chains and their domains given in the interface page, section Test ports. A chain holds registers of one clock domain only, so each domain shifts on its own clock. The constraints cover two modes.
+The slice is full scan with 16 chains, each of one clock domain, so each domain shifts on its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops per chain
+     - Pins
+   * - 0 to 3
+     - ``clk_lane0`` to ``clk_lane3``
+     - 1,049
+     - south, at each lane's pins
+   * - 4
+     - ``clk_csr``
+     - 73
+     - west, with the register port
+   * - 5 to 15
+     - ``clk_core``, the ring included
+     - 1,314 or 1,315
+     - north, spread over the width
+
+The constraints cover two modes.
 
 - ``func``: ``scan_en`` and ``test_mode`` held at 0.
-- ``shift``: ``scan_en`` and ``test_mode`` at 1, all clocks at the shift rate, and all ports budgeted as the plan gives in section Timing budgets.
+- ``shift``: ``test_mode`` at 1, all clocks at 5 ns from the tester, and every port budgeted at 40% of the cycle.
 
-``scan_en`` is the test enable of all clock gates. With ``test_mode`` at 1 each reset pin drives its domain directly, bypassing the synchronizers, so the tester controls the resets directly. The top must hold both pins low in functional use.
+``scan_en`` is the scan enable of every flop and the test enable of every clock gate. In ``shift`` it is a timed input, not a constant, so shift and the slow capture between shifts are both timed. The tester must drive it within 2000 ps of the ``clk_core`` edge at the slice's pin. Its tree reaches all 18,902 pins with 1,615 ps of setup slack at the slow corner and 31.7 ps of hold slack at the fast corner (run r12). The lane and register domains are timed against the same edge, because all clocks come from the tester in ``shift``. With ``test_mode`` at 1 each reset pin drives its domain directly, bypassing the synchronizers, so the tester controls the resets. The top must hold ``scan_en`` and ``test_mode`` low in functional use.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout. None of them is kept in the repository.
+``make views`` writes the views from the routed layout into the build folder's ``views/``. The LEF and the four timing views are also kept in the repository under ``views/``, where ``make abstract`` copies them, and every whole sign-off run holds them equal to the layout that it has just built. ``make accept-abstract`` checks them as the top reads them: the LEF's outline, pins and obstructions against the floorplan, every port's setup, hold and clock-to-output in each timing view against the routed layout within 2 ps or 2%, the clock insertion that the views carry, and the ring path between two slices.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
+     - File
+     - How it is written
    * - GDS
+     - ``pimseq.gds``
      - Final layout, with the standard cells and SRAM macros merged.
    * - LEF
-     - Abstract: outline, pins with their layers, obstructions on M1 to M7, power pins on M8 and M9.
+     - ``pimseq.lef``
+     - Abstract of the routed design: outline, every signal pin with its layer, an obstruction over the whole die on each of M1 to M7, and the VDD and VSS straps on M8 and M9 as pins. Nothing else lies above M7, so the top may run its own M8 and M9 over the slice between the straps.
    * - Liberty
-     - Timing view of the block for each sign-off corner (slow, fast), from the routed design.
+     - ``pimseq_func_slow.lib``, ``pimseq_func_fast.lib``, ``pimseq_shift_slow.lib``, ``pimseq_shift_fast.lib``
+     - One view for each mode and corner, each written in a session of its own with only that corner's cell views loaded, from the mode's constraints less ``set_driving_cell`` and with that corner's parasitics.
    * - Netlist
+     - ``pimseq.v``
      - Scan-inserted final netlist.
    * - SPEF
-     - Extracted parasitics of the final layout.
+     - ``pimseq_max.spef``, ``pimseq_min.spef``
+     - Parasitics for the slow (maximum) and the fast (minimum) corner. ASAP7 has one set of extraction rules, so both are the same extraction.
    * - SDC
-     - Constraints for ``func`` and for ``shift``.
+     - ``pimseq_func.sdc``, ``pimseq_shift.sdc``
+     - Signed-off constraints of both modes. Their port budgets use the sign-off command's helper for the mean clock arrival.
 
-The block is signed off as one level. Its timing figures come from the flat layout, as the plan says in section Timing budgets.
+Every arc of a timing view counts from the slice's clock pin and includes the slice's own clock tree, so the views carry no source latency or clock uncertainty, and the top supplies its own. The insertion is also given on each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, which the top's tree builder can balance against. With propagated clocks the arcs are used as they stand. With ideal clocks the timer takes the insertion back out of them, which suits a top only before its clock tree is built.
+
+The setup and hold checks of the views carry the slice's 5% early and late derates, but the clock-to-output arcs do not. The top therefore derates the slice instances as it derates its own cells, and puts no ``-cell_check`` derate on them. The views' area is the cell area, so the top takes the slice's area from the LEF.

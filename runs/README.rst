@@ -114,6 +114,15 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - not judged
      - 0
      - 8,455 hold buffers
+   * - `r12 <r12_signoff_margins.rst>`_
+     - ``make signoff`` at commit b1185ea: hold margins, ``scan_en`` timed in shift, committed abstract
+     - whole sign-off, both modes: SIGNOFF PASS; own checks and the abstract's acceptance pass
+     - +192.4
+     - 0
+     - +7.0 func FF (ports +16.8)
+     - not judged
+     - 0 (drc and lvs pass)
+     - die 34,351 um2, 61.3%
 
-``signoff.csv`` holds the figures that r08 recorded (``signoff run --record``); the sign-off command writes it, and its ``record`` check compares later runs against it.
+``signoff.csv`` holds the figures that r12 recorded (``signoff run --record``); the sign-off command writes it, and its ``record`` check compares later runs against it.
 
