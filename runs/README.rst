@@ -123,6 +123,15 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - not judged
      - 0 (drc and lvs pass)
      - die 34,351 um2, 61.3%
+   * - `r13 <r13_release.rst>`_
+     - ``signoff run --release`` on r12's build, commit aaf8607
+     - whole sign-off with the release bars: SIGNOFF PASS, lock and record passed
+     - +192.4
+     - 0
+     - +7.0 func FF
+     - as r12
+     - 0 (drc and lvs pass)
+     - as r12
 
 ``signoff.csv`` holds the figures that r12 recorded (``signoff run --record``); the sign-off command writes it, and its ``record`` check compares later runs against it.
 
