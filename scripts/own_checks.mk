@@ -29,6 +29,7 @@ CLOCK_SKEW_LIMIT_PS ?= 80
 CLOCK_INSERTION_LIMIT_PS ?= 350
 SLVT_LIMIT_PCT ?= 35
 BEAT_LIMIT_CYCLES ?= 8
+HOLD_SCAN_LIMIT ?= 1500
 XCHECK_SEED ?= 1
 
 # $(1) log, $(2) command. The log keeps everything, and the terminal shows only the result lines.
@@ -39,8 +40,8 @@ define own_run
 	  grep -v -e '^Warning' -e '^\[WARNING' -e '^\[INFO' $(1) | tail -60; exit $$status
 endef
 
-.PHONY: own-checks gray-buses clock-trees targets scan-shift xcheck
-own-checks: gray-buses clock-trees targets scan-shift xcheck
+.PHONY: own-checks gray-buses clock-trees targets scan-shift xcheck hold-cells
+own-checks: gray-buses clock-trees targets scan-shift xcheck hold-cells
 
 # GRAY POINTER BUSES
 gray-buses:
@@ -73,6 +74,12 @@ scan-shift:
 	  --macro-models $(MACRO_MODELS) --testbench tb/scan_shift_tb.sv --out $(OWN_BUILD)/scan_shift)
 	$(call own_run,$(OWN_BUILD)/scan_shift/sim.log,$(call SCAN_SIM,$(OWN_BUILD)/scan_shift/run.f,scan_shift_tb))
 	tail -1 $(OWN_BUILD)/scan_shift/sim.log | grep -qx 'BENCH PASS'
+
+# HOLD CELLS ON SCAN INPUTS
+hold-cells:
+	$(call own_run,$(OWN_BUILD)/hold_cells.log,\
+	  python3 scripts/hold_cells.py --netlist $(FINAL_V) --liberty $(LIBERTY_SLOW) \
+	  --si-limit $(HOLD_SCAN_LIMIT) --out $(OWN_BUILD)/hold_cells.tsv)
 
 # FOUR-STATE RESET CHECK
 # The simulator command comes from the tool include as $(call XCHECK_SIM,FILE_LIST,TOP,SEED).
@@ -108,6 +115,16 @@ $(READPATH_LOG): $(filter-out $(ASAP7_DIR)/%,$(READPATH_FILES))
 	  > $(@D)/readpath_build.log 2>&1 || { tail -20 $(@D)/readpath_build.log; exit 1; }
 	$(@D)/obj/Vreadpath_tb > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
 	mv $@.tmp $@
+
+# POWER BY CELL GROUP
+# The table sets no limit, so it stays out of own-checks
+POWER_DIR ?= $(BUILD)/signoff/pimseq/power
+REPORT ?= $(BUILD)/signoff/pimseq/report.json
+
+.PHONY: power-groups
+power-groups:
+	$(call own_run,$(OWN_BUILD)/power_groups.log,\
+	  python3 scripts/power_groups.py --instances $(POWER_DIR)/instances.tsv --report $(REPORT))
 
 # ABSTRACT ACCEPTANCE
 # Any input can be set on make's command line, for instance one view in place of another
