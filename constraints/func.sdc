@@ -100,15 +100,24 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # SCAN ENABLE IN THE FLOW
-# The flow times scan_en as the shift mode does, 2000 ps into a 5 ns shift cycle, which is four core
-# cycles. Functional mode holds scan_en at 0, and the shift mode times the same paths at 5 ns with no
-# exception, so the multicycle exists only in the flow.
+# The flow times scan_en as the shift mode does, 2000 ps into a 5 ns shift cycle. Shift mode runs every
+# clock from one tester clock, which the flow can't, so each capture clock gets a form of its own. The
+# core and lane clocks share the 1250 ps period, so a launch on clk_core with a multicycle of 4 gives
+# their SE pins the shift cycle. clk_csr runs at 10 ns, where a multicycle of clk_core cycles would ask
+# for tens of nanoseconds of hold, so its SE pins get a launch of their own, 3000 ps before the next
+# edge as in the shift cycle. Functional mode holds scan_en at 0, so none of this reaches sign-off.
 if {[info exists ::env(PIMSEQ_SCAN_EN_FREE)]} {
-  set_input_delay {*}$core -max 2000 [get_ports scan_en]
-  set_input_delay {*}$core -min $port_min [get_ports scan_en]
-  set_multicycle_path -setup 4 -from [get_ports scan_en]
+  set scan_enable [get_ports scan_en]
+  set_input_delay {*}$core -max 2000 $scan_enable
+  set_input_delay {*}$core -min $port_min $scan_enable
+  set_input_delay {*}$csr -max 7000 -add_delay $scan_enable
+  set_input_delay {*}$csr -min $port_min -add_delay $scan_enable
+  set fast_clocks [get_clocks {clk_core clk_lane*}]
+  set_multicycle_path -setup 4 -from $scan_enable -to $fast_clocks
   # Hold stays on the launch edge
-  set_multicycle_path -hold 3 -from [get_ports scan_en]
+  set_multicycle_path -hold 3 -from $scan_enable -to $fast_clocks
+  set_false_path -from [get_clocks clk_core] -through $scan_enable -to [get_clocks clk_csr]
+  set_false_path -from [get_clocks clk_csr] -through $scan_enable -to $fast_clocks
 }
 
 # RESETS
