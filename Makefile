@@ -46,7 +46,7 @@ $(eval $(call content_key,cts,$(KEYS)/place.key,))
 $(eval $(call content_key,route,$(KEYS)/cts.key,))
 $(eval $(call content_key,finish,$(KEYS)/route.key,))
 $(eval $(call content_key,views,$(KEYS)/finish.key constraints/shift.sdc $(VIEW_FILES),))
-$(eval $(call content_key,equiv,$(KEYS)/place.key $(EQUIV_INPUTS),$(EQUIV_VERSION)))
+$(eval $(call content_key,equiv,$(KEYS)/finish.key $(EQUIV_INPUTS),$(EQUIV_VERSION)))
 $(eval $(call content_key,early,$(KEYS)/place.key signoff/pimseq.toml signoff/pimseq.limits.toml constraints/shift.sdc,))
 $(eval $(call content_key,sim,$(RTL) $(BENCH) design.json,))
 
@@ -158,12 +158,13 @@ check-place: $(BUILD)/flow/place.done
 	head -3 $(BUILD)/check/func_timing.rpt
 
 # EQUIVALENCE
-# The placed netlist holds scan, buffers and resized cells; it is proved against the RTL
+# The routed netlist holds scan in its final chain order, hold cells, buffers and resized cells;
+# it is proved against the RTL
 equiv: $(BUILD)/equiv/done
-$(BUILD)/equiv/done: $(KEYS)/equiv.key $(BUILD)/flow/place.done
-	mkdir -p $(BUILD)/placed
-	$(call write_layout_netlist,$(ORFS_RESULTS)/3_place.odb,$(BUILD)/placed/pimseq.v)
-	$(call run_equivalence,$(BUILD)/equiv,$(BUILD)/placed/pimseq.v,$(BUILD)/synth)
+$(BUILD)/equiv/done: $(KEYS)/equiv.key $(BUILD)/flow/finish.done
+	mkdir -p $(BUILD)/routed
+	$(call write_layout_netlist,$(ORFS_RESULTS)/6_final.odb,$(BUILD)/routed/pimseq.v)
+	$(call run_equivalence,$(BUILD)/equiv,$(BUILD)/routed/pimseq.v,$(BUILD)/synth)
 	touch $@
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
@@ -203,7 +204,7 @@ SIGNOFF_FLAGS ?=
 # Everything from a clean build folder to GDS, then the sign-off command and the project's own checks.
 # Every check runs whatever an earlier one gave, and the target fails at the end if any failed.
 signoff:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/early $(BUILD)/placed $(BUILD)/own $(KEYS)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/early $(BUILD)/routed $(BUILD)/own $(KEYS)
 	$(MAKE) BUILD=$(BUILD) views
 	status=0; \
 	  $(MAKE) BUILD=$(BUILD) equiv || status=1; \
@@ -221,4 +222,4 @@ ci:
 	.ci/run
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/early $(BUILD)/placed $(BUILD)/sim $(KEYS)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/early $(BUILD)/routed $(BUILD)/sim $(KEYS)

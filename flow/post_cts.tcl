@@ -1,6 +1,7 @@
-# LANE TREES AND SRAM CLOCKS
+# LANE TREES, SRAM CLOCKS AND SCAN ORDER
 source [file join [file dirname [info script]] cts_lane_trees.tcl]
 source [file join [file dirname [info script]] cts_sram_clocks.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 detailed_placement
 
 # SCAN OUTPUT BUFFERS

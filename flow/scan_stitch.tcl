@@ -2,48 +2,7 @@ global block domain_of
 
 set block [ord::get_db_block]
 
-proc clock_source {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    set next [$inst findITerm CLK]
-    if {$next eq "NULL"} {
-      set inputs {}
-      foreach pin [$inst getITerms] {
-        if {[$pin isInputSignal]} { lappend inputs $pin }
-      }
-      if {[llength $inputs] != 1} { return "" }
-      set next [lindex $inputs 0]
-    }
-    set net [$next getNet]
-  }
-  return ""
-}
-
-# Driver of a pin's net, looking through buffers and inverters
-proc data_source {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    if {[llength [$net getBTerms]]} { return [list port [[lindex [$net getBTerms] 0] getName]] }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return [list cell [$inst getName]] }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
+source [file join [file dirname [info script]] scan_procs.tcl]
 
 # FLOPS BY DOMAIN
 set chain_domains {clk_lane0 clk_lane1 clk_lane2 clk_lane3 clk_csr clk_core}
@@ -58,23 +17,6 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   dict lappend flops $domain [list [$inst getName] $x $y]
   dict set domain_of [$inst getName] $domain
-}
-
-# A first stage samples another domain or a reset pin; a chain never ends on one
-proc is_first_stage {name} {
-  if {[regexp {(^|[./])stage1([./\[]|$)} $name]} { return 1 }
-  set inst [$::block findInst $name]
-  lassign [data_source [$inst findITerm D]] kind source
-  if {$kind eq "port"} { return [string match "rst_*" $source] }
-  if {$kind eq "cell" && [dict exists $::domain_of $source]} {
-    return [expr {[dict get $::domain_of $source] ne [dict get $::domain_of $name]}]
-  }
-  return 0
-}
-
-proc drives_port {name} {
-  set net [[[$::block findInst $name] findITerm QN] getNet]
-  return [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
 }
 
 # Columns of equal count, walked up and down from the side of the scan input
@@ -126,7 +68,7 @@ for {set strip 0} {$strip < 11} {incr strip} {
 }
 
 # STITCH
-set record_path [expr {[info exists ::env(RESULTS_DIR)] ? "$::env(RESULTS_DIR)/scan_chains.tsv" : "scan_chains.tsv"}]
+set record_path [expr {[info exists ::env(RESULTS_DIR)] ? "$::env(RESULTS_DIR)/scan_chains_placed.tsv" : "scan_chains_placed.tsv"}]
 set record [open $record_path w]
 puts $record "chain\tposition\tinstance\tdomain"
 dict for {chain members} $chains {
@@ -184,6 +126,8 @@ dict for {chain members} $chains {
   puts "scan chain $chain: $position flops on [dict get $domain_of [lindex $order 0]], ends on [lindex $order end]"
 }
 close $record
+# The tree's order replaces this record once the tree is built
+file copy -force $record_path [file join [file dirname $record_path] scan_chains.tsv]
 
 # SCAN INPUT BUFFERS
 # The ports were buffered before the chains existed, so a chain input is a bare port net. A buffer of
