@@ -62,13 +62,19 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
 export PIMSEQ_SDC = $(SDC_FILE)
 
 # REPAIR
-# Hold is repaired at both corners after the tree and again on the global routes, to the plan's
+# Hold is repaired at both corners on the global routes, to the plan's
 # margins (section Hold margins): 6 ps inside the block with 3 ps for the flow's own estimate, and
 # 10 ps more on port paths, which the constraints add where this is set. Most scan paths meet hold
 # by 5 to 20 ps, so a global margin of 19 would buy a buffer on nearly every one.
 export HOLD_SLACK_MARGIN = 9
 export PIMSEQ_PORT_HOLD_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+# Delay cell for hold repair alone, the one with the most delay per area (the plan, section Hold cells)
+export PIMSEQ_HOLD_CELLS = HB4xp67_ASAP7_75t_R
+
+# Setup and hold are repaired apart on the global routes, so the flow's own repair there is skipped
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/grt_repair.tcl
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2

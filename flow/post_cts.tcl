@@ -38,7 +38,8 @@ set_propagated_clock [all_clocks]
 unset_path_exceptions -hold -from [get_ports {rst_*}]
 
 # REPAIR
+# Hold waits for the global routes, whose wires it is judged on
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 detailed_placement
 check_placement -verbose
