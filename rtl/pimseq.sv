@@ -515,6 +515,7 @@ module pimseq #(
   result_store u_result0 (
     .clk               (clk_core),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
 
     .lane_ready_even   (lane_ready[0]),
     .lane_ready_odd    (lane_ready[1]),
@@ -602,6 +603,7 @@ module pimseq #(
   result_store u_result1 (
     .clk               (clk_core),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
 
     .lane_ready_even   (lane_ready[2]),
     .lane_ready_odd    (lane_ready[3]),

@@ -2,6 +2,7 @@
 module result_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // LANE STATUS
   input  logic         lane_ready_even,
@@ -155,9 +156,20 @@ module result_store (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_command)
-      member_mask[command_slot] <= slot_command_mask;
+  // Each slot's mask loads on one command in 21 and then holds, so it has a gate of its own
+  for (genvar s = 0; s < Slots; s++) begin : g_mask
+    logic mask_clk;
+
+    clock_gate u_mask_gate (
+      .clk       (clk),
+      .enable    (slot_command && command_slot == 5'(s)),
+      .scan_en   (scan_en),
+      .gated_clk (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk) begin
+      member_mask[s] <= slot_command_mask;
+    end
   end
 
   // SLOT READ FOR RESPONSES
