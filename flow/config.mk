@@ -49,9 +49,10 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 
 # CLOCK TREE
-# LVT BUFx12f tree under a BUFx24 root, sized for M5 wire; the plan's clocking section derives it
+# LVT tree sized by level for M5 wire: BUFx16f at the root, BUFx12f between and BUFx6f at the leaves,
+# which drive a few registers over short wires; the plan's clocking section derives it
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
-  -root_buf BUFx24_ASAP7_75t_L $(CTS_TOOL_ARGS)
+  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_buffer BUFx6f_ASAP7_75t_L $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
 export SRAM_CLOCK_HEIGHT = 2
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
@@ -68,6 +69,9 @@ export PIMSEQ_SDC = $(SDC_FILE)
 # by 5 to 20 ps, so a global margin of 19 would buy a buffer on nearly every one.
 export HOLD_SLACK_MARGIN = 9
 export PIMSEQ_PORT_HOLD_MARGIN = 10
+# The tree sized by level reaches the registers up to 9 ps before release 1.0's mean arrival at the
+# fast corner, which the outputs' hold margin takes on (the plan, section Hold margins)
+export PIMSEQ_OUTPUT_HOLD_SHIFT = 9
 export SETUP_SLACK_MARGIN = 0
 # Delay cell for hold repair alone, the one with the most delay per area (the plan, section Hold cells)
 export PIMSEQ_HOLD_CELLS = HB4xp67_ASAP7_75t_R
