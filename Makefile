@@ -104,7 +104,7 @@ ABSTRACT_FILES := pimseq.lef $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIE
 # The flow's own switches in the constraints are unset, so the views read them as sign-off does
 # $(1) mode, $(2) corner, $(3) further settings
 define write_view
-	env -u PIMSEQ_SCAN_EN_FREE -u PIMSEQ_PORT_HOLD_MARGIN -u PIMSEQ_OUTPUT_HOLD_SHIFT VIEW_LIBERTY="$(VIEW_LIBERTY_$(2))" VIEW_DB=$(ORFS_RESULTS)/6_final.odb \
+	env -u PIMSEQ_SCAN_EN_FREE -u PIMSEQ_PORT_HOLD_MARGIN VIEW_LIBERTY="$(VIEW_LIBERTY_$(2))" VIEW_DB=$(ORFS_RESULTS)/6_final.odb \
 	  VIEW_SDC=$(@D)/work/$(1).sdc VIEW_SPEF=$(@D)/pimseq_$(VIEW_RC_$(2)).spef \
 	  VIEW_LIBRARY=pimseq_$(1)_$(2) VIEW_OUT=$(@D)/pimseq_$(1)_$(2).lib $(3) \
 	  $(LAYOUT_EXE) -no_splash -threads $(THREADS) -exit flow/views.tcl > $(@D)/work/$(1)_$(2).log 2>&1 \

@@ -37,12 +37,6 @@ set port_min 0
 if {[info exists ::env(PIMSEQ_PORT_HOLD_MARGIN)]} {
   set port_min [expr {-$::env(PIMSEQ_PORT_HOLD_MARGIN)}]
 }
-# A tree that reaches the registers earlier than the top balanced against takes that time off the
-# top's hold on the outputs, so the flow adds the shift there. Inputs gain the same time.
-set port_min_out $port_min
-if {[info exists ::env(PIMSEQ_OUTPUT_HOLD_SHIFT)]} {
-  set port_min_out [expr {$port_min - $::env(PIMSEQ_OUTPUT_HOLD_SHIFT)}]
-}
 
 # FABRIC LINKS
 set core [at_mean_arrival clk_core]
@@ -51,12 +45,12 @@ set fabric_out [get_ports {req_credit rsp_valid rsp_data[*]}]
 set_input_delay {*}$core -max 550 $fabric_in
 set_input_delay {*}$core -min $port_min $fabric_in
 set_output_delay {*}$core -max 500 $fabric_out
-set_output_delay {*}$core -min $port_min_out $fabric_out
+set_output_delay {*}$core -min $port_min $fabric_out
 
 # PHY COMMANDS AND WRITE DATA
 set phy_out [get_ports {phy0_* phy1_*}]
 set_output_delay {*}$core -max 440 $phy_out
-set_output_delay {*}$core -min $port_min_out $phy_out
+set_output_delay {*}$core -min $port_min $phy_out
 
 # RING
 set ring_in [get_ports {ring_in_valid ring_in_data[*]}]
@@ -66,7 +60,7 @@ set_input_delay {*}$core -min $port_min $ring_in
 # The neighbour slice samples ring_in 600 ps after its edge, and about 50 ps of channel wire and
 # 10 ps of uncertainty lie between the two slices, so the launch side keeps 60 ps more than the port budget
 set_output_delay {*}$core -max 660 $ring_out
-set_output_delay {*}$core -min $port_min_out $ring_out
+set_output_delay {*}$core -min $port_min $ring_out
 
 # READ LANES
 foreach lane {0 1 2 3} {
@@ -83,7 +77,7 @@ set csr_out [get_ports {csr_ack csr_rdata[*]}]
 set_input_delay {*}$csr -max 4000 $csr_in
 set_input_delay {*}$csr -min $port_min $csr_in
 set_output_delay {*}$csr -max 4000 $csr_out
-set_output_delay {*}$csr -min $port_min_out $csr_out
+set_output_delay {*}$csr -min $port_min $csr_out
 
 # SCAN PORTS
 # Chains 0 to 3 shift on the lane clocks, chain 4 on clk_csr and chains 5 to 15 on clk_core
@@ -102,7 +96,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_input_delay {*}$chain_start -max $budget [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$chain_start -min $port_min [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$chain_start -max $budget [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$chain_start -min $port_min_out [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$chain_start -min $port_min [get_ports "scan_out\[$chain\]"]
 }
 
 # SCAN ENABLE IN THE FLOW

@@ -54,6 +54,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L \
   -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_buffer BUFx6f_ASAP7_75t_L $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
+# Mean arrival of each clock at the fast corner as release 1.0 published it, in ps, and how much later
+# the estimate on the global routes reads than the routed layout's extraction (run r14)
+export PIMSEQ_ARRIVAL_TARGETS = clk_core 157.3 clk_lane0 100.3 clk_lane1 100.7 clk_lane2 100.0 clk_lane3 98.6 clk_csr 62.2
+export PIMSEQ_ARRIVAL_OFFSETS = clk_core 17.0 clk_lane0 6.2 clk_lane1 5.6 clk_lane2 4.3 clk_lane3 5.0 clk_csr 1.8
 export SRAM_CLOCK_HEIGHT = 2
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
@@ -69,9 +73,6 @@ export PIMSEQ_SDC = $(SDC_FILE)
 # by 5 to 20 ps, so a global margin of 19 would buy a buffer on nearly every one.
 export HOLD_SLACK_MARGIN = 9
 export PIMSEQ_PORT_HOLD_MARGIN = 10
-# The tree sized by level reaches the registers up to 9 ps before release 1.0's mean arrival at the
-# fast corner, which the outputs' hold margin takes on (the plan, section Hold margins)
-export PIMSEQ_OUTPUT_HOLD_SHIFT = 9
 export SETUP_SLACK_MARGIN = 0
 # Delay cell for hold repair alone, the one with the most delay per area (the plan, section Hold cells)
 export PIMSEQ_HOLD_CELLS = HB4xp67_ASAP7_75t_R

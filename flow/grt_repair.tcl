@@ -11,6 +11,13 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 repair_timing_helper -setup
+
+# CLOCK ARRIVAL
+# The sign-off command's helper gives the mean clock arrival, as in the constraints
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_arrival.tcl]
+
 repair_hold
 # A delay cell drives weakly, so one that lands on a wide net is buffered behind
 repair_design_helper

@@ -357,7 +357,6 @@ def run_session(arguments, label, environment):
     environment = dict(os.environ, ACCEPT_OUT=str(record), **environment)
     environment.pop("PIMSEQ_SCAN_EN_FREE", None)
     environment.pop("PIMSEQ_PORT_HOLD_MARGIN", None)
-    environment.pop("PIMSEQ_OUTPUT_HOLD_SHIFT", None)
     try:
         with open(log, "w") as stream:
             status = subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT,
