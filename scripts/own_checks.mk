@@ -121,10 +121,16 @@ $(READPATH_LOG): $(filter-out $(ASAP7_DIR)/%,$(READPATH_FILES))
 POWER_DIR ?= $(BUILD)/signoff/pimseq/power
 REPORT ?= $(BUILD)/signoff/pimseq/report.json
 
-.PHONY: power-groups
+.PHONY: power-groups port-hold
 power-groups:
 	$(call own_run,$(OWN_BUILD)/power_groups.log,\
 	  python3 scripts/power_groups.py --instances $(POWER_DIR)/instances.tsv --report $(REPORT))
+
+# HOLD AT THE PORTS
+# The worst hold of each port group, from the sign-off's own timing tables, for the integration notes
+TIMING_DIR ?= $(BUILD)/signoff/pimseq/timing
+port-hold:
+	$(call own_run,$(OWN_BUILD)/port_hold.log,python3 scripts/port_hold.py --timing $(TIMING_DIR))
 
 # ABSTRACT ACCEPTANCE
 # Any input can be set on make's command line, for instance one view in place of another
