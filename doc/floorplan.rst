@@ -345,25 +345,29 @@ The worst point, over an operand SRAM, stays near half the specification's 2% (1
 Scan
 ----
 
-After the floorplan, every DFFHQNx1 to x3 is replaced by SDFHx1 to x3 of the same flavour, with SE on ``scan_en``. ASAP7 has no scan flop with an asynchronous reset or with a Q output, so any other flop stops the swap. After the first global placement the flops are stitched into 16 chains by location.
+After the floorplan, every DFFHQNx1 to x3 is replaced by SDFHx1 to x3 of the same flavour, with SE on ``scan_en``. ASAP7 has no scan flop with an asynchronous reset or with a Q output, so any other flop stops the swap. After the first global placement the flops are stitched into 16 chains by location, and once the clock tree stands they are stitched again in the tree's order, with the same chains for the lanes and the register port.
 
 .. list-table:: Chains
    :header-rows: 1
 
    * - Chains
      - Domain
-     - Order
+     - Order after placement
+     - Order after the tree
    * - 0 to 3
      - ``clk_lane0`` to ``clk_lane3``
      - one chain per lane, columns walked up and down from ``scan_in[N]`` at the lane's pins
+     - the lane's tree walked from ``scan_in[N]``, leaf by leaf, nearest subtree first
    * - 4
      - ``clk_csr``
      - one chain
+     - the same walk of the ``clk_csr`` tree
    * - 5 to 15
      - ``clk_core``
      - core flops cut by x into eleven strips of equal count, one chain each
+     - one walk of the core tree from ``scan_in[5]``, cut into eleven pieces of equal count
 
-The domain of a flop is the clock port reached by tracing its clock pin back through buffers, inverters and clock gates. A chain never ends on a synchronizer's first stage (a flop named ``stage1``, or one whose D comes from another domain or a reset pin) or on a flop that drives a port: the nearest plain register is moved to the end instead. The scan outputs lose their tie cells when stitched. SDFH has only QN, so each link inverts, and the shift simulation reads the order from ``scan_chains.tsv`` in the run's results folder.
+The domain of a flop is the clock port reached by tracing its clock pin back through buffers, inverters and clock gates. A chain never ends on a synchronizer's first stage (a flop named ``stage1``, or one whose D comes from another domain or a reset pin) or on a flop that drives a port: the nearest plain register is moved to the end instead. The scan outputs lose their tie cells when stitched. SDFH has only QN, so each link inverts. The placement's order is kept in ``scan_chains_placed.tsv`` and the final order in ``scan_chains.tsv``, both in the run's results folder. The shift simulation and the check on the routed layout read the final order, and the check on the placed design reads the placement's.
 
 Checks
 ------

@@ -408,13 +408,14 @@ An acknowledge takes about seven ``clk_csr`` cycles: request register (1), inter
 Scan and clock gating
 ---------------------
 
-The design is full scan. All flip-flops, the synchronizer flops included, are scan flops, which is possible because none has an asynchronous reset. Scan is inserted in the layout. The flops are swapped after the floorplan, and the chains are stitched by location after a first global placement, each within one clock domain. The chains hold about 1,100 flops each, so one load takes about 5.5 us at the shift period. The chain assignment is given in the interface page, section Test ports. The lane chains stay inside the fenced buffers, and each lane's scan pins sit near its lane pins.
+The design is full scan. All flip-flops, the synchronizer flops included, are scan flops, which is possible because none has an asynchronous reset. Scan is inserted in the layout. The flops are swapped after the floorplan, and the chains are stitched by location after a first global placement, each within one clock domain. Once the clock tree is built, the chains are stitched again in the tree's order. Each domain's flops are walked down the tree, one leaf buffer or clock gate at a time and the nearest subtree first, and the core's walk is cut into eleven chains of equal length. A chain link then leaves its leaf only where a leaf group ends, so almost no shift path sees the skew between two leaves and needs a hold cell. The chains hold about 1,100 flops each, so one load takes about 5.5 us at the shift period. The chain assignment is given in the interface page, section Test ports. The lane chains stay inside the fenced buffers, and each lane's scan pins sit near its lane pins.
 
 Clock gates are ICG cells behind ``clock_gate``, with the test enable on ``scan_en``, so all gates are open during shift. Wide data registers that load under an enable sit behind a gate.
 
 - A gate whose registers are cleared by a reset has that reset ORed into its enable, so the synchronous reset gets its clock edge (DR-4).
 - A gate whose registers must hold through a reset is enabled by its load condition alone (DR-18). This covers the register port's read-data hold register through a core reset, and the elastic buffers' unread entries and write pointer through a lane reset. The write pointer is cleared by the core reset only.
 - Data registers without a reset (ring data, buffer entries, response sets, holding queues) have gates enabled by their load condition alone.
+- Each result slot's member mask has a gate of its own, enabled by the command that loads that slot. The sign-off power check's per-instance report of release 1.0 showed these 672 flops as the largest ungated group, held on about 99.8% of cycles and drawing 0.61 mW of clock power. No other ungated group qualified, because none of the larger ones (the bank counters and head copies) has a load enable in the RTL.
 
 A four-state simulation checks that no control output is unknown after reset.
 
@@ -430,7 +431,7 @@ The floorplan follows the data flow, in two macro rows because the SRAM pins lie
 - The middle of the operand row carries the 512 beat bits north from the deskew units to the result SRAMs.
 - Each elastic buffer is fenced at its lane's pins, and the register port sits at the west edge with ``clk_csr``.
 
-The core tree is built from ``clk_core`` with a designed trunk on the upper layers and strong buffers, and reaches the SRAM clock pins as well as the registers. The port registers of each interface hang on one balanced branch, so they sit near the mean arrival that the port budgets count from. Each lane tree is local to its buffer's write side. Signals use M1 to M7. The grid's straps on M8 and M9 end in the block's supply pins.
+The core tree is built from ``clk_core`` with a designed trunk on the upper layers and strong buffers, and reaches the SRAM clock pins as well as the registers. The tree is sized by level. BUFx16f drives the root, BUFx12f the levels between, and BUFx6f the leaves, each of which drives about 15 registers over short wires. The SRAM clocks keep their own BUFx12f two levels above the registers. Each root is then sized again, with a buffer ahead of it where needed, to hold the mean arrival of release 1.0 (section Hold margins). The port registers of each interface hang on one balanced branch, so they sit near the mean arrival that the port budgets count from. Each lane tree is local to its buffer's write side. Signals use M1 to M7. The grid's straps on M8 and M9 end in the block's supply pins.
 
 Sizes and budgets
 -----------------
@@ -593,6 +594,15 @@ A port path also depends on the top's clock balance, because its other register 
 
 The flow repairs hold at both corners to a margin of 9 ps, which is the 6 ps above with 3 ps for the difference between the flow's parasitics and the sign-off extraction (up to 3.0 ps inside the block in run r11). On port paths the constraints add 10 ps to that while the flow runs (``PIMSEQ_PORT_HOLD_MARGIN``), so the flow aims at 19 ps there. Port paths differ more, by up to 7 ps in r11, because the flow fixes its reference register for the mean clock arrival once the tree is built, while sign-off picks it again on the routed layout. The delay then goes behind the port buffers, and the hundreds of scan paths between 9 and 19 ps get no buffer. Sign-off reads the plain zero minimum delays.
 
+The top balances its tree against the insertion that the integration notes publish, and sign-off can't see a change of it, because the port budgets follow the block's own mean arrival. So the mean clock arrival of each clock's registers must stay within 4 ps of release 1.0's at the fast corner, or the shift is added to the flow's port hold margin. The tree builder moves the mean arrival by up to 10 ps from one layout to the next, even with the tree of release 1.0 (run r14), so the flow sets it. On the global routes, ahead of hold repair, each clock's root buffer is sized and may get a buffer ahead of it, whichever brings the mean arrival nearest release 1.0's figure (``flow/clock_arrival.tcl``). The estimate on the global routes reads later than the extraction of the routed layout, by 4 to 17 ps depending on the clock but within 1 ps from one layout to the next, and the flow aims that much later. The tree is built early for this, with a BUFx16f root, because the root can only be slowed.
+
+Hold cells
+~~~~~~~~~~
+
+The platform bars its delay cells from every step. Hold repair alone may use HB4xp67 (regular threshold), which gives 41 ps at the fast corner for 0.102 um2, about 400 ps per um2 against 264 for BUFx2. The plain buffers are barred while hold repair runs, and a slew repair follows it, since a delay cell drives weakly. Hold is repaired once, on the global routes, because a repair after the tree and another on the routes padded some paths twice.
+
+We set two targets of our own on the final netlist, counted by ``scripts/hold_cells.py``, which traces each hold cell to its final loads. Hold cells that serve only scan inputs must number at most 1,500, and the functional ones are reported. Release 1.0 had 4,904 of the first kind and 3,551 of the second. Most functional hold cells sit on the ring and lane inputs, whose registers the port margin gives about one delay cell a bit.
+
 Scan enable
 ~~~~~~~~~~~
 
@@ -663,3 +673,5 @@ RTL freeze
 The RTL is frozen at commit 7801c57, the last change being the result store's in-range slot reads. The outline is fixed from here on at a core of 231.714 x 144.720 um (1.60:1) inside a die of 233.874 x 146.880 um (34,351 um2), which is 52.0% starting utilization of the frozen netlist (8,019 um2 of cells and 9,432 um2 of macros). ``FLOORPLAN_CORE_SIZE`` in the flow settings pins it. After the freeze an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 After the freeze, commit ac1b78a made the register port saturate ``TIMING.read_latency`` at 6 and 24 (DR-21), for a reason from the review of the closure margins. The change adds a few cells to the register port, and the outline stays as frozen.
+
+Commit 4c9b2d8 put a clock gate on each result slot's member mask, for a reason from the sign-off power check's per-instance report of release 1.0 (section Scan and clock gating). It removes the masks' feedback multiplexers and adds 42 gates, and the outline stays as frozen.

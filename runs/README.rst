@@ -132,6 +132,15 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - as r12
      - 0 (drc and lvs pass)
      - as r12
+   * - `r14 <r14_area_power.rst>`_
+     - release 1.1 trials: scan order by the tree, delay cells for hold, tree sized by level, member-mask gates, mean arrival held at the root; 21 layouts
+     - GDS each; slack, electrical and power checks on eight
+     - +160.6 (f1)
+     - 0
+     - +8.0 (f1, func FF)
+     - not judged
+     - 0
+     - cell area 10,472 to 11,034 um2
 
 ``signoff.csv`` holds the figures that r12 recorded (``signoff run --record``); the sign-off command writes it, and its ``record`` check compares later runs against it.
 
