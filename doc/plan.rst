@@ -599,7 +599,7 @@ The top balances its tree against the insertion that the integration notes publi
 Hold cells
 ~~~~~~~~~~
 
-The platform bars its delay cells from every step. Hold repair alone may use HB4xp67 (regular threshold), which gives 41 ps at the fast corner for 0.102 um2, about 400 ps per um2 against 264 for BUFx2. The plain buffers are barred while hold repair runs, and a slew repair follows it, since a delay cell drives weakly. Hold is repaired once, on the global routes, because a repair after the tree and another on the routes padded some paths twice.
+The platform bars its delay cells from every step. Hold repair alone may use HB4xp67 (regular threshold), which gives 41 ps at the fast corner for 0.102 um2, about 400 ps per um2 against 264 for BUFx2. The plain buffers are barred while hold repair runs, and a slew repair follows it, since a delay cell drives weakly. Hold is repaired once, on the global routes, because a repair after the tree and another on the routes padded some paths twice. The setup repairs after the tree and on the routes still pad the few hundred ends whose hold they would otherwise break, with plain buffers (about 300 cells in release 1.1).
 
 We set two targets of our own on the final netlist, counted by ``scripts/hold_cells.py``, which traces each hold cell to its final loads. Hold cells that serve only scan inputs must number at most 1,500, and the functional ones are reported. Release 1.0 had 4,904 of the first kind and 3,551 of the second. Most functional hold cells sit on the ring and lane inputs, whose registers the port margin gives about one delay cell a bit.
 

@@ -16,7 +16,7 @@ Scan order by the tree (trial e2). The chains were stitched after global placeme
   [INFO RSZ-0032] Inserted 3050 hold buffers.      (e2, after the tree)
   [INFO RSZ-0032] Inserted 1577 hold buffers.      (e2, on the global routes)
 
-Delay cells for hold (e3, e5). Allowing HB1xp67 to HB4xp67 for hold repair alone took the hold cells from 420 to 254 um2 (e3). On e4's global routes, hold repair with all four, with HB4xp67 alone and with HB3 and HB4 added 230, 225 and 244 um2 from the same start, and HB4 alone needed 2,204 cells against 3,286, so we kept HB4xp67 (the most delay per area) with the plain buffers barred during hold repair. Repairing hold only on the global routes, rather than after the tree as well, kept a path from being padded twice. The router reached every delay cell's pins: no access messages, no DRC markers and no antenna faults in any of these layouts. A delay cell drives weakly, so e6 failed the slew check where one landed on a wide net (``hold30707/Y`` 0.568 ns against 0.32), and the flow now runs a slew repair after hold repair.
+Delay cells for hold (e3, e5). Allowing HB1xp67 to HB4xp67 for hold repair alone took the hold cells from 420 to 254 um2 (e3). On e4's global routes, hold repair with all four, with HB4xp67 alone and with HB3 and HB4 added 230, 225 and 244 um2 from the same start, and HB4 alone needed 2,204 cells against 3,286, so we kept HB4xp67 (the most delay per area) with the plain buffers barred during hold repair. Repairing hold only on the global routes, rather than after the tree as well, kept a path from being padded twice. The setup repairs still pad, with plain buffers, the few hundred ends whose hold they would break (about 300 cells in v11e). We allowed them on every hold path at once in e3, not on the port paths first, and the router reached every delay cell's pins: no access messages, no DRC markers and no antenna faults in any of these layouts. A delay cell drives weakly, so e6 failed the slew check where one landed on a wide net (``hold30707/Y`` 0.568 ns against 0.32), and the flow now runs a slew repair after hold repair.
 
 Placement buffers (e1, e6, e7, e8, f2, g1, g2). At the routed stage of e4, 3,323 of the 4,491 placement buffers had over 400 ps of setup slack, and 1,637 drove ten loads or more. The largest groups are the repeaters on the ring's full-width wires and the ``scan_en`` tree (103 um2 of buffers into 17,160 pins). Stopping the placer from keeping them (``GPL_KEEP_OVERFLOW`` 0) made the slew repair add about 1,600 buffers instead (e1: +266 um2 of slew buffers against -316 of placement buffers) and left slew misses on extracted wires that the global-route estimate did not show (e7: 7 pins, worst 0.534 ns). A slew margin of 20% closed those but gave the area back (f2). Pricing area higher (``set_opt_config -area_per_period 0.3``) gave -58 um2 against its twin in g1 and +16 in v4, so its effect is not separable from the spread between layouts. Keeping only the placer's second pass (g2) gave -57 um2 in one trial, two thirds of it in hold cells at the SRAM inputs, which vary by as much between any two layouts, and 25 um2 in placement buffers. Spending setup slack on area (e8) gave nothing, and a recovery pass (``repair_timing -recover_power``) changed no cell. The placement buffers therefore stay as the placer leaves them. On the ``scan_en`` tree alone, rebuilding it by slew repair from the bare net saved 11 of 102 um2, too little to keep.
 
