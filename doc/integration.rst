@@ -28,7 +28,7 @@ Resets are synchronous inside the slice. Each reset is sampled by two flip-flops
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The trees were measured on the routed layout of commit 058d868 (run r12) with the extracted parasitics, from each clock pin driven by ``BUFx2_ASAP7_75t_R`` with no source latency. The top balances its own tree to these figures. The timing views carry the same insertion in their arcs and on each clock pin.
+The trees were measured on the routed layout of release 1.1 (run r15) with the extracted parasitics, from each clock pin driven by ``BUFx2_ASAP7_75t_R`` with no source latency. The top balances its own tree to these figures. The timing views carry the same insertion in their arcs and on each clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -39,28 +39,55 @@ The trees were measured on the routed layout of commit 058d868 (run r12) with th
      - Fast corner, flops (skew)
    * - ``clk_core``
      - 14,457 flops, 12 SRAM clock pins
-     - 249.2 to 279.0 ps (62.3 ps with the SRAMs, which sit at 216.7 to 233.0 ps)
-     - 142.7 to 169.0 ps (36.7 ps, SRAMs at 132.3 to 142.0 ps)
+     - 260.7 to 298.2 ps (57.7 ps with the SRAMs, which sit at 240.6 to 279.0 ps)
+     - 149.8 to 175.4 ps (34.1 ps, SRAMs at 141.3 to 168.2 ps)
    * - ``clk_lane0``
      - 1,049 flops
-     - 157.3 to 183.4 ps (26.1 ps)
-     - 88.6 to 102.9 ps (14.3 ps)
+     - 162.7 to 192.4 ps (29.7 ps)
+     - 91.4 to 106.8 ps (15.4 ps)
    * - ``clk_lane1``
      - 1,049 flops
-     - 160.1 to 183.6 ps (23.5 ps)
-     - 90.9 to 101.6 ps (10.6 ps)
+     - 167.6 to 188.4 ps (20.9 ps)
+     - 90.1 to 105.9 ps (15.8 ps)
    * - ``clk_lane2``
      - 1,049 flops
-     - 160.0 to 180.9 ps (20.9 ps)
-     - 90.8 to 100.3 ps (9.5 ps)
+     - 163.9 to 181.8 ps (18.0 ps)
+     - 89.4 to 103.5 ps (14.1 ps)
    * - ``clk_lane3``
      - 1,049 flops
-     - 146.7 to 172.3 ps (25.6 ps)
-     - 86.5 to 98.8 ps (12.3 ps)
+     - 153.3 to 173.4 ps (20.1 ps)
+     - 82.2 to 98.8 ps (16.6 ps)
    * - ``clk_csr``
      - 73 flops
-     - 101.5 to 104.8 ps (3.3 ps)
-     - 56.6 to 60.8 ps (4.3 ps)
+     - 99.1 to 101.7 ps (2.7 ps)
+     - 54.3 to 59.2 ps (4.9 ps)
+
+Port budgets count from the mean clock arrival at each clock's registers. Release 1.1 holds that mean within 4 ps of release 1.0's at the fast corner, so a top balanced to release 1.0 needs no change. The slow corner follows with the tree and is published for the top's setup budgets.
+
+.. list-table:: Mean clock arrival at the registers, runs r12 and r16
+   :header-rows: 1
+
+   * - Clock
+     - Fast corner, 1.0 / 1.1 (shift)
+     - Slow corner, 1.0 / 1.1 (shift)
+   * - ``clk_core``
+     - 157.3 / 157.4 ps (+0.1)
+     - 263.3 / 268.0 ps (+4.8)
+   * - ``clk_lane0``
+     - 100.3 / 99.5 ps (-0.9)
+     - 180.9 / 184.4 ps (+3.5)
+   * - ``clk_lane1``
+     - 100.7 / 99.8 ps (-0.9)
+     - 183.4 / 182.9 ps (-0.4)
+   * - ``clk_lane2``
+     - 100.0 / 99.2 ps (-0.8)
+     - 183.0 / 177.9 ps (-5.1)
+   * - ``clk_lane3``
+     - 98.6 / 94.9 ps (-3.6)
+     - 177.3 / 173.0 ps (-4.4)
+   * - ``clk_csr``
+     - 62.2 / 59.6 ps (-2.6)
+     - 110.6 / 106.6 ps (-4.0)
 
 Resets
 ------
@@ -115,9 +142,9 @@ The floorplan document lists the span of each group (section Pins). No pin lies 
 Port timing
 -----------
 
-Port budgets count from the mean clock arrival at the slice's registers, as the plan gives in section Port budgets. The ``ring_out`` budget is 60 ps tighter than the specification's 600 ps, so that the path from one slice to the next closes with the neighbour's unchanged 600 ps input budget and 50 ps of channel wire (the plan, section Ring). The top must keep the channel wire within 50 ps and 4 fF and deliver ``clk_core`` to neighbouring slices balanced within the setup uncertainty that each slice already counts. Timed from the views with that wire, the ring path has 583 ps of setup slack at the slow corner and 109 ps of hold slack at the fast corner.
+Port budgets count from the mean clock arrival at the slice's registers, as the plan gives in section Port budgets. The ``ring_out`` budget is 60 ps tighter than the specification's 600 ps, so that the path from one slice to the next closes with the neighbour's unchanged 600 ps input budget and 50 ps of channel wire (the plan, section Ring). The top must keep the channel wire within 50 ps and 4 fF and deliver ``clk_core`` to neighbouring slices balanced within the setup uncertainty that each slice already counts. Timed from the views with that wire, the ring path has 548.9 ps of setup slack at the slow corner and 111.5 ps of hold slack at the fast corner (release 1.1).
 
-The slice meets hold at every port with a zero minimum delay and at least 10 ps to spare, both modes, both corners. The table gives the worst hold slack of each port group on the signed-off layout (run r12). Flat timing at the top may read up to 6 ps less inside the block (the plan, section Hold margins), so the top may count on the last column for its own clock balance between the slice and the register at the other end, and for any minimum delay below zero.
+The slice meets hold at every port with a zero minimum delay and at least 10 ps to spare, both modes, both corners. The table gives the worst hold slack of each port group on the signed-off layout of release 1.1 (run r16, ``make port-hold``). Flat timing at the top may read up to 6 ps less inside the block (the plan, section Hold margins), so the top may count on the last column for its own clock balance between the slice and the register at the other end, and for any minimum delay below zero.
 
 .. list-table:: Hold at the ports
    :header-rows: 1
@@ -127,57 +154,57 @@ The slice meets hold at every port with a zero minimum delay and at least 10 ps 
      - Slow corner
      - The top may count on
    * - ``req_valid``, ``req_data``
-     - 17.1 ps
-     - 55.1 ps
-     - 11 ps
-   * - ``rsp_credit``
-     - 19.9 ps
-     - 69.0 ps
-     - 13 ps
-   * - ``laneN_valid``, ``laneN_data``
-     - 16.8 ps
-     - 44.1 ps
+     - 16.9 ps
+     - 44.6 ps
      - 10 ps
+   * - ``rsp_credit``
+     - 29.6 ps
+     - 88.2 ps
+     - 23 ps
+   * - ``laneN_valid``, ``laneN_data``
+     - 14.0 ps
+     - 38.6 ps
+     - 8 ps
    * - ``ring_in_valid``, ``ring_in_data``
-     - 22.9 ps
-     - 61.2 ps
-     - 16 ps
+     - 28.2 ps
+     - 79.7 ps
+     - 22 ps
    * - register port inputs
-     - 20.8 ps
-     - 63.9 ps
-     - 14 ps
-   * - ``scan_in``
-     - 20.4 ps
-     - 60.7 ps
-     - 14 ps
-   * - ``scan_en`` (``shift``)
-     - 31.7 ps
-     - 64.7 ps
-     - 25 ps
-   * - reset pins (``shift``, where the tester drives them with the clocks)
-     - 25.9 ps
+     - 31.2 ps
      - 74.1 ps
-     - 19 ps
+     - 25 ps
+   * - ``scan_in``
+     - 23.8 ps
+     - 77.6 ps
+     - 17 ps
+   * - ``scan_en`` (``shift``)
+     - 32.0 ps
+     - 53.0 ps
+     - 26 ps
+   * - reset pins (``shift``, where the tester drives them with the clocks)
+     - 23.8 ps
+     - 71.4 ps
+     - 17 ps
    * - ``req_credit``, ``rsp_valid``, ``rsp_data``
-     - 48.7 ps
-     - 116.6 ps
-     - 42 ps
+     - 56.2 ps
+     - 124.4 ps
+     - 50 ps
    * - ``phy0_*``, ``phy1_*``
-     - 53.6 ps
-     - 120.7 ps
-     - 47 ps
+     - 54.2 ps
+     - 119.5 ps
+     - 48 ps
    * - ``ring_out_valid``, ``ring_out_data``
-     - 66.5 ps
-     - 144.1 ps
-     - 60 ps
+     - 61.4 ps
+     - 139.5 ps
+     - 55 ps
    * - ``csr_ack``, ``csr_rdata``
      - 52.2 ps
-     - 114.8 ps
+     - 118.3 ps
      - 46 ps
    * - ``scan_out``
-     - 48.6 ps
-     - 105.6 ps
-     - 42 ps
+     - 53.0 ps
+     - 120.5 ps
+     - 47 ps
 
 In ``func`` the reset pins are asynchronous and bounded by 800 ps to their first synchronizer stage. A timing view cannot hold that bound, so the top keeps its own bound on each reset pin.
 
@@ -186,7 +213,7 @@ Power
 
 The slice's grid runs from M1 to M9. VDD and VSS are block pins on straps 1.6 um wide at a pitch of 21.6 um on M8 and M9, and the top joins its grid to them from above, at the same pitch, or feeds them from its bumps. The slice has no other supply.
 
-The sign-off measured a static drop of 1.44% (10.1 mV at 0.7 V) on VDD and 1.33% (9.3 mV) on VSS inside the slice, with the supply at the M8 and M9 pins and the SRAMs at the specification's stated powers (run r12). The specification's limit is 2% per rail. The top's drop down to those pins adds to the slice's, so if the chip holds the sum at the cells to 2%, the top's grid has 0.56% on VDD and 0.67% on VSS (3.9 mV and 4.7 mV) left. Otherwise the top plans its grid for the sum that it accepts.
+The sign-off measured a static drop of 1.45% (10.1 mV at 0.7 V) on VDD and 1.33% (9.3 mV) on VSS inside the slice, with the supply at the M8 and M9 pins and the SRAMs at the specification's stated powers (run r16). The specification's limit is 2% per rail. The top's drop down to those pins adds to the slice's, so if the chip holds the sum at the cells to 2%, the top's grid has 0.55% on VDD and 0.67% on VSS (3.9 mV and 4.7 mV) left. Otherwise the top plans its grid for the sum that it accepts.
 
 Test
 ----
@@ -218,7 +245,7 @@ The constraints cover two modes.
 - ``func``: ``scan_en`` and ``test_mode`` held at 0.
 - ``shift``: ``test_mode`` at 1, all clocks at 5 ns from the tester, and every port budgeted at 40% of the cycle.
 
-``scan_en`` is the scan enable of every flop and the test enable of every clock gate. In ``shift`` it is a timed input, not a constant, so shift and the slow capture between shifts are both timed. The tester must drive it within 2000 ps of the ``clk_core`` edge at the slice's pin. Its tree reaches all 18,902 pins with 1,615 ps of setup slack at the slow corner and 31.7 ps of hold slack at the fast corner (run r12). The lane and register domains are timed against the same edge, because all clocks come from the tester in ``shift``. With ``test_mode`` at 1 each reset pin drives its domain directly, bypassing the synchronizers, so the tester controls the resets. The top must hold ``scan_en`` and ``test_mode`` low in functional use.
+``scan_en`` is the scan enable of every flop and the test enable of every clock gate. In ``shift`` it is a timed input, not a constant, so shift and the slow capture between shifts are both timed. The tester must drive it within 2000 ps of the ``clk_core`` edge at the slice's pin. Its tree reaches all 18,944 pins with 2,050 ps of setup slack at the slow corner and 32.0 ps of hold slack at the fast corner (run r16). The lane and register domains are timed against the same edge, because all clocks come from the tester in ``shift``. With ``test_mode`` at 1 each reset pin drives its domain directly, bypassing the synchronizers, so the tester controls the resets. The top must hold ``scan_en`` and ``test_mode`` low in functional use.
 
 Hand-off views
 --------------
@@ -253,3 +280,14 @@ Hand-off views
 Every arc of a timing view counts from the slice's clock pin and includes the slice's own clock tree, so the views carry no source latency or clock uncertainty, and the top supplies its own. The insertion is also given on each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, which the top's tree builder can balance against. With propagated clocks the arcs are used as they stand. With ideal clocks the timer takes the insertion back out of them, which suits a top only before its clock tree is built.
 
 The setup and hold checks of the views carry the slice's 5% early and late derates, but the clock-to-output arcs do not. The top therefore derates the slice instances as it derates its own cells, and puts no ``-cell_check`` derate on them. The views' area is the cell area, so the top takes the slice's area from the LEF.
+
+Changes since release 1.0
+-------------------------
+
+Release 1.1 keeps the outline, every pin's edge, layer and span, the LEF, the supply straps and both modes' signed-off constraints. What the top sees differently:
+
+- The mean clock arrival of every clock at the fast corner moved by less than 4 ps (table above), so a tree balanced to release 1.0 stays balanced. The insertion ranges and the slow corner moved more, and the timing views carry the new figures.
+- The hold that the top may count on at the ports changed per group (table above). Four groups lost some: the lanes went from 10 to 8 ps, the request inputs from 11 to 10, the reset pins in ``shift`` from 19 to 17 and ``ring_out`` from 60 to 55. The others kept or gained.
+- The scan chains hold the same flops for the lanes and the register port, but in a new order, and the eleven core chains hold other flops than before. Test patterns of release 1.0 do not apply. ``scan_chains.tsv`` in the build's results gives the order.
+- ``scan_en`` reaches 18,944 pins, 42 more than before, since each result slot's member mask has its own clock gate.
+- The slice draws less power (logic and macros apart in the README).

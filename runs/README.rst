@@ -141,6 +141,24 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - not judged
      - 0
      - cell area 10,472 to 11,034 um2
+   * - `r15 <r15_signoff_1_1.rst>`_
+     - ``make signoff`` at commit ebc3ab2: release 1.1 design files
+     - whole sign-off, both modes: SIGNOFF PASS with the cell-area and logic-power goals; own checks and the abstract's acceptance pass
+     - +160.8
+     - 0
+     - +8.6 func FF (ports +14.0)
+     - not judged
+     - 0 (drc and lvs pass)
+     - cell area 10,495 um2, logic power 12.84 mW
+   * - `r16 <r16_release_1_1.rst>`_
+     - ``signoff run --release`` on r15's build, commit 6e4461b
+     - whole sign-off with the release bars: SIGNOFF PASS, lock and record passed
+     - +160.8
+     - 0
+     - +8.6 func FF
+     - as r15
+     - 0 (drc and lvs pass)
+     - as r15
 
-``signoff.csv`` holds the figures that r12 recorded (``signoff run --record``); the sign-off command writes it, and its ``record`` check compares later runs against it.
+``signoff.csv`` holds the figures that r15 recorded (``signoff run --record``); the sign-off command writes it, and its ``record`` check compares later runs against it.
 
