@@ -6,7 +6,7 @@ Release 1.0 spent 10,980.9 um2 of standard cells and 14.21 mW of logic power (ru
 Where release 1.0 spent it
 --------------------------
 
-``make power-groups`` on r12 splits the 14.21 mW of standard cells into registers 6.20, clock tree 2.95, hold cells 1.12, port buffers 1.06, slew buffers 0.87, placement buffers 0.77, other logic 0.99 and the rest small. ``make hold-cells`` found 8,455 hold cells, 4,904 of which end only at SI pins. The 1.0 count in the request was 4,903 because one cell reaches its SI pin through ``scan_in_buffer``, a plain buffer that our script traces through.
+``make power-groups`` on r12 splits the 14.21 mW of standard cells into registers 6.20, clock tree 2.95, hold cells 1.12, port buffers 1.06, slew buffers 0.87, placement buffers 0.77, other logic 0.99 and the rest small. ``make hold-cells`` found 8,455 hold cells, 4,904 of which end only at SI pins. A count that stops at plain buffers gives 4,903, because one cell reaches its SI pin through ``scan_in_buffer``, which our script traces through.
 
 Steps
 -----
