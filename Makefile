@@ -16,6 +16,7 @@ FLOW_FILES := flow/config.mk $(filter-out $(VIEW_FILES),$(wildcard flow/*.tcl))
 .DEFAULT_GOAL := all
 
 include tools/tools.mk
+include tools/eco.mk
 
 # ORFS
 ORFS_WORK := $(abspath $(BUILD)/flow)
@@ -215,6 +216,34 @@ signoff:
 	  python3 tests/check_floorplan.py --def $(ORFS_RESULTS)/6_final.def --config flow/config.mk \
 	    --outline $(ORFS_REPORTS)/floorplan_outline.txt --chains $(ORFS_RESULTS)/scan_chains.tsv || status=1; \
 	  exit $$status
+
+# RELEASE 1.2 ECO
+# The change lives as patches under eco/, applied to a copy in the build folder. The frozen RTL,
+# bench and model stay as they are, so the steps above still rebuild the 1.1 database.
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model
+
+$(eval $(call content_key,eco_src,$(ECO_PATCHES) $(RTL) rtl/files.f $(BENCH) $(wildcard model/*.sv) design.json scripts/eco_design.py,))
+$(eval $(call content_key,eco_synth,$(KEYS)/eco_src.key constraints/func.sdc tools/synth.tcl tools/tools.mk tools/eco.mk,$(OPEN_GROUPS) $(SYNTH_VERSION)))
+
+.PHONY: eco-src eco-synth eco-sim
+eco-src: $(ECO_SRC)/done
+$(ECO_SRC)/done: $(KEYS)/eco_src.key
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(ECO_COPIED) $(@D)/
+	for patch in $(ECO_PATCHES); do patch -d $(@D) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	sed 's|^rtl/|$(@D)/rtl/|' rtl/files.f > $(@D)/rtl/files.f
+	python3 scripts/eco_design.py --design design.json --prefix $(@D) --copied $(ECO_COPIED) --out $(@D)/design.json
+	touch $@
+
+eco-synth: $(ECO)/synth/done
+$(ECO)/synth/done: $(KEYS)/eco_synth.key $(ECO_SRC)/done
+	mkdir -p $(@D)
+	$(call run_synthesis,$(@D),$(ECO_SRC)/rtl/files.f,constraints/func.sdc,$(OPEN_GROUPS))
+	$(call write_eco_reference,$(@D),$(OPEN_GROUPS),$(ECO_SRC)/rtl/files.f)
+	touch $@
 
 include scripts/own_checks.mk
 
