@@ -11,7 +11,9 @@ RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 BENCH := $(wildcard tb/*.sv tb/macros/*.v)
 # The views and picture scripts read the finished layout and are no input to it
 VIEW_FILES := flow/views.tcl flow/layout_picture.tcl
-FLOW_FILES := flow/config.mk $(filter-out $(VIEW_FILES),$(wildcard flow/*.tcl))
+# The ECO's scripts run on the finished layout, so they are no input to it either
+ECO_FLOW_FILES := flow/eco.tcl flow/eco_edit.tcl
+FLOW_FILES := flow/config.mk $(filter-out $(VIEW_FILES) $(ECO_FLOW_FILES),$(wildcard flow/*.tcl))
 
 .DEFAULT_GOAL := all
 
@@ -103,51 +105,57 @@ VIEW_TOP_LAYER := $(shell sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/conf
 ABSTRACT_FILES := pimseq.lef $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),pimseq_$(mode)_$(corner).lib))
 
 # The flow's own switches in the constraints are unset, so the views read them as sign-off does
-# $(1) mode, $(2) corner, $(3) further settings
+# $(1) results of the layout, $(2) views folder, $(3) mode, $(4) corner, $(5) further settings
 define write_view
-	env -u PIMSEQ_SCAN_EN_FREE -u PIMSEQ_PORT_HOLD_MARGIN VIEW_LIBERTY="$(VIEW_LIBERTY_$(2))" VIEW_DB=$(ORFS_RESULTS)/6_final.odb \
-	  VIEW_SDC=$(@D)/work/$(1).sdc VIEW_SPEF=$(@D)/pimseq_$(VIEW_RC_$(2)).spef \
-	  VIEW_LIBRARY=pimseq_$(1)_$(2) VIEW_OUT=$(@D)/pimseq_$(1)_$(2).lib $(3) \
-	  $(LAYOUT_EXE) -no_splash -threads $(THREADS) -exit flow/views.tcl > $(@D)/work/$(1)_$(2).log 2>&1 \
-	  || { tail -20 $(@D)/work/$(1)_$(2).log; exit 1; }
-	grep -q '^ *cell *( *"pimseq" *)' $(@D)/pimseq_$(1)_$(2).lib
+	env -u PIMSEQ_SCAN_EN_FREE -u PIMSEQ_PORT_HOLD_MARGIN VIEW_LIBERTY="$(VIEW_LIBERTY_$(4))" VIEW_DB=$(1)/6_final.odb \
+	  VIEW_SDC=$(2)/work/$(3).sdc VIEW_SPEF=$(2)/pimseq_$(VIEW_RC_$(4)).spef \
+	  VIEW_LIBRARY=pimseq_$(3)_$(4) VIEW_OUT=$(2)/pimseq_$(3)_$(4).lib $(5) \
+	  $(LAYOUT_EXE) -no_splash -threads $(THREADS) -exit flow/views.tcl > $(2)/work/$(3)_$(4).log 2>&1 \
+	  || { tail -20 $(2)/work/$(3)_$(4).log; exit 1; }
+	grep -q '^ *cell *( *"pimseq" *)' $(2)/pimseq_$(3)_$(4).lib
 endef
 
 # Hand-off constraints are the signed-off files. The timing views are written from copies without
 # set_driving_cell, and from the one extraction that ASAP7's single rule set gives for both RC corners.
 views: $(BUILD)/views/done
 $(BUILD)/views/done: $(KEYS)/views.key $(BUILD)/flow/finish.done
-	rm -rf $(@D) && mkdir -p $(@D)/work
+	$(call build_views,$(ORFS_RESULTS),$(@D))
+	touch $@
+
+# $(1) results of the layout, $(2) views folder
+define build_views
+	rm -rf $(2) && mkdir -p $(2)/work
 	ls $(VIEW_LIBERTY_fast) > /dev/null
 	test -n "$(VIEW_TOP_LAYER)"
 	for mode in $(VIEW_MODES); do \
-	  cp constraints/$$mode.sdc $(@D)/pimseq_$$mode.sdc; \
-	  sed '/^\s*set_driving_cell/d' constraints/$$mode.sdc > $(@D)/work/$$mode.sdc; \
-	  if grep -n set_driving_cell $(@D)/work/$$mode.sdc; then exit 1; fi; \
+	  cp constraints/$$mode.sdc $(2)/pimseq_$$mode.sdc; \
+	  sed '/^\s*set_driving_cell/d' constraints/$$mode.sdc > $(2)/work/$$mode.sdc; \
+	  if grep -n set_driving_cell $(2)/work/$$mode.sdc; then exit 1; fi; \
 	done
-	cp $(ORFS_RESULTS)/6_final.spef $(@D)/pimseq_max.spef
-	cp $(ORFS_RESULTS)/6_final.spef $(@D)/pimseq_min.spef
-	$(call write_view,func,slow,VIEW_LEF=$(@D)/pimseq.lef VIEW_TOP_LAYER=$(VIEW_TOP_LAYER))
-	$(call write_view,func,fast,)
-	$(call write_view,shift,slow,)
-	$(call write_view,shift,fast,)
-	cp $(ORFS_RESULTS)/6_final.gds $(@D)/pimseq.gds
-	cp $(ORFS_RESULTS)/6_final.v $(@D)/pimseq.v
-	env PICTURE_LEFS="$(LEF_FILES)" PICTURE_DEF=$(ORFS_RESULTS)/6_final.def PICTURE_OUT=$(@D)/layout.png \
+	cp $(1)/6_final.spef $(2)/pimseq_max.spef
+	cp $(1)/6_final.spef $(2)/pimseq_min.spef
+	$(call write_view,$(1),$(2),func,slow,VIEW_LEF=$(2)/pimseq.lef VIEW_TOP_LAYER=$(VIEW_TOP_LAYER))
+	$(call write_view,$(1),$(2),func,fast,)
+	$(call write_view,$(1),$(2),shift,slow,)
+	$(call write_view,$(1),$(2),shift,fast,)
+	cp $(1)/6_final.gds $(2)/pimseq.gds
+	cp $(1)/6_final.v $(2)/pimseq.v
+	env PICTURE_LEFS="$(LEF_FILES)" PICTURE_DEF=$(1)/6_final.def PICTURE_OUT=$(2)/layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(THREADS) -exit flow/layout_picture.tcl \
-	  > $(@D)/work/picture.log 2>&1 || { tail -20 $(@D)/work/picture.log; exit 1; }
-	touch $@
+	  > $(2)/work/picture.log 2>&1 || { tail -20 $(2)/work/picture.log; exit 1; }
+endef
 
-# The committed abstract under views/ is the last build's LEF and timing views
+# The committed abstract under views/ is the shipped layout's LEF and timing views, the ECO's since
+# release 1.2
 .PHONY: abstract
-abstract: $(BUILD)/views/done
-	cp $(addprefix $(BUILD)/views/,$(ABSTRACT_FILES)) views/
+abstract: $(BUILD)/eco/views/done
+	cp $(addprefix $(BUILD)/eco/views/,$(ABSTRACT_FILES)) views/
 
 # The README's picture: placement without wires, cells coloured by unit, fences, macros and pin groups
-picture: $(BUILD)/views/done
-	env PICTURE_LEFS="$(LEF_FILES)" PICTURE_DEF=$(ORFS_RESULTS)/6_final.def PICTURE_OUT=doc/layout.png PICTURE_WIDTH=800 \
+picture: $(BUILD)/eco/views/done
+	env PICTURE_LEFS="$(LEF_FILES)" PICTURE_DEF=$(BUILD)/eco/views/pimseq.def PICTURE_OUT=doc/layout.png PICTURE_WIDTH=800 \
 	  QT_QPA_PLATFORM=offscreen python3 flow/placement_picture.py \
-	  > $(BUILD)/views/picture_doc.log 2>&1 || { tail -20 $(BUILD)/views/picture_doc.log; exit 1; }
+	  > $(BUILD)/eco/views/picture_doc.log 2>&1 || { tail -20 $(BUILD)/eco/views/picture_doc.log; exit 1; }
 
 # PLACEMENT CHECK
 # Unconstrained endpoints, names that match nothing, illegal macros and open supplies all fail
@@ -202,19 +210,25 @@ model:
 
 # SIGN-OFF
 SIGNOFF_FLAGS ?=
-# Everything from a clean build folder to GDS, then the sign-off command and the project's own checks.
-# Every check runs whatever an earlier one gave, and the target fails at the end if any failed.
+# Everything from a clean build folder to the release 1.1 GDS and the ECO's, then the sign-off command
+# on both and the project's own checks on the ECO. The two sign-off runs go side by side, each into its
+# own folder. Every check runs whatever an earlier one gave, and the target fails at the end if any failed.
+# The base's mean clock arrival is measured as well, for the ECO's shift against release 1.1.
 signoff:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/early $(BUILD)/routed $(BUILD)/own $(KEYS)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/early $(BUILD)/routed $(BUILD)/own $(ECO) $(KEYS)
 	$(MAKE) BUILD=$(BUILD) views
+	$(MAKE) BUILD=$(BUILD) eco-views
 	status=0; \
 	  $(MAKE) BUILD=$(BUILD) equiv || status=1; \
+	  $(MAKE) BUILD=$(BUILD) eco-equiv || status=1; \
 	  $(MAKE) BUILD=$(BUILD) sim || status=1; \
-	  signoff run signoff/pimseq.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) -k BUILD=$(BUILD) own-checks || status=1; \
-	  $(MAKE) BUILD=$(BUILD) accept-abstract || status=1; \
-	  python3 tests/check_floorplan.py --def $(ORFS_RESULTS)/6_final.def --config flow/config.mk \
-	    --outline $(ORFS_REPORTS)/floorplan_outline.txt --chains $(ORFS_RESULTS)/scan_chains.tsv || status=1; \
+	  $(MAKE) BUILD=$(BUILD) eco-sim || status=1; \
+	  signoff run signoff/pimseq.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
+	  signoff run signoff/pimseq-eco.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	  wait $$base || status=1; \
+	  cat $(BUILD)/signoff_base.log; \
+	  $(MAKE) BUILD=$(BUILD) eco-own-checks || status=1; \
+	  $(MAKE) BUILD=$(BUILD) OWN_BUILD=$(BUILD)/own clock-arrival || status=1; \
 	  exit $$status
 
 # RELEASE 1.2 ECO
@@ -244,6 +258,94 @@ $(ECO)/synth/done: $(KEYS)/eco_synth.key $(ECO_SRC)/done
 	$(call run_synthesis,$(@D),$(ECO_SRC)/rtl/files.f,constraints/func.sdc,$(OPEN_GROUPS))
 	$(call write_eco_reference,$(@D),$(OPEN_GROUPS),$(ECO_SRC)/rtl/files.f)
 	touch $@
+
+# FUNCTIONAL PATCH
+# The changed registers' new cones, copied from the patched copy's netlist into the routed netlist
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/pimseq/eco
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+# A new load farther than this from its start driver goes behind a branch buffer of its own
+ECO_BRANCH_UM := 10
+ECO_BRANCH_BUFFER := BUFx2_ASAP7_75t_R
+
+$(eval $(call content_key,eco_patch,$(KEYS)/eco_synth.key $(KEYS)/finish.key scripts/eco_patch.py,))
+$(eval $(call content_key,eco_layout,$(KEYS)/eco_patch.key $(ECO_FLOW_FILES) flow/hold_repair.tcl flow/config.mk constraints/func.sdc,$(LAYOUT_VERSION) $(ECO_BRANCH_UM) $(ECO_BRANCH_BUFFER)))
+$(eval $(call content_key,eco_views,$(KEYS)/eco_layout.key constraints/shift.sdc $(VIEW_FILES),))
+
+.PHONY: eco-patch eco-layout eco-views
+eco-patch: $(ECO)/patch/done
+$(ECO)/patch/done: $(KEYS)/eco_patch.key $(ECO)/synth/done $(BUILD)/flow/finish.done
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call write_layout_netlist,$(ORFS_RESULTS)/6_final.odb,$(@D)/routed.v)
+	python3 scripts/eco_patch.py --old-synth $(BUILD)/synth/pimseq.v --new-synth $(ECO)/synth/pimseq.v \
+	  --routed $(@D)/routed.v --liberty $(CELL_LIBERTY) $(MACRO_LIBERTY) --out $(@D) > $(@D)/patch.log 2>&1 \
+	  || { tail -30 $(@D)/patch.log; exit 1; }
+	cat $(@D)/patch_summary.txt
+	touch $@
+
+# ECO LAYOUT
+# The patch goes into the signed-off database as a layout variant of its own. Every start cell keeps
+# its place, only the patch's cells and their repair buffers are placed, and only changed nets are
+# routed again.
+eco-layout: $(ECO)/layout/done
+$(ECO)/layout/done: $(KEYS)/eco_layout.key $(ECO)/patch/done
+	rm -rf $(@D) $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/pimseq/eco $(ORFS_WORK)/reports/asap7/pimseq/eco \
+	  $(ORFS_WORK)/objects/asap7/pimseq/eco
+	mkdir -p $(@D) $(ECO_RESULTS)
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ORFS_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv
+	env PIMSEQ_ECO_START=$(ORFS_RESULTS)/6_final.odb PIMSEQ_ECO_PATCH=$(abspath $(ECO)/patch/patch.tcl) \
+	  PIMSEQ_ECO_REPORTS=$(abspath $(@D)) PIMSEQ_ECO_OUT=$(ECO_RESULTS)/5_route.odb \
+	  PIMSEQ_ECO_BRANCH_UM=$(ECO_BRANCH_UM) PIMSEQ_ECO_BRANCH_BUFFER=$(ECO_BRANCH_BUFFER) \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
+	grep '^ECO:' $(@D)/eco.log
+	python3 scripts/eco_neighbours.py --guides $(@D)/eco.guide --nets $(@D)/nets_touched.txt --out $(@D)/neighbours.txt
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds
+	touch $@
+
+# ECO VIEWS
+# Built into a folder of their own, so the base build's views stay as they were
+eco-views: $(ECO)/views/done
+$(ECO)/views/done: $(KEYS)/eco_views.key $(ECO)/layout/done
+	$(call build_views,$(ECO_RESULTS),$(@D))
+	cp $(ECO_RESULTS)/6_final.def $(@D)/pimseq.def
+	touch $@
+
+# ECO EQUIVALENCE
+# The ECO's routed netlist is proved against the patched copy's RTL, and against the start netlist with
+# only the changed registers' next state left free. The second proof runs once more with the last
+# changed register left out of the cut, and must then find the difference.
+$(eval $(call content_key,eco_equiv,$(KEYS)/eco_layout.key $(EQUIV_INPUTS) tools/eqcheck_eco.yaml scripts/eco_cut.py,$(EQUIV_VERSION)))
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO)/equiv/done
+$(ECO)/equiv/done: $(KEYS)/eco_equiv.key $(ECO)/layout/done
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call write_layout_netlist,$(ECO_RESULTS)/6_final.odb,$(@D)/routed.v)
+	$(call run_equivalence,$(@D)/rtl,$(@D)/routed.v,$(ECO)/synth)
+	$(call run_eco_equivalence,$(@D)/start,$(ECO)/patch/routed.v,$(@D)/routed.v,$(ECO)/patch/changed_registers.tsv,0)
+	sed '$$d' $(ECO)/patch/changed_registers.tsv > $(@D)/one_short.tsv
+	$(call run_eco_equivalence,$(@D)/one_short,$(ECO)/patch/routed.v,$(@D)/routed.v,$(@D)/one_short.tsv,1)
+	touch $@
+
+# OWN CHECKS ON THE ECO LAYOUT
+# Every own check, on the ECO's layout and views and the patched copy's RTL. The scan chains are those
+# of the start, which the ECO keeps.
+ECO_OWN_VARS = OWN_BUILD=$(ECO)/own FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_V=$(ECO_RESULTS)/6_final.v \
+  SPEF_SLOW=$(ECO_RESULTS)/6_final.spef SPEF_FAST=$(ECO_RESULTS)/6_final.spef CHAIN_FILE=$(ECO_RESULTS)/scan_chains.tsv \
+  XCHECK_RTL=$(ECO_SRC)/rtl/files.f ABSTRACT_DIR=$(ECO)/views ABSTRACT_DB=$(ECO_RESULTS)/6_final.odb \
+  POWER_DIR=$(BUILD)/signoff/pimseq-eco/power REPORT=$(BUILD)/signoff/pimseq-eco/report.json \
+  TIMING_DIR=$(BUILD)/signoff/pimseq-eco/timing ARRIVAL_SPEF_SLOW=$(BUILD)/signoff/pimseq-eco/parasitics/SS.spef \
+  ARRIVAL_SPEF_FAST=$(BUILD)/signoff/pimseq-eco/parasitics/FF.spef
+
+.PHONY: eco-own-checks
+eco-own-checks: $(ECO)/views/done
+	status=0; \
+	  $(MAKE) -k $(ECO_OWN_VARS) own-checks || status=1; \
+	  $(MAKE) $(ECO_OWN_VARS) accept-abstract || status=1; \
+	  python3 tests/check_floorplan.py --def $(ECO_RESULTS)/6_final.def --config flow/config.mk \
+	    --outline $(ORFS_REPORTS)/floorplan_outline.txt --chains $(ECO_RESULTS)/scan_chains.tsv || status=1; \
+	  exit $$status
 
 include scripts/own_checks.mk
 

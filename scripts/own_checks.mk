@@ -40,8 +40,8 @@ define own_run
 	  grep -v -e '^Warning' -e '^\[WARNING' -e '^\[INFO' $(1) | tail -60; exit $$status
 endef
 
-.PHONY: own-checks gray-buses clock-trees targets scan-shift xcheck hold-cells
-own-checks: gray-buses clock-trees targets scan-shift xcheck hold-cells
+.PHONY: own-checks gray-buses clock-trees clock-arrival targets scan-shift xcheck hold-cells
+own-checks: gray-buses clock-trees clock-arrival targets scan-shift xcheck hold-cells
 
 # GRAY POINTER BUSES
 gray-buses:
@@ -58,6 +58,21 @@ clock-trees:
 	  LIBERTY_SLOW="$(LIBERTY_SLOW)" LIBERTY_FAST="$(LIBERTY_FAST)" SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) \
 	  CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) \
 	  openroad -no_splash -threads 4 -exit scripts/clock_trees.tcl)
+
+# MEAN CLOCK ARRIVAL
+# Each clock's mean arrival at its registers, by the sign-off command's own helper, at both corners.
+# At the fast corner it must stay within the window of release 1.0's figure (the plan, section Hold margins).
+CLOCK_ARRIVAL_WINDOW_PS ?= 4
+CLOCK_ARRIVAL_TARGETS ?= $(shell sed -n 's/^export PIMSEQ_ARRIVAL_TARGETS *= *//p' flow/config.mk)
+# The sign-off's own extraction, so the figures are those that its port budgets count from
+ARRIVAL_SPEF_SLOW ?= $(BUILD)/signoff/pimseq/parasitics/SS.spef
+ARRIVAL_SPEF_FAST ?= $(BUILD)/signoff/pimseq/parasitics/FF.spef
+clock-arrival:
+	$(call own_run,$(OWN_BUILD)/clock_arrival.log,\
+	  env FINAL_DEF=$(FINAL_DEF) LEF_FILES="$(LEF_FILES)" ARRIVAL_SDC=constraints/func.sdc \
+	  LIBERTY_SLOW="$(LIBERTY_SLOW)" LIBERTY_FAST="$(LIBERTY_FAST)" SPEF_SLOW=$(ARRIVAL_SPEF_SLOW) SPEF_FAST=$(ARRIVAL_SPEF_FAST) \
+	  CLOCK_ARRIVAL_WINDOW_PS=$(CLOCK_ARRIVAL_WINDOW_PS) CLOCK_ARRIVAL_TARGETS="$(CLOCK_ARRIVAL_TARGETS)" \
+	  openroad -no_splash -threads 4 -exit scripts/clock_arrival.tcl)
 
 # SLVT SHARE, UTILIZATION AND READ PATH LATENCY
 targets:
@@ -85,11 +100,12 @@ hold-cells:
 # The simulator command comes from the tool include as $(call XCHECK_SIM,FILE_LIST,TOP,SEED).
 # With XCHECK_NETLIST set, the netlist runs with cell models written from Liberty in place of the RTL.
 XCHECK_NETLIST ?=
+XCHECK_RTL ?= rtl/files.f
 xcheck:
 	@test -n "$(strip $(call XCHECK_SIM,files,top,1))" || { echo "XCHECK_SIM is not defined"; exit 1; }
 	mkdir -p $(OWN_BUILD)/xcheck
 ifeq ($(XCHECK_NETLIST),)
-	{ cat rtl/files.f; echo $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
+	{ cat $(XCHECK_RTL); echo $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
 	  printf '%s\n' $(MACRO_MODELS) tb/xcheck_tb.sv; } > $(OWN_BUILD)/xcheck/files.f
 else
 	python3 scripts/scan_shift.py --models-only --netlist $(XCHECK_NETLIST) --liberty $(CELL_LIBERTY_SLOW) \
@@ -143,6 +159,7 @@ $(foreach mode,func shift,$(foreach corner,slow fast,\
   $(eval ABSTRACT_LIB_$(mode)_$(corner) ?= $(ABSTRACT_DIR)/pimseq_$(mode)_$(corner).lib)))
 ABSTRACT_SPEF_max ?= $(ABSTRACT_DIR)/pimseq_max.spef
 ABSTRACT_SPEF_min ?= $(ABSTRACT_DIR)/pimseq_min.spef
+ABSTRACT_DB ?= $(ORFS_RESULTS)/6_final.odb
 CHANNEL_WIRE_PS ?= 50
 RING_BUDGET_PS ?= 600
 VIEW_TOLERANCE_PS ?= 2
@@ -157,7 +174,7 @@ accept-abstract: $(OWN_BUILD)/clock_trees.log
 	  --lib-func-slow $(ABSTRACT_LIB_func_slow) --lib-func-fast $(ABSTRACT_LIB_func_fast) \
 	  --lib-shift-slow $(ABSTRACT_LIB_shift_slow) --lib-shift-fast $(ABSTRACT_LIB_shift_fast) \
 	  --cells-slow "$(LIBERTY_SLOW)" --cells-fast "$(LIBERTY_FAST)" \
-	  --spef-max $(ABSTRACT_SPEF_max) --spef-min $(ABSTRACT_SPEF_min) --db $(ORFS_RESULTS)/6_final.odb \
+	  --spef-max $(ABSTRACT_SPEF_max) --spef-min $(ABSTRACT_SPEF_min) --db $(ABSTRACT_DB) \
 	  --clock-trees $(OWN_BUILD)/clock_trees.log --layout-exe $(LAYOUT_EXE) --out $(OWN_BUILD)/accept_abstract \
 	  --threads 4 --channel-ps $(CHANNEL_WIRE_PS) --ring-budget-ps $(RING_BUDGET_PS) \
 	  --tolerance-ps $(VIEW_TOLERANCE_PS) --tolerance-pct $(VIEW_TOLERANCE_PCT))

@@ -7,7 +7,6 @@ build = "build"
 
 [files]
 synth = "$build/eco/synth/pimseq.v"
-odb = "$build/flow/results/asap7/pimseq/eco/6_final.odb"
 def = "$build/flow/results/asap7/pimseq/eco/6_final.def"
 gds = "$build/flow/results/asap7/pimseq/eco/6_final.gds"
 
