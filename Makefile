@@ -178,23 +178,31 @@ $(BUILD)/early/done: $(KEYS)/early.key $(BUILD)/flow/place.done
 
 # SIMULATION
 # One Verilator build of the top bench, run once for each of the bench's runs
-sim: $(BUILD)/sim/done
-$(BUILD)/sim/done: $(KEYS)/sim.key
-	rm -rf $(@D) && mkdir -p $(@D)
-	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module pimseq_tb -Mdir $(@D)/obj \
-	  $(RTL) tb/macros/*.v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(BENCH_FILES) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
-	python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"] or [""]]' \
-	  > $(@D)/runs.txt
+# $(1) folder, $(2) design description, $(3) RTL files, $(4) macro models
+define run_bench
+	rm -rf $(1) && mkdir -p $(1)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module pimseq_tb -Mdir $(1)/obj \
+	  $(3) $(4) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(call bench_files,$(2)) \
+	  > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
+	python3 -c 'import json, sys; [print(run) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"] or [""]]' $(2) \
+	  > $(1)/runs.txt
 	while read -r run; do \
 	  name=$$(echo "$${run:-default}" | tr -c 'A-Za-z0-9=_\n' '_'); \
-	  $(@D)/obj/Vpimseq_tb $$run +period_ns=1.25 > $(@D)/$$name.log 2>&1 || true; \
-	  { grep -qx 'BENCH PASS' $(@D)/$$name.log && ! grep -q '^BENCH FAIL' $(@D)/$$name.log; } \
-	    || { echo "sim $$name failed"; tail -20 $(@D)/$$name.log; exit 1; }; \
-	  echo "sim $$name: BENCH PASS"; \
-	done < $(@D)/runs.txt
-	touch $@
+	  start=$$(date +%s%N); \
+	  $(1)/obj/Vpimseq_tb $$run +period_ns=1.25 > $(1)/$$name.log 2>&1 || true; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  { grep -qx 'BENCH PASS' $(1)/$$name.log && ! grep -q '^BENCH FAIL' $(1)/$$name.log; } \
+	    || { echo "sim $$name failed"; tail -20 $(1)/$$name.log; exit 1; }; \
+	  echo "sim $$name: BENCH PASS in $$milliseconds ms"; \
+	done < $(1)/runs.txt
+endef
 
-BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
+
+sim: $(BUILD)/sim/done
+$(BUILD)/sim/done: $(KEYS)/sim.key
+	$(call run_bench,$(@D),design.json,$(RTL),tb/macros/*.v)
+	touch $@
 
 # MODEL
 model:
@@ -236,6 +244,12 @@ $(ECO_SRC)/done: $(KEYS)/eco_src.key
 	for patch in $(ECO_PATCHES); do patch -d $(@D) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	sed 's|^rtl/|$(@D)/rtl/|' rtl/files.f > $(@D)/rtl/files.f
 	python3 scripts/eco_design.py --design design.json --prefix $(@D) --copied $(ECO_COPIED) --out $(@D)/design.json
+	touch $@
+
+# The patched bench on the patched RTL, with the runs that the copy's design description lists
+eco-sim: $(ECO)/sim/done
+$(ECO)/sim/done: $(ECO_SRC)/done
+	$(call run_bench,$(@D),$(ECO_SRC)/design.json,$(shell grep -v '^\s*\(#\|//\|$$\)' $(ECO_SRC)/rtl/files.f),$(ECO_SRC)/tb/macros/*.v)
 	touch $@
 
 eco-synth: $(ECO)/synth/done
