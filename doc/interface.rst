@@ -1,7 +1,7 @@
 PIMSEQ interface
 ================
 
-PIMSEQ is one HBM3 channel's near-bank atomic command sequencer. This page gives what is seen at its ports and registers, fully enough to build a testbench from. Internal structure is in the plan. All times are in core cycles of 1.25 ns unless a port's own clock is named.
+PIMSEQ is one HBM3 channel's near-bank atomic command sequencer. This page gives what is seen at its ports and registers in release 1.2, fully enough to build a testbench from. Internal structure is in the plan. All times are in core cycles of 1.25 ns unless a port's own clock is named.
 
 Clocks and resets
 -----------------
@@ -288,7 +288,7 @@ A core reset during an access never gives a second acknowledge. A write acknowle
    * - ``0x000``
      - ``ID``
      - read
-     - ``[31:0]`` 0x5053_0001.
+     - 0x5053_0002, fields below.
    * - ``0x004``
      - ``TIMING``
      - read, write
@@ -306,7 +306,42 @@ A core reset during an access never gives a second acknowledge. A write acknowle
      - read
      - Read 0; writes are ignored.
 
-``TIMING`` must be written only while no batch is outstanding (after reset, before the first request). A read_latency written below 6 is set to 6, and one written above 24 is set to 24. The field reads back the value set, and the data bus follows it. ``PACK`` may be written at any time and takes effect within 2 cycles of the acknowledge. close_timeout and idle_close must not both be 0, because the last open group would then never close.
+.. list-table:: ``ID`` fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - ``[31:16]``
+     - design
+     - 0x5053
+   * - ``[15:0]``
+     - revision
+     - 0x0002
+
+``TIMING`` must be written only while no batch is outstanding (after reset, before the first request). A read_latency written below 6 is set to 6, and one written above 24 is set to 24. The field reads back the value set, and the data bus follows it.
+
+``PACK`` may be written at any time and takes effect within 2 cycles of the acknowledge. A write with both fields at 0 would leave the last open group open for good and its requests unanswered, so it sets idle_close to its reset value of 32 instead. ``PACK`` reads back the value set, 0x0020_0000 after such a write.
+
+.. list-table:: ``PACK`` after a write
+   :header-rows: 1
+
+   * - Written close_timeout
+     - Written idle_close
+     - close_timeout set
+     - idle_close set
+   * - 0
+     - 0
+     - 0
+     - 32
+   * - 0
+     - nonzero
+     - 0
+     - as written
+   * - nonzero
+     - any
+     - as written
+     - as written
 
 Test ports
 ----------
@@ -358,3 +393,11 @@ Where requests meet
      - 21 batches per PC may be outstanding between slot reservation and their last response. With no free slot the PC issues nothing more.
    * - Response link
      - Both PCs share it, round robin, one response a cycle; without credits responses wait, and the backlog stops the request link through full queues.
+
+Differences from release 1.1
+----------------------------
+
+Release 1.2 changes the register port only. Ports, timing and everything else on this page are as in release 1.1.
+
+- In release 1.1 ``ID`` reads 0x5053_0001.
+- In release 1.1 a ``PACK`` write sets both fields as written, also when both are 0. Groups then close only when the open-group table is full, so software must not write both fields as 0.
