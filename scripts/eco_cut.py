@@ -7,19 +7,21 @@ parser = argparse.ArgumentParser(
     description="Cut the data input of listed registers to a free input port of its own, so that two netlists "
     "can be proved equal everywhere else")
 parser.add_argument("--netlist", required=True)
-parser.add_argument("--registers", required=True, help="table whose first column names the register instances")
+parser.add_argument("--registers", required=True, help="table of changed registers with a header line")
+parser.add_argument("--column", default="old_instance", help="the table's column of instance names")
 parser.add_argument("--pin", default="D")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
 registers = []
 with open(args.registers) as table:
+    header = table.readline().rstrip("\n").split("\t")
+    if args.column not in header:
+        sys.exit(f"eco_cut: the register table has no column {args.column}")
+    column = header.index(args.column)
     for line in table:
-        if not line.strip() or line.startswith("#"):
-            continue
-        name = line.split("\t")[0].strip()
-        if name != "register":
-            registers.append(name)
+        if line.strip():
+            registers.append(line.rstrip("\n").split("\t")[column])
 if not registers:
     sys.exit("eco_cut: the register table lists no register")
 
