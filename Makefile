@@ -29,7 +29,7 @@ ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS)
 
 .PHONY: all synth floorplan place cts route finish views picture check-place equiv early sim model signoff ci clean tools-check FORCE
-all: views check-place equiv early sim
+all: views check-place equiv early sim eco-views eco-equiv eco-sim
 
 # CONTENT KEYS
 # A key file is rewritten only when the hash of its inputs changes, so a stage runs again
@@ -367,4 +367,4 @@ ci:
 	.ci/run
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/early $(BUILD)/routed $(BUILD)/sim $(KEYS)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/early $(BUILD)/routed $(BUILD)/sim $(ECO) $(KEYS)
