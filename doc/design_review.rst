@@ -1,7 +1,7 @@
 PIMSEQ design review
 ====================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary traffic, limits, errors and mode changes, and the budgets recomputed. Each row below is a fault shown by its failing case, with the fix now in the plan and what covers it. No requirement was eased. Rows DR-17 to DR-20 came from the same kind of reading while the specification was written, and changed it. DR-21 came from the review of the closure margins after the RTL freeze.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary traffic, limits, errors and mode changes, and the budgets recomputed. Each row below is a fault shown by its failing case, with the fix now in the plan and what covers it. No requirement was eased. Rows DR-17 to DR-20 came from the same kind of reading while the specification was written, and changed it. DR-21 came from the review of the closure margins after the RTL freeze. DR-E1 to DR-E5 came from a reading of the release 1.2 ECO plan before the ECO was built.
 
 The test column names runs of the testbench (``test=NAME``), checks of the sign-off command by name, and the project's checks.
 
@@ -119,3 +119,28 @@ The test column names runs of the testbench (``test=NAME``), checks of the sign-
      - moderate
      - The register port saturates the field. A read_latency written below 6 is set to 6 and one written above 24 is set to 24, and the register reads back the value set. The interface page states the rule.
      - ``test=timing_range``, run after ``test=csr`` in one bench run, writes every value from 0 to 5 and 25 to 31 over the register port, checks each read-back and runs traffic after each write, while the PHY model checks the bus at the saturated latency.
+   * - DR-E1
+     - The 1.1 bench holds the rule that release 1.2 removes. Its ``test=csr`` run writes both ``PACK`` fields as 0, queues four PC0 requests and fails if a command issues within 600 cycles, and it expects ``PACK`` to read back 0 and ``ID`` to read 0x5053_0001. Run unchanged on the patched RTL, it fails at exactly those checks.
+     - serious
+     - The bench patch changes those checks and no others. The never-close check becomes the guard test, the expected ``PACK`` value follows the guard, and the expected ``ID`` is 0x5053_0002. The new checks go into existing runs, since the bench already has the twelve runs that the sign-off allows.
+     - The ECO configuration's bench on the patched copy (``test=csr`` holds the guard test), and run r17, which lists each changed bench line.
+   * - DR-E2
+     - A frozen clock tree does not keep the mean clock arrival by itself. The router also moves clock trunks near an ECO, and the sign-off's frozen check compares tree cells, places and sinks but not wires. The patch sits beside the ``clk_csr`` tree, which release 1.1 left 2.6 ps from the edge of the 4 ps window (``clk_lane3`` 3.6 ps), so a move of 1.5 ps would break the window unseen.
+     - serious
+     - Only the nets whose pins change are routed again. The mean arrival of every clock is measured on the ECO's sign-off extraction at both corners and held to the window against release 1.0. A larger shift raises the ECO's port hold margin by that much, and the integration notes publish every clock's shift against release 1.1.
+     - ``make clock-arrival`` on the ECO's sign-off extraction within ``make signoff``, and run r17.
+   * - DR-E3
+     - Frozen targets taken from the patch alone fail. The router moves neighbouring nets and trunks, so more nets are rerouted than the patch has, and a start cell that repair resizes either moves or fails the placement check.
+     - moderate
+     - Repair sizes and buffers only new cells and nets. A start cell that must be resized is listed under ``except`` with the report line that needs it. The bound on rerouted nets counts the nets that share a global routing cell with the patch's nets, and a bound is not raised without a reason from a report.
+     - The ECO configuration's frozen check and its goals.
+   * - DR-E4
+     - CI ran only the lock, design and bench checks of the ECO configuration. A patch that reads ``core_wdata[22:16]`` in place of ``[23:16]`` passes the listed writes, and its surviving mutant would be seen only outside CI.
+     - moderate
+     - CI runs the ECO configuration's coverage and mutants as well.
+     - The CI steps ``eco-sources`` and ``eco-signoff``.
+   * - DR-E5
+     - The base configuration compares ``views/`` with the base build's views. With the ECO's views committed, a rerouted wire near ``clk_csr`` that moves a pin capacitance by more than 1% fails the base's ``rebuilt`` check, and if the ECO overwrote the base build's views the base would compare the ECO with itself.
+     - moderate
+     - The ECO's views are built into a folder of their own. The ``rebuilt`` entries move to the ECO configuration, and the base configuration has none. The views of release 1.1 stand at tag v1.1.
+     - The ECO configuration's rebuilt check in the release run r19.

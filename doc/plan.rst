@@ -675,3 +675,55 @@ The RTL is frozen at commit 7801c57, the last change being the result store's in
 After the freeze, commit ac1b78a made the register port saturate ``TIMING.read_latency`` at 6 and 24 (DR-21), for a reason from the review of the closure margins. The change adds a few cells to the register port, and the outline stays as frozen.
 
 Commit 4c9b2d8 put a clock gate on each result slot's member mask, for a reason from the sign-off power check's per-instance report of release 1.0 (section Scan and clock gating). It removes the masks' feedback multiplexers and adds 42 gates, and the outline stays as frozen.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 changes the register port's function on the routed database of release 1.1, as an ECO. A ``PACK`` write whose close_timeout and idle_close are both 0 sets idle_close to its reset value of 32, and ``ID`` reads 0x5053_0002 (the interface page gives both). The frozen RTL, bench, model and scripts stay as they are, so ``make`` still rebuilds the 1.1 database. The change lives as patches under ``eco/`` (RTL and bench), which ``make eco-src`` applies to a copy in the build folder. The reference model needs no patch, because it holds no ``PACK`` state and does not model group closing.
+
+The copy is synthesized with the same script and settings. Synthesis then restructures the whole netlist, so only register names are stable between the two netlists. ``scripts/eco_patch.py`` compares them register by register, by random simulation over common leaves and by decision diagrams on the changed cones. It finds three changed registers and nothing else that changes (no output port, macro input or clock enable).
+
+.. list-table:: Changed registers
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Change
+   * - ``u_csr.idle_close[5]``
+     - ``clk_core``
+     - Set on a ``PACK`` write with both fields 0. The other seven bits are already 0 then.
+   * - ``u_csr.read_hold[0]``
+     - ``clk_core``, gated
+     - ``ID`` bit 0 becomes 0.
+   * - ``u_csr.read_hold[1]``
+     - ``clk_core``, gated
+     - ``ID`` bit 1 becomes 1.
+
+The script copies each changed register's new fan-in cone into the routed netlist. Wherever a net of the new cone has the function of a net already in the layout, that net is reused, so only 12 gates are new. The old cones' 8 gates, two of them repair inverters, then drive nothing and are swept.
+
+.. list-table:: Size of the patch
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Area (um2)
+   * - Gates of the new cones
+     - 12
+     - 1.210
+   * - Branch buffers (BUFx2)
+     - 12
+     - 1.050
+   * - Gates swept
+     - -8
+     - -0.714
+   * - Net change
+     - 16
+     - +1.546
+
+The ECO stage (``flow/eco.tcl``) reads the routed database, applies the patch and places each new cell on the nearest filler at least as wide as itself, with every start cell locked. A start net that now reaches a new cell more than 10 um from its driver would carry the new wire on the old driver, and one (an INVx1 with a new load 21 um away) then missed the 320 ps slew limit. Each such net gets a buffer beside its driver that takes the new loads on a net of its own, so no start cell is resized and the old loads see one more pin. Repair may then size and buffer only the new cells and nets. Only the nets whose pins changed are routed again, the freed room is filled under new names, and the flow's final report and GDS follow as the layout variant ``eco``.
+
+The ECO's own targets were derived from the patch before the run and stand as goals of its sign-off configuration. It adds 24 cells (12 gates and 12 branch buffers), removes the 8 swept gates, and resizes and moves none. The 66 nets whose pins change are routed again, and the router may move any net that shares a global routing cell with them, 7,471 more on the ECO's global routes (``scripts/eco_neighbours.py``), so at most 7,537 nets are rerouted. Fillers are not counted by the frozen check.
+
+With idle_close at 32, the last request of a partly filled group is answered within 76 + n cycles of its arrival at the pins, where n is the number of responses still owed. The input, request buffer and PC registers take 3 cycles, idle_close and the closing register 33, the group store and descriptor to the first beat at the pins 8, up to four beats and the command 4, the read latency and the second beat 13, the lane pins to the aligned beat 8 (the interface limit), and the slot, response set and egress 8, which is measured rather than derived. The remaining responses leave one a cycle. The bench checks 77 + n from the cycle in which it drives the last request. This holds while issue keeps ahead of the response link, as it does for the guard test's traffic of 8 to 16 banks on both PCs, so it is not a general bound.
+
+The clock tree keeps its cells, but the router can still move clock trunks near the patch, and the frozen check does not see wires. The mean arrival of every clock is therefore measured on the ECO's sign-off extraction at both corners (``make clock-arrival``), and must stay within 4 ps of release 1.0's at the fast corner (section Hold margins). A clock beyond that window raises the ECO's port hold margin by its shift.
