@@ -359,7 +359,14 @@ eco-own-checks: $(ECO)/views/done
 	  $(MAKE) $(ECO_OWN_VARS) accept-abstract || status=1; \
 	  python3 tests/check_floorplan.py --def $(ECO_RESULTS)/6_final.def --config flow/config.mk \
 	    --outline $(ORFS_REPORTS)/floorplan_outline.txt --chains $(ECO_RESULTS)/scan_chains.tsv || status=1; \
+	  $(MAKE) eco-wires || status=1; \
 	  exit $$status
+
+# The nets whose wiring the ECO changed, none of which may be a clock net
+.PHONY: eco-wires
+eco-wires:
+	$(call own_run,$(ECO)/own/wires.log,python3 scripts/eco_wires.py --start $(ORFS_RESULTS)/6_final.def \
+	  --final $(ECO_RESULTS)/6_final.def --out $(ECO)/own/wires.tsv)
 
 include scripts/own_checks.mk
 
