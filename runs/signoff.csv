@@ -19,3 +19,23 @@ pimseq,setup_slack_ns,0.160779
 pimseq,synth_cells,42755
 pimseq,timed_endpoints,99237
 pimseq,wire_length_um,719438
+pimseq-eco,bench_cycles,12533
+pimseq-eco,bench_req_per_cycle,1
+pimseq-eco,bench_rsp_per_cycle,1
+pimseq-eco,bench_single_pc_req_per_cycle,0.5703
+pimseq-eco,bench_window_end_ns,12605
+pimseq-eco,bench_window_start_ns,2605
+pimseq-eco,cell_area_um2,10496.8
+pimseq-eco,core_area_um2,33533.7
+pimseq-eco,die_area_um2,34351.4
+pimseq-eco,excepted_endpoints,2540
+pimseq-eco,exceptions,45
+pimseq-eco,hold_slack_ns,0.008619
+pimseq-eco,logic_power_mw,12.8366
+pimseq-eco,max_delays_ns,0.8
+pimseq-eco,period_ns,1.25
+pimseq-eco,power_mw,67.8567
+pimseq-eco,setup_slack_ns,0.160779
+pimseq-eco,synth_cells,42791
+pimseq-eco,timed_endpoints,99237
+pimseq-eco,wire_length_um,720135
