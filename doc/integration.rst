@@ -142,9 +142,9 @@ The floorplan document lists the span of each group (section Pins). No pin lies 
 Port timing
 -----------
 
-Port budgets count from the mean clock arrival at the slice's registers, as the plan gives in section Port budgets. The ``ring_out`` budget is 60 ps tighter than the specification's 600 ps, so that the path from one slice to the next closes with the neighbour's unchanged 600 ps input budget and 50 ps of channel wire (the plan, section Ring). The top must keep the channel wire within 50 ps and 4 fF and deliver ``clk_core`` to neighbouring slices balanced within the setup uncertainty that each slice already counts. Timed from the views with that wire, the ring path has 548.9 ps of setup slack at the slow corner and 111.5 ps of hold slack at the fast corner (release 1.1).
+Port budgets count from the mean clock arrival at the slice's registers, as the plan gives in section Port budgets. The ``ring_out`` budget is 60 ps tighter than the specification's 600 ps, so that the path from one slice to the next closes with the neighbour's unchanged 600 ps input budget and 50 ps of channel wire (the plan, section Ring). The top must keep the channel wire within 50 ps and 4 fF and deliver ``clk_core`` to neighbouring slices balanced within the setup uncertainty that each slice already counts. Timed from the views with that wire, the ring path has 548.3 ps of setup slack at the slow corner and 111.5 ps of hold slack at the fast corner (release 1.2, 548.9 ps in release 1.1).
 
-The slice meets hold at every port with a zero minimum delay and at least 10 ps to spare, both modes, both corners. The table gives the worst hold slack of each port group on the signed-off layout of release 1.1 (run r16, ``make port-hold``). Flat timing at the top may read up to 6 ps less inside the block (the plan, section Hold margins), so the top may count on the last column for its own clock balance between the slice and the register at the other end, and for any minimum delay below zero.
+The slice meets hold at every port with a zero minimum delay and at least 10 ps to spare, both modes, both corners. The table gives the worst hold slack of each port group on the signed-off layout of release 1.2 (run r19, ``make port-hold``). Flat timing at the top may read up to 6 ps less inside the block (the plan, section Hold margins), so the top may count on the last column for its own clock balance between the slice and the register at the other end, and for any minimum delay below zero.
 
 .. list-table:: Hold at the ports
    :header-rows: 1
@@ -154,57 +154,57 @@ The slice meets hold at every port with a zero minimum delay and at least 10 ps 
      - Slow corner
      - The top may count on
    * - ``req_valid``, ``req_data``
-     - 16.9 ps
-     - 44.6 ps
+     - 16.6 ps
+     - 44.8 ps
      - 10 ps
    * - ``rsp_credit``
-     - 29.6 ps
-     - 88.2 ps
+     - 29.3 ps
+     - 88.4 ps
      - 23 ps
    * - ``laneN_valid``, ``laneN_data``
      - 14.0 ps
      - 38.6 ps
      - 8 ps
    * - ``ring_in_valid``, ``ring_in_data``
-     - 28.2 ps
-     - 79.7 ps
-     - 22 ps
+     - 27.8 ps
+     - 79.9 ps
+     - 21 ps
    * - register port inputs
      - 31.2 ps
-     - 74.1 ps
+     - 74.0 ps
      - 25 ps
    * - ``scan_in``
      - 23.8 ps
      - 77.6 ps
      - 17 ps
    * - ``scan_en`` (``shift``)
-     - 32.0 ps
-     - 53.0 ps
-     - 26 ps
+     - 31.7 ps
+     - 53.1 ps
+     - 25 ps
    * - reset pins (``shift``, where the tester drives them with the clocks)
      - 23.8 ps
      - 71.4 ps
      - 17 ps
    * - ``req_credit``, ``rsp_valid``, ``rsp_data``
-     - 56.2 ps
-     - 124.4 ps
+     - 56.5 ps
+     - 124.2 ps
      - 50 ps
    * - ``phy0_*``, ``phy1_*``
-     - 54.2 ps
-     - 119.5 ps
+     - 54.5 ps
+     - 119.3 ps
      - 48 ps
    * - ``ring_out_valid``, ``ring_out_data``
-     - 61.4 ps
-     - 139.5 ps
+     - 61.7 ps
+     - 139.3 ps
      - 55 ps
    * - ``csr_ack``, ``csr_rdata``
      - 52.2 ps
      - 118.3 ps
      - 46 ps
    * - ``scan_out``
-     - 53.0 ps
-     - 120.5 ps
-     - 47 ps
+     - 52.7 ps
+     - 119.6 ps
+     - 46 ps
 
 In ``func`` the reset pins are asynchronous and bounded by 800 ps to their first synchronizer stage. A timing view cannot hold that bound, so the top keeps its own bound on each reset pin.
 
@@ -280,6 +280,45 @@ Hand-off views
 Every arc of a timing view counts from the slice's clock pin and includes the slice's own clock tree, so the views carry no source latency or clock uncertainty, and the top supplies its own. The insertion is also given on each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, which the top's tree builder can balance against. With propagated clocks the arcs are used as they stand. With ideal clocks the timer takes the insertion back out of them, which suits a top only before its clock tree is built.
 
 The setup and hold checks of the views carry the slice's 5% early and late derates, but the clock-to-output arcs do not. The top therefore derates the slice instances as it derates its own cells, and puts no ``-cell_check`` derate on them. The views' area is the cell area, so the top takes the slice's area from the LEF.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is an ECO on the routed layout of release 1.1. It keeps the outline, every pin, the LEF, the supply straps, both modes' signed-off constraints, the clock tree's cells and every cell's place. Nothing changes at the ports. What changes is seen by software at the register port:
+
+- ``ID`` reads 0x5053_0002 (release 1.1: 0x5053_0001), so software can tell the two apart.
+- A ``PACK`` write with close_timeout and idle_close both 0 sets idle_close to 32 and reads back 0x0020_0000. Software no longer has to avoid that write, which in release 1.1 left the last open group unclosed. Every other write behaves as before.
+
+The timing views, netlist, SPEF and GDS of release 1.2 come from the ECO layout (run r18). Their arcs differ from release 1.1's by under 0.01 ps at the ports. The views of release 1.1 stand at tag v1.1.
+
+The router drew again only the nets whose pins the ECO changed and 4 neighbours, and no clock net (``make eco-wires``). The mean clock arrival at the registers, measured on the sign-off's extraction at both corners, moved against release 1.1 as below, so a top balanced to release 1.1 or 1.0 needs no change. The insertion ranges of the table above hold for release 1.2 too, the largest move being 0.1 ps.
+
+.. list-table:: Mean clock arrival at the registers, release 1.1 (r16) / 1.2 (r18)
+   :header-rows: 1
+
+   * - Clock
+     - Fast corner (shift)
+     - Slow corner (shift)
+   * - ``clk_core``
+     - 157.4 / 157.4 ps (0.0)
+     - 268.0 / 268.1 ps (+0.1)
+   * - ``clk_lane0``
+     - 99.5 / 99.5 ps (0.0)
+     - 184.4 / 184.4 ps (0.0)
+   * - ``clk_lane1``
+     - 99.8 / 99.8 ps (0.0)
+     - 182.9 / 182.9 ps (0.0)
+   * - ``clk_lane2``
+     - 99.2 / 99.2 ps (0.0)
+     - 177.9 / 177.9 ps (0.0)
+   * - ``clk_lane3``
+     - 94.9 / 94.9 ps (0.0)
+     - 173.0 / 173.0 ps (0.0)
+   * - ``clk_csr``
+     - 59.6 / 59.6 ps (0.0)
+     - 106.6 / 106.5 ps (-0.1)
+
+Port hold moved by at most 0.4 ps in any group. Three groups lose 1 ps of the hold that the top may count on (table above): ``ring_in`` from 22 to 21 ps, ``scan_en`` from 26 to 25 ps and ``scan_out`` from 47 to 46 ps.
 
 Changes since release 1.0
 -------------------------

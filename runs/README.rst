@@ -159,6 +159,33 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - as r15
      - 0 (drc and lvs pass)
      - as r15
+   * - `r17 <r17_eco.rst>`_
+     - release 1.2 ECO on the routed 1.1 layout (working build, commit 3ee61dd), judged by the ECO configuration
+     - whole sign-off of the ECO: every check passed but ``record`` (no row yet); own checks and both equivalence proofs pass
+     - +160.8
+     - 0
+     - +8.6 func FF (ports +14.0)
+     - not judged
+     - 0 (drc and lvs pass)
+     - cell area 10,496.8 um2; 24 cells added, 8 removed, 78 nets rerouted
+   * - `r18 <r18_signoff_1_2.rst>`_
+     - ``make signoff`` at commit c70ed9f: release 1.1 rebuilt, the ECO applied
+     - both configurations, whole sign-off with --record
+     - +160.8
+     - 0
+     - +8.6 func FF
+     - not judged
+     - 0 (drc and lvs pass)
+     - as r17
+   * - `r19 <r19_release_1_2.rst>`_
+     - ``signoff run --release`` for both configurations on r18's build
+     - whole sign-off with the release bars
+     - +160.8
+     - 0
+     - +8.6 func FF
+     - as r18
+     - 0 (drc and lvs pass)
+     - as r18
 
-``signoff.csv`` holds the figures that r15 recorded (``signoff run --record``); the sign-off command writes it, and its ``record`` check compares later runs against it.
+``signoff.csv`` holds the figures that r18 recorded for both configurations (``signoff run --record``); the sign-off command writes it, and its ``record`` check compares later runs against it.
 
