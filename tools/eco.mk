@@ -22,3 +22,5 @@ define run_eco_equivalence
 	cd $$(realpath $(1)); status=0; eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
 	  tail -1 eqcheck.log; test $$status -eq $(5)
 endef
+
+EQUIV_ECO_INPUTS := tools/eqcheck_eco.yaml
