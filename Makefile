@@ -329,7 +329,7 @@ $(ECO)/views/done: $(KEYS)/eco_views.key $(ECO)/layout/done
 # The ECO's routed netlist is proved against the patched copy's RTL, and against the start netlist with
 # only the changed registers' next state left free. The second proof runs once more with the last
 # changed register left out of the cut, and must then find the difference.
-$(eval $(call content_key,eco_equiv,$(KEYS)/eco_layout.key $(EQUIV_INPUTS) tools/eqcheck_eco.yaml scripts/eco_cut.py,$(EQUIV_VERSION)))
+$(eval $(call content_key,eco_equiv,$(KEYS)/eco_layout.key $(EQUIV_INPUTS) $(EQUIV_ECO_INPUTS) scripts/eco_cut.py,$(EQUIV_VERSION)))
 
 .PHONY: eco-equiv
 eco-equiv: $(ECO)/equiv/done
