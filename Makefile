@@ -219,8 +219,9 @@ model:
 # SIGN-OFF
 SIGNOFF_FLAGS ?=
 # Everything from a clean build folder to the release 1.1 GDS and the ECO's, then the sign-off command
-# on both and the project's own checks on the ECO. The two sign-off runs go side by side, each into its
-# own folder. Every check runs whatever an earlier one gave, and the target fails at the end if any failed.
+# on both and the project's own checks on the ECO. The two sign-off runs go one after the other, since two
+# at once can run out of memory on a 48 GB machine. Every check runs whatever an earlier one gave, and the
+# target fails at the end if any failed.
 # The base's mean clock arrival is measured as well, for the ECO's shift against release 1.1.
 signoff:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/early $(BUILD)/routed $(BUILD)/own $(ECO) $(KEYS)
@@ -231,10 +232,8 @@ signoff:
 	  $(MAKE) BUILD=$(BUILD) eco-equiv || status=1; \
 	  $(MAKE) BUILD=$(BUILD) sim || status=1; \
 	  $(MAKE) BUILD=$(BUILD) eco-sim || status=1; \
-	  signoff run signoff/pimseq.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_base.log 2>&1 & base=$$!; \
+	  signoff run signoff/pimseq.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	  signoff run signoff/pimseq-eco.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
-	  wait $$base || status=1; \
-	  cat $(BUILD)/signoff_base.log; \
 	  $(MAKE) BUILD=$(BUILD) eco-own-checks || status=1; \
 	  $(MAKE) BUILD=$(BUILD) OWN_BUILD=$(BUILD)/own clock-arrival || status=1; \
 	  exit $$status
