@@ -11,14 +11,14 @@ RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 BENCH := $(wildcard tb/*.sv tb/macros/*.v)
 # The views and picture scripts read the finished layout and are no input to it
 VIEW_FILES := flow/views.tcl flow/layout_picture.tcl
-# The ECO's scripts run on the finished layout, so they are no input to it either
-ECO_FLOW_FILES := flow/eco.tcl flow/eco_edit.tcl
-FLOW_FILES := flow/config.mk $(filter-out $(VIEW_FILES) $(ECO_FLOW_FILES),$(wildcard flow/*.tcl))
+FLOW_FILES := flow/config.mk $(filter-out $(VIEW_FILES),$(wildcard flow/*.tcl))
 
 .DEFAULT_GOAL := all
 
+# The grade that the layout closes at, for synthesis, the flow and the checks on its results
+export PIMSEQ_GRADE := $(shell sed -n 's/^export PIMSEQ_GRADE *= *//p' flow/config.mk)
+
 include tools/tools.mk
-include tools/eco.mk
 
 # ORFS
 ORFS_WORK := $(abspath $(BUILD)/flow)
@@ -29,7 +29,7 @@ ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS)
 
 .PHONY: all synth floorplan place cts route finish views picture check-place equiv early sim model signoff ci clean tools-check FORCE
-all: views check-place equiv early sim eco-views eco-equiv eco-sim
+all: views check-place equiv early early-1ghz sim sim-1ghz
 
 # CONTENT KEYS
 # A key file is rewritten only when the hash of its inputs changes, so a stage runs again
@@ -42,7 +42,7 @@ $(KEYS)/$(1).key: $(filter $(KEYS)/%,$(2)) FORCE
 	  if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
-$(eval $(call content_key,synth,$(RTL) rtl/files.f constraints/func.sdc tools/synth.tcl tools/tools.mk,$(OPEN_GROUPS) $(SYNTH_VERSION)))
+$(eval $(call content_key,synth,$(RTL) rtl/files.f constraints/func.sdc tools/synth.tcl tools/tools.mk,$(OPEN_GROUPS) $(SYNTH_VERSION) $(PIMSEQ_GRADE)))
 $(eval $(call content_key,floorplan,$(KEYS)/synth.key $(FLOW_FILES),$(LAYOUT_VERSION)))
 $(eval $(call content_key,place,$(KEYS)/floorplan.key,))
 $(eval $(call content_key,cts,$(KEYS)/place.key,))
@@ -50,8 +50,9 @@ $(eval $(call content_key,route,$(KEYS)/cts.key,))
 $(eval $(call content_key,finish,$(KEYS)/route.key,))
 $(eval $(call content_key,views,$(KEYS)/finish.key constraints/shift.sdc $(VIEW_FILES),))
 $(eval $(call content_key,equiv,$(KEYS)/finish.key $(EQUIV_INPUTS),$(EQUIV_VERSION)))
-$(eval $(call content_key,early,$(KEYS)/place.key signoff/pimseq.toml signoff/pimseq.limits.toml constraints/shift.sdc,))
-$(eval $(call content_key,sim,$(RTL) $(BENCH) design.json,))
+$(eval $(call content_key,early,$(KEYS)/place.key signoff/pimseq.toml signoff/pimseq.common.toml signoff/pimseq.limits.toml constraints/shift.sdc,))
+$(eval $(call content_key,early_1ghz,$(KEYS)/place.key signoff/pimseq-1ghz.toml signoff/pimseq.common.toml signoff/pimseq-1ghz.limits.toml constraints/shift.sdc,))
+$(eval $(call content_key,sim,$(RTL) $(BENCH) design.json design-1ghz.json,))
 
 # SYNTHESIS
 synth: $(BUILD)/synth/done
@@ -145,17 +146,16 @@ define build_views
 	  > $(2)/work/picture.log 2>&1 || { tail -20 $(2)/work/picture.log; exit 1; }
 endef
 
-# The committed abstract under views/ is the shipped layout's LEF and timing views, the ECO's since
-# release 1.2
+# The committed abstract under views/ is the shipped layout's LEF and timing views
 .PHONY: abstract
-abstract: $(BUILD)/eco/views/done
-	cp $(addprefix $(BUILD)/eco/views/,$(ABSTRACT_FILES)) views/
+abstract: $(BUILD)/views/done
+	cp $(addprefix $(BUILD)/views/,$(ABSTRACT_FILES)) views/
 
 # The README's picture: placement without wires, cells coloured by unit, fences, macros and pin groups
-picture: $(BUILD)/eco/views/done
-	env PICTURE_LEFS="$(LEF_FILES)" PICTURE_DEF=$(BUILD)/eco/views/pimseq.def PICTURE_OUT=doc/layout.png PICTURE_WIDTH=800 \
+picture: $(BUILD)/views/done
+	env PICTURE_LEFS="$(LEF_FILES)" PICTURE_DEF=$(ORFS_RESULTS)/6_final.def PICTURE_OUT=doc/layout.png PICTURE_WIDTH=800 \
 	  QT_QPA_PLATFORM=offscreen python3 flow/placement_picture.py \
-	  > $(BUILD)/eco/views/picture_doc.log 2>&1 || { tail -20 $(BUILD)/eco/views/picture_doc.log; exit 1; }
+	  > $(BUILD)/views/picture_doc.log 2>&1 || { tail -20 $(BUILD)/views/picture_doc.log; exit 1; }
 
 # PLACEMENT CHECK
 # Unconstrained endpoints, names that match nothing, illegal macros and open supplies all fail
@@ -184,6 +184,12 @@ $(BUILD)/early/done: $(KEYS)/early.key $(BUILD)/flow/place.done
 	signoff run signoff/pimseq.toml -D build=$(BUILD) --early $(BUILD)/early/pimseq.def
 	touch $@
 
+.PHONY: early-1ghz
+early-1ghz: $(BUILD)/early/done_1ghz
+$(BUILD)/early/done_1ghz: $(KEYS)/early_1ghz.key $(BUILD)/early/done
+	signoff run signoff/pimseq-1ghz.toml -D build=$(BUILD) --early $(BUILD)/early/pimseq.def
+	touch $@
+
 # SIMULATION
 # One Verilator build of the top bench, run once for each of the bench's runs
 # $(1) folder, $(2) design description, $(3) RTL files, $(4) macro models
@@ -197,7 +203,7 @@ define run_bench
 	while read -r run; do \
 	  name=$$(echo "$${run:-default}" | tr -c 'A-Za-z0-9=_\n' '_'); \
 	  start=$$(date +%s%N); \
-	  $(1)/obj/Vpimseq_tb $$run +period_ns=1.25 > $(1)/$$name.log 2>&1 || true; \
+	  $(1)/obj/Vpimseq_tb $$run +period_ns=$(call core_period,$(2)) > $(1)/$$name.log 2>&1 || true; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  { grep -qx 'BENCH PASS' $(1)/$$name.log && ! grep -q '^BENCH FAIL' $(1)/$$name.log; } \
 	    || { echo "sim $$name failed"; tail -20 $(1)/$$name.log; exit 1; }; \
@@ -206,10 +212,18 @@ define run_bench
 endef
 
 bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
+core_period = $(shell python3 -c 'import json, sys; print([clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk_core"][0])' $(1))
 
+# The bench at each grade, with the design description of that grade's sign-off
 sim: $(BUILD)/sim/done
 $(BUILD)/sim/done: $(KEYS)/sim.key
 	$(call run_bench,$(@D),design.json,$(RTL),tb/macros/*.v)
+	touch $@
+
+.PHONY: sim-1ghz
+sim-1ghz: $(BUILD)/sim_1ghz/done
+$(BUILD)/sim_1ghz/done: $(KEYS)/sim.key
+	$(call run_bench,$(@D),design-1ghz.json,$(RTL),tb/macros/*.v)
 	touch $@
 
 # MODEL
@@ -238,139 +252,11 @@ signoff:
 	  $(MAKE) BUILD=$(BUILD) OWN_BUILD=$(BUILD)/own clock-arrival || status=1; \
 	  exit $$status
 
-# RELEASE 1.2 ECO
-# The change lives as patches under eco/, applied to a copy in the build folder. The frozen RTL,
-# bench and model stay as they are, so the steps above still rebuild the 1.1 database.
-ECO := $(BUILD)/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb model
-
-$(eval $(call content_key,eco_src,$(ECO_PATCHES) $(RTL) rtl/files.f $(BENCH) $(wildcard model/*.sv) design.json scripts/eco_design.py,))
-$(eval $(call content_key,eco_synth,$(KEYS)/eco_src.key constraints/func.sdc tools/synth.tcl tools/tools.mk tools/eco.mk,$(OPEN_GROUPS) $(SYNTH_VERSION)))
-
-.PHONY: eco-src eco-synth eco-sim
-eco-src: $(ECO_SRC)/done
-$(ECO_SRC)/done: $(KEYS)/eco_src.key
-	rm -rf $(@D) && mkdir -p $(@D)
-	cp -r $(ECO_COPIED) $(@D)/
-	for patch in $(ECO_PATCHES); do patch -d $(@D) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
-	sed 's|^rtl/|$(@D)/rtl/|' rtl/files.f > $(@D)/rtl/files.f
-	python3 scripts/eco_design.py --design design.json --prefix $(@D) --copied $(ECO_COPIED) --out $(@D)/design.json
-	touch $@
-
-# The patched bench on the patched RTL, with the runs that the copy's design description lists
-eco-sim: $(ECO)/sim/done
-$(ECO)/sim/done: $(ECO_SRC)/done
-	$(call run_bench,$(@D),$(ECO_SRC)/design.json,$(shell grep -v '^\s*\(#\|//\|$$\)' $(ECO_SRC)/rtl/files.f),$(ECO_SRC)/tb/macros/*.v)
-	touch $@
-
-eco-synth: $(ECO)/synth/done
-$(ECO)/synth/done: $(KEYS)/eco_synth.key $(ECO_SRC)/done
-	mkdir -p $(@D)
-	$(call run_synthesis,$(@D),$(ECO_SRC)/rtl/files.f,constraints/func.sdc,$(OPEN_GROUPS))
-	$(call write_eco_reference,$(@D),$(OPEN_GROUPS),$(ECO_SRC)/rtl/files.f)
-	touch $@
-
-# FUNCTIONAL PATCH
-# The changed registers' new cones, copied from the patched copy's netlist into the routed netlist
-ECO_RESULTS := $(ORFS_WORK)/results/asap7/pimseq/eco
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
-# A new load farther than this from its start driver goes behind a branch buffer of its own
-ECO_BRANCH_UM := 10
-ECO_BRANCH_BUFFER := BUFx2_ASAP7_75t_R
-
-$(eval $(call content_key,eco_patch,$(KEYS)/eco_synth.key $(KEYS)/finish.key scripts/eco_patch.py,))
-$(eval $(call content_key,eco_layout,$(KEYS)/eco_patch.key $(ECO_FLOW_FILES) flow/hold_repair.tcl flow/config.mk constraints/func.sdc,$(LAYOUT_VERSION) $(ECO_BRANCH_UM) $(ECO_BRANCH_BUFFER)))
-$(eval $(call content_key,eco_views,$(KEYS)/eco_layout.key constraints/shift.sdc $(VIEW_FILES),))
-
-.PHONY: eco-patch eco-layout eco-views
-eco-patch: $(ECO)/patch/done
-$(ECO)/patch/done: $(KEYS)/eco_patch.key $(ECO)/synth/done $(BUILD)/flow/finish.done
-	rm -rf $(@D) && mkdir -p $(@D)
-	$(call write_layout_netlist,$(ORFS_RESULTS)/6_final.odb,$(@D)/routed.v)
-	python3 scripts/eco_patch.py --old-synth $(BUILD)/synth/pimseq.v --new-synth $(ECO)/synth/pimseq.v \
-	  --routed $(@D)/routed.v --liberty $(CELL_LIBERTY) $(MACRO_LIBERTY) --out $(@D) > $(@D)/patch.log 2>&1 \
-	  || { tail -30 $(@D)/patch.log; exit 1; }
-	cat $(@D)/patch_summary.txt
-	touch $@
-
-# ECO LAYOUT
-# The patch goes into the signed-off database as a layout variant of its own. Every start cell keeps
-# its place, only the patch's cells and their repair buffers are placed, and only changed nets are
-# routed again.
-eco-layout: $(ECO)/layout/done
-$(ECO)/layout/done: $(KEYS)/eco_layout.key $(ECO)/patch/done
-	rm -rf $(@D) $(ECO_RESULTS) $(ORFS_WORK)/logs/asap7/pimseq/eco $(ORFS_WORK)/reports/asap7/pimseq/eco \
-	  $(ORFS_WORK)/objects/asap7/pimseq/eco
-	mkdir -p $(@D) $(ECO_RESULTS)
-	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(ORFS_RESULTS)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv
-	env PIMSEQ_ECO_START=$(ORFS_RESULTS)/6_final.odb PIMSEQ_ECO_PATCH=$(abspath $(ECO)/patch/patch.tcl) \
-	  PIMSEQ_ECO_REPORTS=$(abspath $(@D)) PIMSEQ_ECO_OUT=$(ECO_RESULTS)/5_route.odb \
-	  PIMSEQ_ECO_BRANCH_UM=$(ECO_BRANCH_UM) PIMSEQ_ECO_BRANCH_BUFFER=$(ECO_BRANCH_BUFFER) \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco.tcl) > $(@D)/eco.log 2>&1 || { tail -30 $(@D)/eco.log; exit 1; }
-	grep '^ECO:' $(@D)/eco.log
-	python3 scripts/eco_neighbours.py --guides $(@D)/eco.guide --nets $(@D)/nets_touched.txt --out $(@D)/neighbours.txt
-	$(ECO_ORFS) do-finish
-	$(ECO_ORFS) do-gds
-	touch $@
-
-# ECO VIEWS
-# Built into a folder of their own, so the base build's views stay as they were
-eco-views: $(ECO)/views/done
-$(ECO)/views/done: $(KEYS)/eco_views.key $(ECO)/layout/done
-	$(call build_views,$(ECO_RESULTS),$(@D))
-	cp $(ECO_RESULTS)/6_final.def $(@D)/pimseq.def
-	touch $@
-
-# ECO EQUIVALENCE
-# The ECO's routed netlist is proved against the patched copy's RTL, and against the start netlist with
-# only the changed registers' next state left free. The second proof runs once more with the last
-# changed register left out of the cut, and must then find the difference.
-$(eval $(call content_key,eco_equiv,$(KEYS)/eco_layout.key $(EQUIV_INPUTS) $(EQUIV_ECO_INPUTS) scripts/eco_cut.py,$(EQUIV_VERSION)))
-
-.PHONY: eco-equiv
-eco-equiv: $(ECO)/equiv/done
-$(ECO)/equiv/done: $(KEYS)/eco_equiv.key $(ECO)/layout/done
-	rm -rf $(@D) && mkdir -p $(@D)
-	$(call write_layout_netlist,$(ECO_RESULTS)/6_final.odb,$(@D)/routed.v)
-	$(call run_equivalence,$(@D)/rtl,$(@D)/routed.v,$(ECO)/synth)
-	$(call run_eco_equivalence,$(@D)/start,$(ECO)/patch/routed.v,$(@D)/routed.v,$(ECO)/patch/changed_registers.tsv,0)
-	sed '$$d' $(ECO)/patch/changed_registers.tsv > $(@D)/one_short.tsv
-	$(call run_eco_equivalence,$(@D)/one_short,$(ECO)/patch/routed.v,$(@D)/routed.v,$(@D)/one_short.tsv,1)
-	touch $@
-
-# OWN CHECKS ON THE ECO LAYOUT
-# Every own check, on the ECO's layout and views and the patched copy's RTL. The scan chains are those
-# of the start, which the ECO keeps.
-ECO_OWN_VARS = OWN_BUILD=$(ECO)/own FINAL_DEF=$(ECO_RESULTS)/6_final.def FINAL_V=$(ECO_RESULTS)/6_final.v \
-  SPEF_SLOW=$(ECO_RESULTS)/6_final.spef SPEF_FAST=$(ECO_RESULTS)/6_final.spef CHAIN_FILE=$(ECO_RESULTS)/scan_chains.tsv \
-  XCHECK_RTL=$(ECO_SRC)/rtl/files.f ABSTRACT_DIR=$(ECO)/views ABSTRACT_DB=$(ECO_RESULTS)/6_final.odb \
-  POWER_DIR=$(BUILD)/signoff/pimseq-eco/power REPORT=$(BUILD)/signoff/pimseq-eco/report.json \
-  TIMING_DIR=$(BUILD)/signoff/pimseq-eco/timing ARRIVAL_SPEF_SLOW=$(BUILD)/signoff/pimseq-eco/parasitics/SS.spef \
-  ARRIVAL_SPEF_FAST=$(BUILD)/signoff/pimseq-eco/parasitics/FF.spef
-
-.PHONY: eco-own-checks
-eco-own-checks: $(ECO)/views/done
-	status=0; \
-	  $(MAKE) -k $(ECO_OWN_VARS) own-checks || status=1; \
-	  $(MAKE) $(ECO_OWN_VARS) accept-abstract || status=1; \
-	  python3 tests/check_floorplan.py --def $(ECO_RESULTS)/6_final.def --config flow/config.mk \
-	    --outline $(ORFS_REPORTS)/floorplan_outline.txt --chains $(ECO_RESULTS)/scan_chains.tsv || status=1; \
-	  $(MAKE) eco-wires || status=1; \
-	  exit $$status
-
-# The nets whose wiring the ECO changed, none of which may be a clock net
-.PHONY: eco-wires
-eco-wires:
-	$(call own_run,$(ECO)/own/wires.log,python3 scripts/eco_wires.py --start $(ORFS_RESULTS)/6_final.def \
-	  --final $(ECO_RESULTS)/6_final.def --out $(ECO)/own/wires.tsv)
-
 include scripts/own_checks.mk
 
 ci:
 	.ci/run
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/early $(BUILD)/routed $(BUILD)/sim $(ECO) $(KEYS)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/early $(BUILD)/routed $(BUILD)/sim \
+	  $(BUILD)/sim_1ghz $(BUILD)/own $(KEYS)

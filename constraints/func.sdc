@@ -1,9 +1,28 @@
-# CLOCKS
-create_clock -name clk_core -period 1250 [get_ports clk_core]
-foreach lane {0 1 2 3} {
-  create_clock -name clk_lane$lane -period 1250 [get_ports clk_lane$lane]
+# GRADE
+# One layout serves both grades. PIMSEQ_GRADE (800 or 1000 MHz) sets the core and lane period, and
+# every port budget below is a share of it; without it the constraints are the 800 MHz grade's.
+set grade 800
+if {[info exists ::env(PIMSEQ_GRADE)]} { set grade $::env(PIMSEQ_GRADE) }
+switch -- $grade {
+  800 {
+    set period 1250
+    set csr_period 10000
+  }
+  1000 {
+    set period 1000
+    # The bench runs clk_csr at eight core periods. 8 ns lies inside the 10 ns limit and covers the
+    # top's 10 ns, since the register port keeps its 4 ns budgets.
+    set csr_period 8000
+  }
+  default { error "PIMSEQ_GRADE must be 800 or 1000, not $grade" }
 }
-create_clock -name clk_csr -period 10000 [get_ports clk_csr]
+
+# CLOCKS
+create_clock -name clk_core -period $period [get_ports clk_core]
+foreach lane {0 1 2 3} {
+  create_clock -name clk_lane$lane -period $period [get_ports clk_lane$lane]
+}
+create_clock -name clk_csr -period $csr_period [get_ports clk_csr]
 
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -42,31 +61,34 @@ if {[info exists ::env(PIMSEQ_PORT_HOLD_MARGIN)]} {
 set core [at_mean_arrival clk_core]
 set fabric_in [get_ports {req_valid req_data[*] rsp_credit}]
 set fabric_out [get_ports {req_credit rsp_valid rsp_data[*]}]
-set_input_delay {*}$core -max 550 $fabric_in
+set_input_delay {*}$core -max [expr {round($period * 44) / 100.0}] $fabric_in
 set_input_delay {*}$core -min $port_min $fabric_in
-set_output_delay {*}$core -max 500 $fabric_out
+set_output_delay {*}$core -max [expr {round($period * 40) / 100.0}] $fabric_out
 set_output_delay {*}$core -min $port_min $fabric_out
 
 # PHY COMMANDS AND WRITE DATA
 set phy_out [get_ports {phy0_* phy1_*}]
-set_output_delay {*}$core -max 440 $phy_out
+set_output_delay {*}$core -max [expr {round($period * 35.2) / 100.0}] $phy_out
 set_output_delay {*}$core -min $port_min $phy_out
 
 # RING
 set ring_in [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_out [get_ports {ring_out_valid ring_out_data[*]}]
-set_input_delay {*}$core -max 600 $ring_in
+set ring_budget [expr {round($period * 48) / 100.0}]
+set_input_delay {*}$core -max $ring_budget $ring_in
 set_input_delay {*}$core -min $port_min $ring_in
-# The neighbour slice samples ring_in 600 ps after its edge, and about 50 ps of channel wire and
-# 10 ps of uncertainty lie between the two slices, so the launch side keeps 60 ps more than the port budget
-set_output_delay {*}$core -max 660 $ring_out
+# The neighbour slice samples ring_in at the ring budget after its edge, and the 50 ps channel wire lies
+# between the two slices, so the launch side keeps that much more than the port budget. At 800 MHz
+# 10 ps of skew between the slices is added on top, which the 40 ps uncertainty covers at 1 GHz.
+set ring_launch [expr {$ring_budget + 50 + ($grade == 800 ? 10 : 0)}]
+set_output_delay {*}$core -max $ring_launch $ring_out
 set_output_delay {*}$core -min $port_min $ring_out
 
 # READ LANES
 foreach lane {0 1 2 3} {
   set lane_in [get_ports "lane${lane}_valid lane${lane}_data\[*\]"]
   set lane_clock [at_mean_arrival clk_lane$lane]
-  set_input_delay {*}$lane_clock -max 450 $lane_in
+  set_input_delay {*}$lane_clock -max [expr {round($period * 36) / 100.0}] $lane_in
   set_input_delay {*}$lane_clock -min $port_min $lane_in
 }
 
@@ -84,13 +106,13 @@ set_output_delay {*}$csr -min $port_min $csr_out
 for {set chain 0} {$chain < 16} {incr chain} {
   if {$chain < 4} {
     set chain_clock clk_lane$chain
-    set budget 500
+    set budget [expr {round($period * 40) / 100.0}]
   } elseif {$chain == 4} {
     set chain_clock clk_csr
-    set budget 4000
+    set budget [expr {0.4 * $csr_period}]
   } else {
     set chain_clock clk_core
-    set budget 500
+    set budget [expr {round($period * 40) / 100.0}]
   }
   set chain_start [at_mean_arrival $chain_clock]
   set_input_delay {*}$chain_start -max $budget [get_ports "scan_in\[$chain\]"]
@@ -100,22 +122,24 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # SCAN ENABLE IN THE FLOW
-# The flow times scan_en as the shift mode does, 2000 ps into a 5 ns shift cycle. Shift mode runs every
+# The flow times scan_en as the shift mode does, 2000 ps into a 5000 ps shift cycle. Shift mode runs every
 # clock from one tester clock, which the flow can't, so each capture clock gets a form of its own. The
-# core and lane clocks share the 1250 ps period, so a launch on clk_core with a multicycle of 4 gives
-# their SE pins the shift cycle. clk_csr runs at 10 ns, where a multicycle of clk_core cycles would ask
-# for tens of nanoseconds of hold, so its SE pins get a launch of their own, 3000 ps before the next
-# edge as in the shift cycle. Functional mode holds scan_en at 0, so none of this reaches sign-off.
+# core and lane clocks share one period that divides the shift cycle, so a launch on clk_core with a
+# multicycle of shift cycle over period (4 at 800 MHz, 5 at 1 GHz) gives their SE pins the shift cycle.
+# clk_csr runs far slower, where a multicycle of clk_core cycles would ask for tens of nanoseconds of
+# hold, so its SE pins get a launch of their own, 3000 ps before the next edge as in the shift cycle.
+# Functional mode holds scan_en at 0, so none of this reaches sign-off.
 if {[info exists ::env(PIMSEQ_SCAN_EN_FREE)]} {
   set scan_enable [get_ports scan_en]
+  set shift_cycles [expr {5000 / $period}]
   set_input_delay {*}$core -max 2000 $scan_enable
   set_input_delay {*}$core -min $port_min $scan_enable
-  set_input_delay {*}$csr -max 7000 -add_delay $scan_enable
+  set_input_delay {*}$csr -max [expr {$csr_period - 3000}] -add_delay $scan_enable
   set_input_delay {*}$csr -min $port_min -add_delay $scan_enable
   set fast_clocks [get_clocks {clk_core clk_lane*}]
-  set_multicycle_path -setup 4 -from $scan_enable -to $fast_clocks
+  set_multicycle_path -setup $shift_cycles -from $scan_enable -to $fast_clocks
   # Hold stays on the launch edge
-  set_multicycle_path -hold 3 -from $scan_enable -to $fast_clocks
+  set_multicycle_path -hold [expr {$shift_cycles - 1}] -from $scan_enable -to $fast_clocks
   set_false_path -from [get_clocks clk_core] -through $scan_enable -to [get_clocks clk_csr]
   set_false_path -from [get_clocks clk_csr] -through $scan_enable -to $fast_clocks
 }

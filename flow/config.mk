@@ -19,6 +19,11 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
+# GRADE
+# The layout closes at the 1 GHz grade, whose setup covers the 800 MHz grade's (the plan, section
+# The 1 GHz grade); the constraints take the grade from here
+export PIMSEQ_GRADE = 1000
+
 # SYNTHESIS
 # Synthesis runs ahead of the flow; the flow only reads its netlist and constraints.
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc

@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
 # MACROS
 [[macro]]
 name = "fakeram_256x64"
@@ -91,3 +82,26 @@ what = "constant_output"
 names = ["rsp_data[49]"]
 reason = "high bit of the response status, which has only the values 0 and 1"
 
+
+# HAND-OFF VIEWS
+# One layout serves both grades, so both configurations compare the committed abstract with the views
+# built from it
+[[rebuilt]]
+committed = "views/pimseq.lef"
+built = "$build/views/pimseq.lef"
+
+[[rebuilt]]
+committed = "views/pimseq_func_slow.lib"
+built = "$build/views/pimseq_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/pimseq_func_fast.lib"
+built = "$build/views/pimseq_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/pimseq_shift_slow.lib"
+built = "$build/views/pimseq_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/pimseq_shift_fast.lib"
+built = "$build/views/pimseq_shift_fast.lib"

@@ -1,6 +1,11 @@
 include = ["signoff/pimseq.limits.toml", "signoff/pimseq.common.toml"]
 design = "design.json"
 
+# The shift-mode timing audit at the slow corner writes about 172,000 rows and ran for 60.3 minutes in
+# a clean rebuild of release 1.2 on another machine, at the edge of the plain time-out (run r20 lists
+# each audit's time), so every tool gets twice the time
+patience = 2
+
 [vars]
 build = "build"
 
@@ -9,5 +14,13 @@ synth = "$build/synth/pimseq.v"
 def = "$build/flow/results/asap7/pimseq/base/6_final.def"
 gds = "$build/flow/results/asap7/pimseq/base/6_final.gds"
 
-# Release 1.2 hands off the ECO's views, which its own configuration compares with views/.
-# The views of release 1.1 stand at tag v1.1.
+# MODES
+# The 800 MHz grade, whatever the calling shell sets
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { PIMSEQ_GRADE = "800" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]

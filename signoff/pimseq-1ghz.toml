@@ -1,0 +1,27 @@
+include = ["signoff/pimseq-1ghz.limits.toml", "signoff/pimseq.common.toml"]
+name = "pimseq-1ghz"
+design = "design-1ghz.json"
+
+# The shift-mode timing audit at the slow corner writes about 172,000 rows and ran for 60.3 minutes in
+# a clean rebuild of release 1.2 on another machine, at the edge of the plain time-out (run r20 lists
+# each audit's time), so every tool gets twice the time
+patience = 2
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/synth/pimseq.v"
+def = "$build/flow/results/asap7/pimseq/base/6_final.def"
+gds = "$build/flow/results/asap7/pimseq/base/6_final.gds"
+
+# MODES
+# The 1 GHz grade, with clk_csr at 8 ns
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { PIMSEQ_GRADE = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
