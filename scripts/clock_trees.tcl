@@ -23,9 +23,29 @@ set insertion_limit [limit CLOCK_INSERTION_LIMIT_PS 350]
 set judged {clk_core clk_lane0 clk_lane1 clk_lane2 clk_lane3}
 set clocks [concat $judged clk_csr]
 
+# GRADE
+# PIMSEQ_GRADE read as the constraints read it, 800 MHz when unset
+set grade 800
+if {[info exists ::env(PIMSEQ_GRADE)]} { set grade $::env(PIMSEQ_GRADE) }
+switch -- $grade {
+  800 {
+    set period 1250
+    set csr_period 10000
+  }
+  1000 {
+    set period 1000
+    set csr_period 8000
+  }
+  default {
+    puts "clock trees: PIMSEQ_GRADE must be 800 or 1000, not $grade"
+    exit 2
+  }
+}
+
 # CORNERS
 # Each corner runs in a session of its own, because a pin's arrival would otherwise be the worst of all corners
 if {![info exists ::env(CLOCK_TREE_CORNER)]} {
+  puts "grade $grade MHz: clk_core and lane clocks $period ps, clk_csr $csr_period ps"
   set failures 0
   foreach corner {slow fast} {
     set ::env(CLOCK_TREE_CORNER) $corner
@@ -66,7 +86,7 @@ foreach name $clocks {
     puts "clock trees: no port $name"
     exit 2
   }
-  create_clock -name $name -period [expr {$name eq "clk_csr" ? 10000 : 1250}] $port
+  create_clock -name $name -period [expr {$name eq "clk_csr" ? $csr_period : $period}] $port
 }
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports $clocks]
 set_propagated_clock [all_clocks]

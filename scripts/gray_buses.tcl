@@ -25,6 +25,26 @@ set corners {slow fast}
 set delay_limit [limit GRAY_DELAY_LIMIT_PS 800]
 set spread_limit [limit GRAY_SPREAD_LIMIT_PS 150]
 
+# GRADE
+# PIMSEQ_GRADE read as the constraints read it, 800 MHz when unset
+set grade 800
+if {[info exists ::env(PIMSEQ_GRADE)]} { set grade $::env(PIMSEQ_GRADE) }
+switch -- $grade {
+  800 {
+    set period 1250
+    set csr_period 10000
+  }
+  1000 {
+    set period 1000
+    set csr_period 8000
+  }
+  default {
+    puts "gray buses: PIMSEQ_GRADE must be 800 or 1000, not $grade"
+    exit 2
+  }
+}
+puts "grade $grade MHz: clk_core and lane clocks $period ps, clk_csr $csr_period ps"
+
 # LIBRARIES AND NETLIST
 define_corners {*}$corners
 foreach corner $corners {
@@ -48,7 +68,7 @@ if {[llength $clock_ports] != 6} {
 }
 foreach port $clock_ports {
   set name [get_full_name $port]
-  create_clock -name $name -period [expr {$name eq "clk_csr" ? 10000 : 1250}] $port
+  create_clock -name $name -period [expr {$name eq "clk_csr" ? $csr_period : $period}] $port
 }
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $clock_ports
 set_propagated_clock [all_clocks]
