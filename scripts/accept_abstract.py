@@ -24,6 +24,25 @@ DESKEW_WIDTH = 30.24
 SCAN_STRIPS = 11
 SUPPLY_LAYERS = ("M8", "M9")
 
+# GRADES
+# Periods by clock and the ring input budget (48% of the core period), as the constraints give them.
+# Shift runs every clock from the tester at 5 ns in both grades.
+CORE_CLOCKS = ("clk_core", "clk_lane0", "clk_lane1", "clk_lane2", "clk_lane3")
+GRADES = {
+    800: {"period": 1250.0, "csr_period": 10000.0, "ring_budget": 600.0},
+    1000: {"period": 1000.0, "csr_period": 8000.0, "ring_budget": 480.0},
+}
+SHIFT_PERIOD = 5000.0
+
+
+def grade_periods(grade, mode):
+    if mode == "shift":
+        return {clock: SHIFT_PERIOD for clock in CORE_CLOCKS + ("clk_csr",)}
+    figures = GRADES[grade]
+    periods = {clock: figures["period"] for clock in CORE_CLOCKS}
+    periods["clk_csr"] = figures["csr_period"]
+    return periods
+
 
 class Unreadable(Exception):
     pass
@@ -355,8 +374,11 @@ def run_session(arguments, label, environment):
     command = [arguments.layout_exe, "-no_splash", "-threads", str(arguments.threads), "-exit",
                str(Path(__file__).with_suffix(".tcl"))]
     environment = dict(os.environ, ACCEPT_OUT=str(record), **environment)
+    # The top reads the constraints without any of the flow's switches. A hand-off file that still
+    # takes the grade from the environment then falls back to 800 MHz, which the period check catches.
     environment.pop("PIMSEQ_SCAN_EN_FREE", None)
     environment.pop("PIMSEQ_PORT_HOLD_MARGIN", None)
+    environment.pop("PIMSEQ_GRADE", None)
     try:
         with open(log, "w") as stream:
             status = subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT,
@@ -435,12 +457,12 @@ def write_wrappers(out, lef):
     return width
 
 
-def ring_constraints(path, flat, width, arguments):
+def ring_constraints(path, flat, width, period, arguments):
     clock = next(fields for fields in flat if fields[0] == "clock" and fields[1] == "clk_core")
     loads = [float(fields[2]) for fields in flat if fields[0] == "load" and fields[1].startswith("ring_out_")]
     if not loads:
         raise Unreadable("the func constraints set no load on ring_out")
-    lines = [f"create_clock -name clk_core -period {clock[2]} -waveform {{{clock[3]} {clock[4]}}} [get_ports clk_core]",
+    lines = [f"create_clock -name clk_core -period {period:g} -waveform {{{clock[3]} {clock[4]}}} [get_ports clk_core]",
              f"set_clock_uncertainty -setup {arguments.ring_setup_uncertainty} [all_clocks]",
              f"set_clock_uncertainty -hold {arguments.ring_hold_uncertainty} [all_clocks]"]
     lines += ["set_timing_derate " + " ".join(fields[1:]) for fields in flat if fields[0] == "derate"]
@@ -492,8 +514,18 @@ def compare_view(view, flat, model, periods, arguments, verdict, table):
             print(f"    {fault}")
 
 
+def check_periods(view, periods, wanted, verdict):
+    wrong = [f"{clock} {periods.get(clock, 'none')}" for clock in sorted(wanted)
+             if clock not in periods or abs(periods[clock] - wanted[clock]) > EPSILON]
+    wrong += [f"{clock} not in the grade" for clock in sorted(set(periods) - set(wanted))]
+    shown = ", ".join(f"{clock} {wanted[clock]:g}" for clock in ("clk_core", "clk_csr"))
+    print(f"  {view:<12} {'clock periods':<24} {len(periods):>5} clocks  grade's {shown} ps, lanes as clk_core  "
+          + verdict.check(not wrong, f"{view} constraints are not the grade's: {', '.join(wrong[:4])}"))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Acceptance of the slice's abstract as the top reads it")
+    parser.add_argument("--grade", type=int, choices=sorted(GRADES), required=True, help="MHz")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--config", required=True, help="flow settings with FLOORPLAN_CORE_SIZE")
@@ -514,7 +546,6 @@ def main():
     parser.add_argument("--tolerance-ps", type=float, default=2.0)
     parser.add_argument("--tolerance-pct", type=float, default=2.0)
     parser.add_argument("--channel-ps", type=float, default=50.0)
-    parser.add_argument("--ring-budget-ps", type=float, default=600.0)
     parser.add_argument("--ring-setup-uncertainty", type=float, default=40.0)
     parser.add_argument("--ring-hold-uncertainty", type=float, default=8.0)
     arguments = parser.parse_args()
@@ -537,8 +568,8 @@ def main():
         insertion = read_clock_trees(arguments.clock_trees)
 
         # TIMING VIEWS AGAINST THE ROUTED LAYOUT
-        print("TIMING VIEWS against the routed layout, each view and the layout in sessions of their own "
-              f"(deviation = layout slack - view slack, allowed {arguments.tolerance_ps:g} ps or "
+        print(f"TIMING VIEWS at {arguments.grade} MHz against the routed layout, each view and the layout in "
+              f"sessions of their own (deviation = layout slack - view slack, allowed {arguments.tolerance_ps:g} ps or "
               f"{arguments.tolerance_pct:g}%)")
         table = []
         flats = {}
@@ -558,6 +589,7 @@ def main():
                     "ACCEPT_NETLIST": str(out / "slice.v"), "ACCEPT_TOP": "slice_top",
                     "ACCEPT_CONSTRAINTS": str(constraints)})
                 periods = {fields[1]: float(fields[2]) for fields in flat if fields[0] == "clock"}
+                check_periods(view, periods, grade_periods(arguments.grade, mode), verdict)
                 compare_view(view, flat, model, periods, arguments, verdict, table)
                 bounds = [fields for fields in flat if fields[0] == "bound"]
                 if bounds:
@@ -621,13 +653,14 @@ def main():
         print("  waveform: the layout behind a ramp of the driver's slew less the layout behind the driver")
 
         # RING PATH BETWEEN TWO SLICES
+        grade = GRADES[arguments.grade]
         print(f"RING PATH from one slice's ring_out across a {arguments.channel_ps:g} ps channel to the next "
-              f"slice's ring_in, uncertainty {arguments.ring_setup_uncertainty:g} ps setup and "
-              f"{arguments.ring_hold_uncertainty:g} ps hold")
+              f"slice's ring_in at {grade['period']:g} ps, uncertainty {arguments.ring_setup_uncertainty:g} ps "
+              f"setup and {arguments.ring_hold_uncertainty:g} ps hold")
         for corner, delay in (("slow", "max"), ("fast", "min")):
             flat = flats[("func", corner)]
             constraints = out / f"ring_{corner}.tcl"
-            ring_constraints(constraints, flat, width, arguments)
+            ring_constraints(constraints, flat, width, grade["period"], arguments)
             records = run_session(arguments, f"ring_{corner}", {
                 "ACCEPT_ROLE": "ring", "ACCEPT_LIBERTY": getattr(arguments, f"lib_func_{corner}"),
                 "ACCEPT_NETLIST": str(out / "ring.v"), "ACCEPT_TOP": "ring_pair",
@@ -642,10 +675,11 @@ def main():
             if delay == "max":
                 arrival, last = max((float(fields[4]), fields[2]) for fields in bits)
                 offset = arrival - mean
-                good = slack >= 0 and offset <= arguments.ring_budget_ps
+                good = slack >= 0 and offset <= grade["ring_budget"]
                 print(f"  setup at slow: worst slack {slack:.1f} ps ({bit}); latest arrival {offset:.1f} ps after "
-                      f"the neighbour's mean clock ({last}, budget {arguments.ring_budget_ps:g} ps)  "
-                      + verdict.check(good, f"ring setup: slack {slack:.1f}, arrival {offset:.1f}"))
+                      f"the neighbour's mean clock ({last}, budget {grade['ring_budget']:g} ps)  "
+                      + verdict.check(good, f"ring setup: slack {slack:.1f}, arrival {offset:.1f} "
+                                            f"against {grade['ring_budget']:g}"))
             else:
                 arrival, first = min((float(fields[4]), fields[2]) for fields in bits)
                 offset = arrival - mean

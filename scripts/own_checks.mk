@@ -150,25 +150,27 @@ port-hold:
 
 # ABSTRACT ACCEPTANCE
 # Any input can be set on make's command line, for instance one view in place of another
-# (ABSTRACT_LIB_func_fast=...).
+# (ABSTRACT_LIB_func_fast=...). The grade (800 or 1000 MHz) picks the hand-off constraints and sets
+# every period and the ring budget that the check times against.
+ABSTRACT_GRADE ?= 800
+abstract_grade_suffix = $(if $(filter 1000,$(ABSTRACT_GRADE)),_1ghz)
 ABSTRACT_DIR ?= $(BUILD)/views
 ABSTRACT_LEF ?= $(ABSTRACT_DIR)/pimseq.lef
-ABSTRACT_SDC_func ?= $(ABSTRACT_DIR)/pimseq_func.sdc
-ABSTRACT_SDC_shift ?= $(ABSTRACT_DIR)/pimseq_shift.sdc
+ABSTRACT_SDC_func ?= $(ABSTRACT_DIR)/pimseq_func$(abstract_grade_suffix).sdc
+ABSTRACT_SDC_shift ?= $(ABSTRACT_DIR)/pimseq_shift$(abstract_grade_suffix).sdc
 $(foreach mode,func shift,$(foreach corner,slow fast,\
   $(eval ABSTRACT_LIB_$(mode)_$(corner) ?= $(ABSTRACT_DIR)/pimseq_$(mode)_$(corner).lib)))
 ABSTRACT_SPEF_max ?= $(ABSTRACT_DIR)/pimseq_max.spef
 ABSTRACT_SPEF_min ?= $(ABSTRACT_DIR)/pimseq_min.spef
 ABSTRACT_DB ?= $(ORFS_RESULTS)/6_final.odb
 CHANNEL_WIRE_PS ?= 50
-RING_BUDGET_PS ?= 600
 VIEW_TOLERANCE_PS ?= 2
 VIEW_TOLERANCE_PCT ?= 2
 
 .PHONY: accept-abstract
 accept-abstract: $(OWN_BUILD)/clock_trees.log
 	$(call own_run,$(OWN_BUILD)/accept_abstract.log,\
-	  python3 scripts/accept_abstract.py --lef $(ABSTRACT_LEF) --tech-lef $(firstword $(LEF_FILES)) \
+	  python3 scripts/accept_abstract.py --grade $(ABSTRACT_GRADE) --lef $(ABSTRACT_LEF) --tech-lef $(firstword $(LEF_FILES)) \
 	  --config flow/config.mk --top-layer $(VIEW_TOP_LAYER) \
 	  --sdc-func $(ABSTRACT_SDC_func) --sdc-shift $(ABSTRACT_SDC_shift) \
 	  --lib-func-slow $(ABSTRACT_LIB_func_slow) --lib-func-fast $(ABSTRACT_LIB_func_fast) \
@@ -176,7 +178,7 @@ accept-abstract: $(OWN_BUILD)/clock_trees.log
 	  --cells-slow "$(LIBERTY_SLOW)" --cells-fast "$(LIBERTY_FAST)" \
 	  --spef-max $(ABSTRACT_SPEF_max) --spef-min $(ABSTRACT_SPEF_min) --db $(ABSTRACT_DB) \
 	  --clock-trees $(OWN_BUILD)/clock_trees.log --layout-exe $(LAYOUT_EXE) --out $(OWN_BUILD)/accept_abstract \
-	  --threads 4 --channel-ps $(CHANNEL_WIRE_PS) --ring-budget-ps $(RING_BUDGET_PS) \
+	  --threads 4 --channel-ps $(CHANNEL_WIRE_PS) \
 	  --tolerance-ps $(VIEW_TOLERANCE_PS) --tolerance-pct $(VIEW_TOLERANCE_PCT))
 
 # The clock-tree figures are taken from the check's own log, which is made again only when the
