@@ -72,7 +72,7 @@ def read_lef(path):
         lines = Path(path).read_text().splitlines()
     except OSError as error:
         raise Unreadable(f"{path}: {error.strerror}")
-    macro = {"pins": {}, "obstructions": {}, "size": None, "class": None, "foreign": []}
+    macro = {"pins": {}, "obstructions": {}, "size": None, "origin": (0.0, 0.0), "class": None, "foreign": []}
     pin = None
     section = None
     layer = None
@@ -96,6 +96,11 @@ def read_lef(path):
                 macro["size"] = (float(words[1]), float(words[3]))
             except (ValueError, IndexError):
                 raise Unreadable(f"{where}: cannot read the size: {line}")
+        elif head == "ORIGIN" and pin is None:
+            try:
+                macro["origin"] = (float(words[1]), float(words[2]))
+            except (ValueError, IndexError):
+                raise Unreadable(f"{where}: cannot read the origin: {line}")
         elif head == "PIN":
             pin = {"direction": None, "use": None, "rects": []}
             macro["pins"][words[1]] = pin
@@ -305,6 +310,65 @@ def check_lef(arguments, liberty_pins, verdict):
         print(f"  supply pin {name} on {' '.join(layers) or 'nothing'}  "
               + verdict.check(good, f"supply pin {name} on {layers}"))
     return lef
+
+
+# LEF AGAINST AN EARLIER RELEASE
+def same_figures(first, second):
+    return len(first) == len(second) and all(abs(a - b) < EPSILON for a, b in zip(first, second))
+
+
+def pin_faults(name, built, reference):
+    faults = []
+    if built["direction"] != reference["direction"]:
+        faults.append(f"{name} is {built['direction']}, was {reference['direction']}")
+    layers = sorted({rect[0] for rect in built["rects"]})
+    old_layers = sorted({rect[0] for rect in reference["rects"]})
+    if layers != old_layers:
+        faults.append(f"{name} on {'/'.join(layers)}, was on {'/'.join(old_layers)}")
+    shapes, old_shapes = sorted(built["rects"]), sorted(reference["rects"])
+    if len(shapes) != len(old_shapes) or any(
+            shape[0] != old[0] or not same_figures(shape[1:], old[1:]) for shape, old in zip(shapes, old_shapes)):
+        described = "; ".join(f"{shape[0]} {' '.join(f'{value:g}' for value in shape[1:])}" for shape in shapes)
+        was = "; ".join(f"{shape[0]} {' '.join(f'{value:g}' for value in shape[1:])}" for shape in old_shapes)
+        faults.append(f"{name} at {described or 'nothing'}, was at {was or 'nothing'}")
+    return faults
+
+
+def check_reference(arguments, lef, verdict):
+    reference = read_lef(arguments.reference_lef)
+    print(f"LEF against the earlier release's {arguments.reference_lef}")
+    print("  obstructions and supply pins are not compared, and may differ")
+    good = same_figures(lef["size"], reference["size"])
+    print(f"  size {lef['size'][0]:g} x {lef['size'][1]:g} um, "
+          f"was {reference['size'][0]:g} x {reference['size'][1]:g}  "
+          + verdict.check(good, f"LEF size {lef['size']} against {reference['size']} before"))
+    good = same_figures(lef["origin"], reference["origin"])
+    print(f"  origin {lef['origin'][0]:g} {lef['origin'][1]:g}, "
+          f"was {reference['origin'][0]:g} {reference['origin'][1]:g}  "
+          + verdict.check(good, f"LEF origin {lef['origin']} against {reference['origin']} before"))
+
+    signals = {name: pin for name, pin in lef["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    old_signals = {name: pin for name, pin in reference["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    added = sorted(set(signals) - set(old_signals))
+    removed = sorted(set(old_signals) - set(signals))
+    print(f"  {len(signals)} signal pins, {len(old_signals)} before, {len(added)} added, {len(removed)} removed  "
+          + verdict.check(not added and not removed,
+                          f"signal pins added {added[:5]}, removed {removed[:5]} against the reference LEF"))
+    for name in added[:5]:
+        print(f"    added {name}")
+    for name in removed[:5]:
+        print(f"    removed {name}")
+
+    faults = []
+    changed = 0
+    for name in sorted(set(signals) & set(old_signals)):
+        found = pin_faults(name, signals[name], old_signals[name])
+        changed += bool(found)
+        faults += found
+    print(f"  signal pins with another direction, layer or shape: {changed}  "
+          + verdict.check(not faults, f"{changed} signal pins differ from the reference LEF: {'; '.join(faults[:3])}"))
+    for fault in faults[:10]:
+        print(f"    {fault}")
 
 
 # LIBERTY
@@ -527,6 +591,7 @@ def main():
     parser = argparse.ArgumentParser(description="Acceptance of the slice's abstract as the top reads it")
     parser.add_argument("--grade", type=int, choices=sorted(GRADES), required=True, help="MHz")
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--reference-lef", help="LEF of an earlier release that the outline and pins must match")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--config", required=True, help="flow settings with FLOORPLAN_CORE_SIZE")
     parser.add_argument("--top-layer", required=True)
@@ -564,6 +629,10 @@ def main():
             if pins != ports:
                 verdict.check(False, f"the {key[0]} {key[1]} view has other ports than the func slow view")
         lef = check_lef(arguments, ports, verdict)
+        if arguments.reference_lef:
+            check_reference(arguments, lef, verdict)
+        else:
+            print("LEF against an earlier release: no reference given")
         width = write_wrappers(out, lef)
         insertion = read_clock_trees(arguments.clock_trees)
 

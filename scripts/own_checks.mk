@@ -167,10 +167,16 @@ CHANNEL_WIRE_PS ?= 50
 VIEW_TOLERANCE_PS ?= 2
 VIEW_TOLERANCE_PCT ?= 2
 
+# The outline and signal pins must be those of the release named here, whose LEF is taken from its
+# tag. An empty ABSTRACT_REFERENCE_LEF leaves the comparison out.
+ABSTRACT_REFERENCE_TAG ?= v1.2
+ABSTRACT_REFERENCE_LEF ?= $(OWN_BUILD)/reference/pimseq_$(ABSTRACT_REFERENCE_TAG).lef
+
 .PHONY: accept-abstract
-accept-abstract: $(OWN_BUILD)/clock_trees.log
+accept-abstract: $(OWN_BUILD)/clock_trees.log $(filter $(OWN_BUILD)/reference/%,$(ABSTRACT_REFERENCE_LEF))
 	$(call own_run,$(OWN_BUILD)/accept_abstract.log,\
-	  python3 scripts/accept_abstract.py --grade $(ABSTRACT_GRADE) --lef $(ABSTRACT_LEF) --tech-lef $(firstword $(LEF_FILES)) \
+	  python3 scripts/accept_abstract.py --grade $(ABSTRACT_GRADE) --lef $(ABSTRACT_LEF) \
+	  $(if $(ABSTRACT_REFERENCE_LEF),--reference-lef $(ABSTRACT_REFERENCE_LEF)) --tech-lef $(firstword $(LEF_FILES)) \
 	  --config flow/config.mk --top-layer $(VIEW_TOP_LAYER) \
 	  --sdc-func $(ABSTRACT_SDC_func) --sdc-shift $(ABSTRACT_SDC_shift) \
 	  --lib-func-slow $(ABSTRACT_LIB_func_slow) --lib-func-fast $(ABSTRACT_LIB_func_fast) \
@@ -185,3 +191,7 @@ accept-abstract: $(OWN_BUILD)/clock_trees.log
 # layout is newer. A failing tree still leaves its figures in the log.
 $(OWN_BUILD)/clock_trees.log: $(FINAL_DEF)
 	-$(MAKE) --no-print-directory clock-trees
+
+$(OWN_BUILD)/reference/pimseq_%.lef:
+	@mkdir -p $(@D)
+	git show $*:views/pimseq.lef > $@
