@@ -151,7 +151,8 @@ port-hold:
 # ABSTRACT ACCEPTANCE
 # Any input can be set on make's command line, for instance one view in place of another
 # (ABSTRACT_LIB_func_fast=...). The grade (800 or 1000 MHz) picks the hand-off constraints and sets
-# every period and the ring budget that the check times against.
+# every period and the ring budget that the check times against. Each grade keeps its own log and
+# work folder, so both grades can run in one own folder.
 ABSTRACT_GRADE ?= 800
 abstract_grade_suffix = $(if $(filter 1000,$(ABSTRACT_GRADE)),_1ghz)
 ABSTRACT_DIR ?= $(BUILD)/views
@@ -174,7 +175,7 @@ ABSTRACT_REFERENCE_LEF ?= $(OWN_BUILD)/reference/pimseq_$(ABSTRACT_REFERENCE_TAG
 
 .PHONY: accept-abstract
 accept-abstract: $(OWN_BUILD)/clock_trees.log $(filter $(OWN_BUILD)/reference/%,$(ABSTRACT_REFERENCE_LEF))
-	$(call own_run,$(OWN_BUILD)/accept_abstract.log,\
+	$(call own_run,$(OWN_BUILD)/accept_abstract_$(ABSTRACT_GRADE).log,\
 	  python3 scripts/accept_abstract.py --grade $(ABSTRACT_GRADE) --lef $(ABSTRACT_LEF) \
 	  $(if $(ABSTRACT_REFERENCE_LEF),--reference-lef $(ABSTRACT_REFERENCE_LEF)) --tech-lef $(firstword $(LEF_FILES)) \
 	  --config flow/config.mk --top-layer $(VIEW_TOP_LAYER) \
@@ -183,7 +184,7 @@ accept-abstract: $(OWN_BUILD)/clock_trees.log $(filter $(OWN_BUILD)/reference/%,
 	  --lib-shift-slow $(ABSTRACT_LIB_shift_slow) --lib-shift-fast $(ABSTRACT_LIB_shift_fast) \
 	  --cells-slow "$(LIBERTY_SLOW)" --cells-fast "$(LIBERTY_FAST)" \
 	  --spef-max $(ABSTRACT_SPEF_max) --spef-min $(ABSTRACT_SPEF_min) --db $(ABSTRACT_DB) \
-	  --clock-trees $(OWN_BUILD)/clock_trees.log --layout-exe $(LAYOUT_EXE) --out $(OWN_BUILD)/accept_abstract \
+	  --clock-trees $(OWN_BUILD)/clock_trees.log --layout-exe $(LAYOUT_EXE) --out $(OWN_BUILD)/accept_abstract_$(ABSTRACT_GRADE) \
 	  --threads 4 --channel-ps $(CHANNEL_WIRE_PS) \
 	  --tolerance-ps $(VIEW_TOLERANCE_PS) --tolerance-pct $(VIEW_TOLERANCE_PCT))
 
