@@ -281,6 +281,23 @@ Every arc of a timing view counts from the slice's clock pin and includes the sl
 
 The setup and hold checks of the views carry the slice's 5% early and late derates, but the clock-to-output arcs do not. The top therefore derates the slice instances as it derates its own cells, and puts no ``-cell_check`` derate on them. The views' area is the cell area, so the top takes the slice's area from the LEF.
 
+The acceptance runs for one grade at a time (``ABSTRACT_GRADE=800`` or ``1000``). It reads that grade's hand-off constraints (``pimseq_func.sdc`` and ``pimseq_shift.sdc`` at 800 MHz, ``pimseq_func_1ghz.sdc`` and ``pimseq_shift_1ghz.sdc`` at 1 GHz) and fails if their clock periods are not the grade's. The ring path is timed at the grade's core period and must reach the neighbour's ``ring_in`` within its input budget.
+
+.. list-table:: Ring path by grade
+   :header-rows: 1
+
+   * - Grade
+     - Core period
+     - ``ring_in`` budget
+   * - 800 MHz
+     - 1250 ps
+     - 600 ps
+   * - 1 GHz
+     - 1000 ps
+     - 480 ps
+
+The LEF is also compared with the LEF of release 1.2, which the check takes from tag v1.2. The outline, the origin, the set of signal pins and every signal pin's direction, layers and shapes must be exactly those of release 1.2. Obstructions and supply pins are not compared.
+
 Changes in release 1.2
 ----------------------
 
