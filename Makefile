@@ -116,8 +116,13 @@ define write_view
 	grep -q '^ *cell *( *"pimseq" *)' $(2)/pimseq_$(3)_$(4).lib
 endef
 
-# Hand-off constraints are the signed-off files. The timing views are written from copies without
-# set_driving_cell, and from the one extraction that ASAP7's single rule set gives for both RC corners.
+# Hand-off constraints are the signed-off files, one copy a grade with the grade written in, so that the
+# top's environment cannot change it. Shift mode has no grade, so its two copies are equal.
+# $(1) constraints, $(2) grade
+grade_sdc = sed -e '/^if {\[info exists ::env(PIMSEQ_GRADE)\]}/d' -e 's/^set grade 800$$/set grade $(2)/' $(1)
+
+# The timing views are written from copies without set_driving_cell, and from the one extraction that
+# ASAP7's single rule set gives for both RC corners. Their arcs do not depend on the grade.
 views: $(BUILD)/views/done
 $(BUILD)/views/done: $(KEYS)/views.key $(BUILD)/flow/finish.done
 	$(call build_views,$(ORFS_RESULTS),$(@D))
@@ -129,10 +134,13 @@ define build_views
 	ls $(VIEW_LIBERTY_fast) > /dev/null
 	test -n "$(VIEW_TOP_LAYER)"
 	for mode in $(VIEW_MODES); do \
-	  cp constraints/$$mode.sdc $(2)/pimseq_$$mode.sdc; \
-	  sed '/^\s*set_driving_cell/d' constraints/$$mode.sdc > $(2)/work/$$mode.sdc; \
+	  $(call grade_sdc,constraints/$$mode.sdc,800) > $(2)/pimseq_$$mode.sdc; \
+	  $(call grade_sdc,constraints/$$mode.sdc,1000) > $(2)/pimseq_$${mode}_1ghz.sdc; \
+	  sed '/^\s*set_driving_cell/d' $(2)/pimseq_$${mode}_1ghz.sdc > $(2)/work/$$mode.sdc; \
 	  if grep -n set_driving_cell $(2)/work/$$mode.sdc; then exit 1; fi; \
 	done
+	grep -qx 'set grade 1000' $(2)/pimseq_func_1ghz.sdc
+	! grep -n 'env(PIMSEQ_GRADE)' $(2)/pimseq_*.sdc
 	cp $(1)/6_final.spef $(2)/pimseq_max.spef
 	cp $(1)/6_final.spef $(2)/pimseq_min.spef
 	$(call write_view,$(1),$(2),func,slow,VIEW_LEF=$(2)/pimseq.lef VIEW_TOP_LAYER=$(VIEW_TOP_LAYER))
@@ -232,24 +240,32 @@ model:
 
 # SIGN-OFF
 SIGNOFF_FLAGS ?=
-# Everything from a clean build folder to the release 1.1 GDS and the ECO's, then the sign-off command
-# on both and the project's own checks on the ECO. The two sign-off runs go one after the other, since two
+# Everything from a clean build folder to the GDS and views, then the sign-off command at both grades
+# on the one layout and the project's own checks. The two sign-off runs go one after the other, since two
 # at once can run out of memory on a 48 GB machine. Every check runs whatever an earlier one gave, and the
 # target fails at the end if any failed.
-# The base's mean clock arrival is measured as well, for the ECO's shift against release 1.1.
 signoff:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/early $(BUILD)/routed $(BUILD)/own $(ECO) $(KEYS)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/early $(BUILD)/routed $(BUILD)/own \
+	  $(BUILD)/sim $(BUILD)/sim_1ghz $(KEYS)
 	$(MAKE) BUILD=$(BUILD) views
-	$(MAKE) BUILD=$(BUILD) eco-views
 	status=0; \
 	  $(MAKE) BUILD=$(BUILD) equiv || status=1; \
-	  $(MAKE) BUILD=$(BUILD) eco-equiv || status=1; \
 	  $(MAKE) BUILD=$(BUILD) sim || status=1; \
-	  $(MAKE) BUILD=$(BUILD) eco-sim || status=1; \
+	  $(MAKE) BUILD=$(BUILD) sim-1ghz || status=1; \
 	  signoff run signoff/pimseq.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
-	  signoff run signoff/pimseq-eco.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) BUILD=$(BUILD) eco-own-checks || status=1; \
-	  $(MAKE) BUILD=$(BUILD) OWN_BUILD=$(BUILD)/own clock-arrival || status=1; \
+	  signoff run signoff/pimseq-1ghz.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) BUILD=$(BUILD) own-signoff || status=1; \
+	  exit $$status
+
+# Every own check on the built layout and views, the abstract's acceptance at both grades
+.PHONY: own-signoff
+own-signoff: $(BUILD)/views/done
+	status=0; \
+	  $(MAKE) -k BUILD=$(BUILD) own-checks || status=1; \
+	  $(MAKE) BUILD=$(BUILD) ABSTRACT_GRADE=800 accept-abstract || status=1; \
+	  $(MAKE) BUILD=$(BUILD) ABSTRACT_GRADE=1000 accept-abstract || status=1; \
+	  python3 tests/check_floorplan.py --def $(ORFS_RESULTS)/6_final.def --config flow/config.mk \
+	    --outline $(ORFS_REPORTS)/floorplan_outline.txt --chains $(ORFS_RESULTS)/scan_chains.tsv || status=1; \
 	  exit $$status
 
 include scripts/own_checks.mk
