@@ -148,6 +148,23 @@ TIMING_DIR ?= $(BUILD)/signoff/pimseq/timing
 port-hold:
 	$(call own_run,$(OWN_BUILD)/port_hold.log,python3 scripts/port_hold.py --timing $(TIMING_DIR))
 
+# ENDPOINT CLASSES
+# Setup endpoints under the slack threshold at one grade, each with its worst path's figures and
+# cause, and tables by unit and cause. The report sets no limit, so it stays out of own-checks.
+GRADE ?= $(PIMSEQ_GRADE)
+SLACK_THRESHOLD_PS ?= 0
+WORST_PATHS ?= 10
+SPEF ?= $(SPEF_SLOW)
+ENDPOINT_OUT ?= $(OWN_BUILD)/endpoint_classes/$(GRADE)_$(SLACK_THRESHOLD_PS)
+
+.PHONY: endpoint-classes
+endpoint-classes:
+	$(call own_run,$(ENDPOINT_OUT)/endpoint_classes.log,\
+	  env FINAL_V=$(FINAL_V) FINAL_DEF=$(FINAL_DEF) SPEF=$(SPEF) LEF_FILES="$(LEF_FILES)" \
+	  LIBERTY_SLOW="$(LIBERTY_SLOW)" ENDPOINT_SDC=constraints/func.sdc PIMSEQ_GRADE=$(GRADE) \
+	  SLACK_THRESHOLD_PS=$(SLACK_THRESHOLD_PS) WORST_PATHS=$(WORST_PATHS) ENDPOINT_OUT=$(ENDPOINT_OUT) \
+	  openroad -no_splash -threads 4 -exit scripts/endpoint_classes.tcl)
+
 # ABSTRACT ACCEPTANCE
 # Any input can be set on make's command line, for instance one view in place of another
 # (ABSTRACT_LIB_func_fast=...).
