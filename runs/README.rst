@@ -186,6 +186,15 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - as r18
      - 0 (drc and lvs pass)
      - as r18
+   * - `r20 <r20_1ghz_start.rst>`_
+     - release 2.0 start: setup endpoints by unit and cause at 1 GHz and 800 MHz (``make endpoint-classes``, commit b96a4dc) and the 1 GHz IR drop, on release 1.2's layout
+     - own timing of the routed layout at both grades and the sign-off's ``ir`` check alone (FAIL, VDD 1.80% and VSS 1.66% against 1.3%)
+     - -85.3 at 1 GHz (flow's SPEF), 387 endpoints
+     - -13,281 at 1 GHz
+     - not run
+     - not judged
+     - not run
+     - as r18
 
 ``signoff.csv`` holds the figures that r18 recorded for both configurations (``signoff run --record``); the sign-off command writes it, and its ``record`` check compares later runs against it.
 
