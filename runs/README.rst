@@ -195,6 +195,15 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - not judged
      - not run
      - as r18
+   * - `r21 <r21_first_1ghz_layout.rst>`_
+     - first 1 GHz layout: ``make finish`` at commit 8ebbe83 with the flow at ``PIMSEQ_GRADE=1000``, no RTL change; grid trials over the SRAMs on its layout
+     - GDS; the 1 GHz configuration's slack, electrical and clocks checks pass, power 84.23 mW, ir FAIL (VDD 1.80%, VSS 1.66% against 1.3%; 0.87% with the chosen grid in a trial)
+     - +48.7 at 1 GHz
+     - 0
+     - +10.7
+     - not judged
+     - not run
+     - 60.3%, cells and taps 10,775 um2; logic power 15.84 mW at 1 GHz
 
-``signoff.csv`` holds the figures that r18 recorded for both configurations (``signoff run --record``); the sign-off command writes it, and its ``record`` check compares later runs against it.
+``signoff.csv`` holds the figures that r18 recorded for the two configurations of release 1.2 (``signoff run --record``). The sign-off command writes it, and its ``record`` check compares later runs against it. Release 2.0's configurations have no rows yet.
 
