@@ -1,7 +1,7 @@
 PIMSEQ design review
 ====================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary traffic, limits, errors and mode changes, and the budgets recomputed. Each row below is a fault shown by its failing case, with the fix now in the plan and what covers it. No requirement was eased. Rows DR-17 to DR-20 came from the same kind of reading while the specification was written, and changed it. DR-21 came from the review of the closure margins after the RTL freeze. DR-E1 to DR-E5 came from a reading of the release 1.2 ECO plan before the ECO was built.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary traffic, limits, errors and mode changes, and the budgets recomputed. Each row below is a fault shown by its failing case, with the fix now in the plan and what covers it. No requirement was eased. Rows DR-17 to DR-20 came from the same kind of reading while the specification was written, and changed it. DR-21 came from the review of the closure margins after the RTL freeze. DR-E1 to DR-E5 came from a reading of the release 1.2 ECO plan before the ECO was built, and the ECO configuration and CI steps that they name stand at tag v1.2. DR-G1 to DR-G4 came from a reading of the release 2.0 plan for the 1 GHz grade.
 
 The test column names runs of the testbench (``test=NAME``), checks of the sign-off command by name, and the project's checks.
 
@@ -144,3 +144,23 @@ The test column names runs of the testbench (``test=NAME``), checks of the sign-
      - moderate
      - The ECO's views are built into a folder of their own. The ``rebuilt`` entries move to the ECO configuration, and the base configuration has none. The views of release 1.1 stand at tag v1.1.
      - The ECO configuration's rebuilt check in the release run r19.
+   * - DR-G1
+     - The testbench runs ``clk_csr`` at eight core periods, 8 ns at 1 GHz, while constraints and a design description copied from the 800 MHz grade time it at 10 ns. The sign-off's power check rejects a workload clock that is faster than its constraint, so the 1 GHz power check fails.
+     - moderate
+     - The 1 GHz constraints and design description time ``clk_csr`` at 8 ns, within its 10 ns limit. The register port keeps its 4 ns budgets, which leave 3.96 ns inside, and a top at 10 ns gives the port more.
+     - The 1 GHz configuration's bench and power checks.
+   * - DR-G2
+     - At 1 GHz every current rises by a quarter. With release 1.2's grid the slice's 1.45% on VDD becomes about 1.81% and the top's 0.55% about 0.69%, so the sum at the cells passes 2%.
+     - serious
+     - The 1 GHz limits split each rail's 2% into 1.3% for the slice and 0.7% for the top. The grid gets M6 straps at 4.32 um and M7 straps at 5.4 um over each SRAM, where the drop map put the worst nodes, with the M8 and M9 pins unchanged.
+     - The 1 GHz configuration's ir check, and the IR table of the integration notes.
+   * - DR-G3
+     - Between neighbouring slices at 1 GHz, both ring budgets at 48% (480 ps) with 40 ps uncertainty on each side and 50 ps of channel wire need 480 + 50 + 480 = 1,010 ps, against 960 ps.
+     - serious
+     - The constraints put the ``ring_out`` output delay at 530 ps, the neighbour's 480 ps and the wire, so stage 2 has 430 ps to its pin. The abstract's acceptance times the slice-to-slice path at 1.0 ns against the 480 ps ``ring_in`` budget.
+     - ``make accept-abstract`` at ``ABSTRACT_GRADE=1000``, and the 1 GHz configuration's port budget checks.
+   * - DR-G4
+     - Release 1.1's cell-area and logic-power goals stood in the 800 MHz limits. The layout now closes at 1 GHz, where its repair adds cells and its power is higher, and that grade had no bound on either.
+     - moderate
+     - Release 2.0 bounds both in the 1 GHz limits, at release 1.1 plus 5% of area and of energy per cycle: 11,020 um2 and 16.9 mW. The 800 MHz configuration records both figures.
+     - Both configurations' power figures in the release run.

@@ -293,11 +293,11 @@ The grid runs from M1 to M9. The M8 and M9 straps are the block pins of VDD and 
      - 6%
    * - M6
      - 0.288
-     - 10.8
+     - 10.8 (4.32 over SRAMs)
      - 6%
    * - M7
      - 0.544
-     - 10.8
+     - 10.8 (5.4 over SRAMs)
      - 12%
    * - M8, M9
      - 1.6
@@ -305,6 +305,8 @@ The grid runs from M1 to M9. The M8 and M9 straps are the block pins of VDD and 
      - not signal layers
 
 The V6 and V8 arrays get cut pitches of 0.078 and 0.114, because pdngen's default arrays break the cut spacing rules there.
+
+Since release 2.0 the SRAM grid also carries M6 and M7 straps at 4.32 and 5.4 over each SRAM and its halo, because at 1 GHz the operand SRAMs drew 1.80% through the straps at 10.8 (run r21). The track figures above are those of the core grid.
 
 We estimate the logic at 40 mW (18,000 flops with their clock, repair and tree at 800 MHz, typical corner), which with the specification's macro figures (8 x 2.5, 2 x 2.5 and 2 x 1.2 mW) gives 67.4 mW, or 96 mA at 0.7 V. The logic draws 2.25 A/mm2 over the free area and an operand SRAM 5.1 A/mm2. With the M9 straps fed along their length, each level in turn carries its share of the current to the next at worst half its feed pitch, and a strap fed at both ends drops i r L^2 / 8.
 

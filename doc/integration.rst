@@ -28,7 +28,7 @@ Resets are synchronous inside the slice. Each reset is sampled by two flip-flops
 Clock insertion
 ~~~~~~~~~~~~~~~
 
-The trees were measured on the routed layout of release 1.1 (run r15) with the extracted parasitics, from each clock pin driven by ``BUFx2_ASAP7_75t_R`` with no source latency. The top balances its own tree to these figures. The timing views carry the same insertion in their arcs and on each clock pin.
+These figures are release 1.1's and 1.2's. Release 2.0 has a layout of its own, whose figures are in section Changes in release 2.0. The trees were measured on the routed layout of release 1.1 (run r15) with the extracted parasitics, from each clock pin driven by ``BUFx2_ASAP7_75t_R`` with no source latency. The top balances its own tree to these figures. The timing views carry the same insertion in their arcs and on each clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +142,7 @@ The floorplan document lists the span of each group (section Pins). No pin lies 
 Port timing
 -----------
 
-Port budgets count from the mean clock arrival at the slice's registers, as the plan gives in section Port budgets. The ``ring_out`` budget is 60 ps tighter than the specification's 600 ps, so that the path from one slice to the next closes with the neighbour's unchanged 600 ps input budget and 50 ps of channel wire (the plan, section Ring). The top must keep the channel wire within 50 ps and 4 fF and deliver ``clk_core`` to neighbouring slices balanced within the setup uncertainty that each slice already counts. Timed from the views with that wire, the ring path has 548.3 ps of setup slack at the slow corner and 111.5 ps of hold slack at the fast corner (release 1.2, 548.9 ps in release 1.1).
+Port budgets count from the mean clock arrival at the slice's registers, as the plan gives in section Port budgets. This section gives the 800 MHz grade, and section Changes in release 2.0 gives both. The ``ring_out`` budget is 60 ps tighter than the specification's 600 ps, so that the path from one slice to the next closes with the neighbour's unchanged 600 ps input budget and 50 ps of channel wire (the plan, section Ring). The top must keep the channel wire within 50 ps and 4 fF and deliver ``clk_core`` to neighbouring slices balanced within the setup uncertainty that each slice already counts. Timed from the views with that wire, the ring path has 548.3 ps of setup slack at the slow corner and 111.5 ps of hold slack at the fast corner (release 1.2, 548.9 ps in release 1.1).
 
 The slice meets hold at every port with a zero minimum delay and at least 10 ps to spare, both modes, both corners. The table gives the worst hold slack of each port group on the signed-off layout of release 1.2 (run r19, ``make port-hold``). Flat timing at the top may read up to 6 ps less inside the block (the plan, section Hold margins), so the top may count on the last column for its own clock balance between the slice and the register at the other end, and for any minimum delay below zero.
 
@@ -213,7 +213,7 @@ Power
 
 The slice's grid runs from M1 to M9. VDD and VSS are block pins on straps 1.6 um wide at a pitch of 21.6 um on M8 and M9, and the top joins its grid to them from above, at the same pitch, or feeds them from its bumps. The slice has no other supply.
 
-The sign-off measured a static drop of 1.45% (10.1 mV at 0.7 V) on VDD and 1.33% (9.3 mV) on VSS inside the slice, with the supply at the M8 and M9 pins and the SRAMs at the specification's stated powers (run r16). The specification's limit is 2% per rail. The top's drop down to those pins adds to the slice's, so if the chip holds the sum at the cells to 2%, the top's grid has 0.55% on VDD and 0.67% on VSS (3.9 mV and 4.7 mV) left. Otherwise the top plans its grid for the sum that it accepts.
+The sign-off measured a static drop of 1.45% (10.1 mV at 0.7 V) on VDD and 1.33% (9.3 mV) on VSS inside the slice, with the supply at the M8 and M9 pins and the SRAMs at the specification's stated powers (run r16). The specification's limit is 2% per rail. The top's drop down to those pins adds to the slice's, so if the chip holds the sum at the cells to 2%, the top's grid has 0.55% on VDD and 0.67% on VSS (3.9 mV and 4.7 mV) left. Otherwise the top plans its grid for the sum that it accepts. These are release 1.1's figures at 800 MHz. Section Changes in release 2.0 gives the split at 1 GHz.
 
 Test
 ----
@@ -266,7 +266,7 @@ Hand-off views
      - Abstract of the routed design: outline, every signal pin with its layer, an obstruction over the whole die on each of M1 to M7, and the VDD and VSS straps on M8 and M9 as pins. Nothing else lies above M7, so the top may run its own M8 and M9 over the slice between the straps.
    * - Liberty
      - ``pimseq_func_slow.lib``, ``pimseq_func_fast.lib``, ``pimseq_shift_slow.lib``, ``pimseq_shift_fast.lib``
-     - One view for each mode and corner, each written in a session of its own with only that corner's cell views loaded, from the mode's constraints less ``set_driving_cell`` and with that corner's parasitics.
+     - One view for each mode and corner, each written in a session of its own with only that corner's cell views loaded, from the mode's 1 GHz constraints less ``set_driving_cell`` and with that corner's parasitics. Their arcs do not depend on the grade, so they serve both.
    * - Netlist
      - ``pimseq.v``
      - Scan-inserted final netlist.
@@ -274,8 +274,8 @@ Hand-off views
      - ``pimseq_max.spef``, ``pimseq_min.spef``
      - Parasitics for the slow (maximum) and the fast (minimum) corner. ASAP7 has one set of extraction rules, so both are the same extraction.
    * - SDC
-     - ``pimseq_func.sdc``, ``pimseq_shift.sdc``
-     - Signed-off constraints of both modes. Their port budgets use the sign-off command's helper for the mean clock arrival.
+     - ``pimseq_func.sdc``, ``pimseq_shift.sdc`` (800 MHz), ``pimseq_func_1ghz.sdc``, ``pimseq_shift_1ghz.sdc`` (1 GHz)
+     - Signed-off constraints of both modes at each grade, with the grade written in, so the top's environment cannot change it. Their port budgets use the sign-off command's helper for the mean clock arrival. The two shift files are equal.
 
 Every arc of a timing view counts from the slice's clock pin and includes the slice's own clock tree, so the views carry no source latency or clock uncertainty, and the top supplies its own. The insertion is also given on each clock pin as ``min_clock_tree_path`` and ``max_clock_tree_path``, which the top's tree builder can balance against. With propagated clocks the arcs are used as they stand. With ideal clocks the timer takes the insertion back out of them, which suits a top only before its clock tree is built.
 
@@ -297,6 +297,150 @@ The acceptance runs for one grade at a time (``ABSTRACT_GRADE=800`` or ``1000``)
      - 480 ps
 
 The LEF is also compared with the LEF of release 1.2, which the check takes from tag v1.2. The outline, the origin, the set of signal pins and every signal pin's direction, layers and shapes must be exactly those of release 1.2. Obstructions and supply pins are not compared.
+
+Changes in release 2.0
+----------------------
+
+Release 2.0 signs off one layout at two grades, 800 MHz and 1 GHz, and parts are binned at test. The function, registers, ports, pin positions and order, the outline and the supply pins are those of release 1.2, so nothing changes at the pins. The layout is new. It is closed at 1 GHz and has a denser grid over the SRAMs.
+
+The core and lane clocks run at 1.25 ns or 1.0 ns by grade. ``clk_csr`` runs at 10 ns at both grades. The 1 GHz constraints time it at 8 ns, the rate at which the testbench runs it, which covers the top's 10 ns because the register port keeps its 4 ns budgets.
+
+Port budgets
+~~~~~~~~~~~~
+
+At 1 GHz every core and lane port keeps the share of the period that its 800 MHz budget gives the outside. The inside figure is what is left after the outside delay and 40 ps of setup uncertainty. On a 1 GHz part the top's side of each port must meet the 1 GHz outside delay.
+
+.. list-table:: Port budgets by grade (outside delay / inside)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - 800 MHz
+     - 1 GHz
+   * - ``req_valid``, ``req_data``, ``rsp_credit``
+     - ``clk_core``
+     - 550 ps in / 660 ps
+     - 440 ps in (44%) / 520 ps
+   * - ``req_credit``, ``rsp_valid``, ``rsp_data``
+     - ``clk_core``
+     - 500 ps out / 710 ps
+     - 400 ps out (40%) / 560 ps
+   * - ``phy0_*``, ``phy1_*``
+     - ``clk_core``
+     - 440 ps out / 770 ps
+     - 352 ps out (35.2%) / 608 ps
+   * - ``laneN_valid``, ``laneN_data``
+     - ``clk_laneN``
+     - 450 ps in / 760 ps
+     - 360 ps in (36%) / 600 ps
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``clk_core``
+     - 600 ps in / 610 ps
+     - 480 ps in (48%) / 480 ps
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``clk_core``
+     - 660 ps out / 550 ps (budget 600 ps)
+     - 530 ps out / 430 ps (budget 480 ps)
+   * - ``csr_*``
+     - ``clk_csr``
+     - 4 ns in and out / 5.96 ns
+     - 4 ns in and out / 3.96 ns (at 8 ns)
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - the chain's
+     - 40%: 500 ps / 710 ps (chain 4: 4 ns / 5.96 ns)
+     - 40%: 400 ps / 560 ps (chain 4: 3.2 ns / 4.76 ns)
+   * - all ports in ``shift``
+     - as at 800 MHz
+     - 2 ns / 2.96 ns
+     - 2 ns / 2.96 ns
+
+The channel wire keeps its allowance of 50 ps and 4 fF at both grades. At 1 GHz the neighbour's stage 1 may use 1000 - 480 - 40 = 480 ps from its ``ring_in`` pin, so with 50 ps of wire this slice's stage 2 has 1000 - 40 - 480 - 50 = 430 ps to its ``ring_out`` pin, and the constraints put the ``ring_out`` output delay at 530 ps. The 800 MHz budget also holds 10 ps of clock skew between neighbouring slices, which the 40 ps setup uncertainty covers at 1 GHz, so the top balances ``clk_core`` between neighbours as before. The acceptance times the slice-to-slice path at 1.0 ns against the 480 ps budget (table Ring path by grade).
+
+IR drop
+~~~~~~~
+
+At 1 GHz every current is a quarter higher than at 800 MHz, in the slice and in the top. With release 1.2's grid the slice would read about 1.81% on VDD and a top grid sized for 0.55% about 0.69%, so the 2% per rail is split at 1 GHz into 1.3% for the slice and 0.7% for the top. A top grid that holds 0.7% at 1 GHz holds about 0.56% at 800 MHz, so it needs nothing more for 800 MHz parts.
+
+.. list-table:: Static drop per rail by grade
+   :header-rows: 1
+
+   * - Grade
+     - Slice
+     - Top
+     - SRAM powers counted
+     - Slice measured
+   * - 800 MHz
+     - 2%
+     - the rest of the chip's sum (0.55% on VDD and 0.67% on VSS with release 1.1's figures)
+     - 2.5 mW, 1.2 mW for the 256x32
+     - 1.45% VDD, 1.33% VSS with release 1.2's grid (run r16). Not measured with release 2.0's grid.
+   * - 1 GHz
+     - 1.3%
+     - 0.7%
+     - 3.125 mW, 1.5 mW for the 256x32
+     - 1.80% VDD, 1.66% VSS with release 1.2's grid (run r21). 0.87% VDD with release 2.0's grid rebuilt on r21's layout. Not yet signed off.
+
+The new straps lie on M6 and M7 over the SRAMs, under the LEF's obstruction. VDD and VSS stay on the M8 and M9 straps at 21.6 um.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes from the one layout:
+
+- GDS (``pimseq.gds``).
+- LEF (``pimseq.lef``), whose outline and signal pins the acceptance holds equal to release 1.2's.
+- Liberty for each mode and corner (``pimseq_func_slow.lib``, ``pimseq_func_fast.lib``, ``pimseq_shift_slow.lib``, ``pimseq_shift_fast.lib``), valid at both grades.
+- The netlist (``pimseq.v``).
+- SPEF for each RC corner (``pimseq_max.spef``, ``pimseq_min.spef``).
+- Four SDC files, ``pimseq_func.sdc`` and ``pimseq_shift.sdc`` for 800 MHz and ``pimseq_func_1ghz.sdc`` and ``pimseq_shift_1ghz.sdc`` for 1 GHz. ``pimseq_func_1ghz.sdc`` times ``clk_csr`` at 8 ns, which covers the top's 10 ns, and says so beside the clock.
+
+``views/`` still holds release 1.2's LEF and timing views.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The table compares the mean clock arrival of run r21, the first 1 GHz layout, with release 1.2's, on the sign-off's extraction. r21 was made before the grid change over the SRAMs and before the flow's arrival offsets were measured again, and its insertion ranges were not measured. At the fast corner ``clk_core`` arrives 4.1 ps after release 1.0's figure, 0.1 ps outside the window that the flow holds.
+
+.. list-table:: Mean clock arrival at the registers, release 1.2 (r18) / 2.0 (r21)
+   :header-rows: 1
+
+   * - Clock
+     - Fast corner (shift)
+     - Slow corner (shift)
+     - Fast corner against 1.0
+   * - ``clk_core``
+     - 157.4 / 161.4 ps (+4.0)
+     - 268.1 / 273.0 ps (+4.9)
+     - +4.1 ps
+   * - ``clk_lane0``
+     - 99.5 / 100.2 ps (+0.7)
+     - 184.4 / 180.1 ps (-4.3)
+     - -0.1 ps
+   * - ``clk_lane1``
+     - 99.8 / 98.4 ps (-1.4)
+     - 182.9 / 174.8 ps (-8.1)
+     - -2.3 ps
+   * - ``clk_lane2``
+     - 99.2 / 99.3 ps (+0.1)
+     - 177.9 / 174.9 ps (-3.0)
+     - -0.7 ps
+   * - ``clk_lane3``
+     - 94.9 / 95.8 ps (+0.9)
+     - 173.0 / 175.3 ps (+2.3)
+     - -2.8 ps
+   * - ``clk_csr``
+     - 59.6 / 60.0 ps (+0.4)
+     - 106.5 / 107.2 ps (+0.7)
+     - -2.2 ps
+
+The table of hold at the ports above is release 1.2's. On r21 the worst hold of any path was +10.7 ps, so every port path keeps at least the 10 ps margin, but figures by port group have not been taken for release 2.0.
+
+What the top changes
+~~~~~~~~~~~~~~~~~~~~
+
+- Nothing at the pins. Outline, pin positions and order, layers and supply pins are those of release 1.2.
+- It rebalances its clock tree to the insertion that the new abstract carries on each clock pin, because the slice's trees were built again.
+- On 1 GHz parts it reads ``pimseq_func_1ghz.sdc`` and ``pimseq_shift_1ghz.sdc``, meets the 1 GHz outside delays, and keeps its own drop to the slice's supply pins within 0.7% per rail.
 
 Changes in release 1.2
 ----------------------

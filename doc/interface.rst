@@ -1,7 +1,7 @@
 PIMSEQ interface
 ================
 
-PIMSEQ is one HBM3 channel's near-bank atomic command sequencer. This page gives what is seen at its ports and registers in release 1.2, fully enough to build a testbench from. Internal structure is in the plan. All times are in core cycles of 1.25 ns unless a port's own clock is named.
+PIMSEQ is one HBM3 channel's near-bank atomic command sequencer. This page gives what is seen at its ports and registers in release 2.0, fully enough to build a testbench from. Internal structure is in the plan. The slice comes in two grades, 800 MHz and 1 GHz, from one layout, and the grades differ only in their clocks. All times are in core cycles (1.25 ns at 800 MHz, 1.0 ns at 1 GHz) unless a port's own clock is named.
 
 Clocks and resets
 -----------------
@@ -14,13 +14,13 @@ Clocks and resets
      - Description
    * - ``clk_core``
      - in
-     - Core clock, 800 MHz (1.25 ns). Every port below without another clock is sampled and launched on its rising edge.
+     - Core clock, 800 MHz (1.25 ns) or 1 GHz (1.0 ns) by grade. Every port below without another clock is sampled and launched on its rising edge.
    * - ``clk_lane0`` .. ``clk_lane3``
      - in
-     - Read-lane clocks, 800 MHz each, from the PHY's divided read strobes. Mesochronous to the core with an unknown phase that may drift; asynchronous to the core and to each other. They run continuously, during every reset as well.
+     - Read-lane clocks, each at the core clock's rate of the grade, from the PHY's divided read strobes. Mesochronous to the core with an unknown phase that may drift; asynchronous to the core and to each other. They run continuously, during every reset as well.
    * - ``clk_csr``
      - in
-     - Register-port clock, 100 MHz (10 ns), asynchronous to all others.
+     - Register-port clock, 100 MHz (10 ns), asynchronous to all others. The 1 GHz grade is signed off with it at 8 ns, which covers 10 ns.
    * - ``rst_core_n``
      - in
      - Core reset, active low.
@@ -43,7 +43,7 @@ Every reset may be asserted and released at any time relative to any clock. Each
      - Minimum assertion
      - What bounds it
    * - ``rst_core_n``
-     - 32 core cycles (40 ns)
+     - 32 core cycles (40 ns at 800 MHz, 32 ns at 1 GHz)
      - Reaching the four lane domains (three lane cycles), and a register read in flight: the ``clk_csr`` side must capture held read data (up to four ``clk_csr`` cycles) before the core can leave reset and load it again.
    * - ``rst_laneN_n``
      - 16 lane cycles
@@ -394,8 +394,10 @@ Where requests meet
    * - Response link
      - Both PCs share it, round robin, one response a cycle; without credits responses wait, and the backlog stops the request link through full queues.
 
-Differences from release 1.1
-----------------------------
+Differences from earlier releases
+---------------------------------
+
+Release 2.0 adds the 1 GHz grade. Its ports, registers and function are those of release 1.2, and only the clock rates of this page differ between the grades.
 
 Release 1.2 changes the register port only. Ports, timing and everything else on this page are as in release 1.1.
 

@@ -3,7 +3,7 @@ PIMSEQ plan
 
 PIMSEQ is the near-bank atomic command sequencer of one HBM3 channel. It takes atomic requests from the memory fabric, gathers requests that hit one DRAM row in different banks into batches, loads each batch's operands into the bank ALUs through the PHY, fires one all-bank command per batch and turns the returned old values into responses. It also carries the fabric's 576-bit ring segment through two pipeline stages. The ALUs sit in the HBM banks. The slice holds the queues, the packer, the sequencer and the read-return path.
 
-The block is one flat level, top module ``pimseq``, on ASAP7 at 800 MHz. It has about 44,000 synthesized cells and 12 SRAM macros. What is seen at the ports and registers is given in the interface page (*PIMSEQ interface*). This page gives the structure behind it, the clocking and the budgets. Outline, rows, channels, halos and power grid are in the floorplan document (*PIMSEQ floorplan*).
+The block is one flat level, top module ``pimseq``, on ASAP7. One layout is signed off at two grades, 800 MHz and 1 GHz (section The 1 GHz grade). It has about 44,000 synthesized cells and 12 SRAM macros. What is seen at the ports and registers is given in the interface page (*PIMSEQ interface*). This page gives the structure behind it, the clocking and the budgets. Outline, rows, channels, halos and power grid are in the floorplan document (*PIMSEQ floorplan*).
 
 Data flow
 ---------
@@ -392,7 +392,7 @@ We therefore constrain ``ring_out`` with an output delay of 660 ps, 60 ps tighte
 Register port
 -------------
 
-Every register-port input is captured, and ``csr_ack`` and ``csr_rdata`` are launched, by ``clk_csr`` flops, so the port's budgets are against the 10 ns register clock (DR-14). The access fields are loaded into a held register only while no access is open, and stay stable from a cycle before the internal request rises until after it falls. The register file is on the core clock.
+Every register-port input is captured, and ``csr_ack`` and ``csr_rdata`` are launched, by ``clk_csr`` flops, so the port's budgets are against the 10 ns register clock (8 ns in the 1 GHz grade's constraints, DR-14). The access fields are loaded into a held register only while no access is open, and stay stable from a cycle before the internal request rises until after it falls. The register file is on the core clock.
 
 The handshake runs as follows.
 
@@ -541,7 +541,7 @@ Timing budgets
 Port budgets
 ~~~~~~~~~~~~
 
-Port delays count from the mean clock arrival at the port registers, with minimum delays of 0. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 4 fF. The inside figure is what is left for the path inside the block after the outside delay and the 40 ps setup uncertainty.
+The table gives the 800 MHz grade's budgets, and the section The 1 GHz grade gives the other grade's. Port delays count from the mean clock arrival at the port registers, with minimum delays of 0. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 4 fF. The inside figure is what is left for the path inside the block after the outside delay and the 40 ps setup uncertainty.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -594,7 +594,7 @@ A port path also depends on the top's clock balance, because its other register 
 
 The flow repairs hold at both corners to a margin of 9 ps, which is the 6 ps above with 3 ps for the difference between the flow's parasitics and the sign-off extraction (up to 3.0 ps inside the block in run r11). On port paths the constraints add 10 ps to that while the flow runs (``PIMSEQ_PORT_HOLD_MARGIN``), so the flow aims at 19 ps there. Port paths differ more, by up to 7 ps in r11, because the flow fixes its reference register for the mean clock arrival once the tree is built, while sign-off picks it again on the routed layout. The delay then goes behind the port buffers, and the hundreds of scan paths between 9 and 19 ps get no buffer. Sign-off reads the plain zero minimum delays.
 
-The top balances its tree against the insertion that the integration notes publish, and sign-off can't see a change of it, because the port budgets follow the block's own mean arrival. So the mean clock arrival of each clock's registers must stay within 4 ps of release 1.0's at the fast corner, or the shift is added to the flow's port hold margin. The tree builder moves the mean arrival by up to 10 ps from one layout to the next, even with the tree of release 1.0 (run r14), so the flow sets it. On the global routes, ahead of hold repair, each clock's root buffer is sized and may get a buffer ahead of it, whichever brings the mean arrival nearest release 1.0's figure (``flow/clock_arrival.tcl``). The estimate on the global routes reads later than the extraction of the routed layout, by 4 to 17 ps depending on the clock but within 1 ps from one layout to the next, and the flow aims that much later. The tree is built early for this, with a BUFx16f root, because the root can only be slowed.
+The top balances its tree against the insertion that the integration notes publish, and sign-off can't see a change of it, because the port budgets follow the block's own mean arrival. So the mean clock arrival of each clock's registers must stay within 4 ps of release 1.0's at the fast corner, or the shift is added to the flow's port hold margin. The tree builder moves the mean arrival by up to 10 ps from one layout to the next, even with the tree of release 1.0 (run r14), so the flow sets it. On the global routes, ahead of hold repair, each clock's root buffer is sized and may get a buffer ahead of it, whichever brings the mean arrival nearest release 1.0's figure (``flow/clock_arrival.tcl``). The estimate on the global routes reads later than the extraction of the routed layout, by 4 to 17 ps depending on the clock but within 1 ps from one layout to the next (run r14), and the flow aims that much later. On the first 1 GHz layout the estimate read ``clk_core`` 13.1 ps late instead of 17.0 ps, and ``clk_core`` missed the window by 0.1 ps, so the offsets are now those measured on that layout (run r21). The tree is built early for this, with a BUFx16f root, because the root can only be slowed.
 
 Hold cells
 ~~~~~~~~~~
@@ -606,7 +606,7 @@ We set two targets of our own on the final netlist, counted by ``scripts/hold_ce
 Scan enable
 ~~~~~~~~~~~
 
-``scan_en`` is a timed input of the ``shift`` mode. The tester drops it one shift cycle before capture and raises it after, so its paths into every SE pin and every clock gate's test enable are timed at 5 ns with 40% of the cycle outside, against ``clk_core``. The lane and register domains are timed against the same edge, since all clocks come from the tester in ``shift``. The flow times it the same way, as a multicycle of four core cycles from the port, because it runs with the functional clocks. ``func`` holds ``scan_en`` at 0.
+``scan_en`` is a timed input of the ``shift`` mode. The tester drops it one shift cycle before capture and raises it after, so its paths into every SE pin and every clock gate's test enable are timed at 5 ns with 40% of the cycle outside, against ``clk_core``. The lane and register domains are timed against the same edge, since all clocks come from the tester in ``shift``. The flow times it the same way, as a multicycle of four core cycles from the port (five at 1 GHz), because it runs with the functional clocks. ``func`` holds ``scan_en`` at 0.
 
 Crossings
 ~~~~~~~~~
@@ -665,7 +665,7 @@ The block is one flat level. The sign-off's timing check times the flat layout w
 IR drop
 -------
 
-Static drop must stay within 2% per rail, measured at the block's M8 and M9 supply pins. The macros are counted at 2.5 mW for each 256x64 and 64x256 macro and 1.2 mW for each 256x32 macro, and the standard cells at the power of the sustained workload. The top's drop down to those pins is the top's own budget, and the two add (DR-15).
+Static drop must stay within 2% per rail at 800 MHz, measured at the block's M8 and M9 supply pins. At 1 GHz the slice has 1.3% of the 2% (section The 1 GHz grade). The macros are counted at 2.5 mW for each 256x64 and 64x256 macro and 1.2 mW for each 256x32 macro, and the standard cells at the power of the sustained workload. The top's drop down to those pins is the top's own budget, and the two add (DR-15).
 
 RTL freeze
 ----------
@@ -676,10 +676,12 @@ After the freeze, commit ac1b78a made the register port saturate ``TIMING.read_l
 
 Commit 4c9b2d8 put a clock gate on each result slot's member mask, for a reason from the sign-off power check's per-instance report of release 1.0 (section Scan and clock gating). It removes the masks' feedback multiplexers and adds 42 gates, and the outline stays as frozen.
 
+Commit 93c2f01 took release 1.2's change to the register port from the ECO's patches into ``rtl/`` and the bench, so the sources hold the function that ships (section Release 1.2 ECO). Release 2.0 made no RTL change.
+
 Release 1.2 ECO
 ---------------
 
-Release 1.2 changes the register port's function on the routed database of release 1.1, as an ECO. A ``PACK`` write whose close_timeout and idle_close are both 0 sets idle_close to its reset value of 32, and ``ID`` reads 0x5053_0002 (the interface page gives both). The frozen RTL, bench, model and scripts stay as they are, so ``make`` still rebuilds the 1.1 database. The change lives as patches under ``eco/`` (RTL and bench), which ``make eco-src`` applies to a copy in the build folder. The reference model needs no patch, because it holds no ``PACK`` state and does not model group closing.
+Release 1.2 changes the register port's function on the routed database of release 1.1, as an ECO. A ``PACK`` write whose close_timeout and idle_close are both 0 sets idle_close to its reset value of 32, and ``ID`` reads 0x5053_0002 (the interface page gives both). The frozen RTL, bench, model and scripts stayed as they were, so ``make`` still rebuilt the 1.1 database, and the change lived as patches under ``eco/`` (RTL and bench), which ``make eco-src`` applied to a copy in the build folder. The patches, the ECO's scripts and its sign-off configuration now stand only at tag v1.2, and the rest of this section describes the ECO as it was built there. The reference model needs no patch, because it holds no ``PACK`` state and does not model group closing.
 
 The copy is synthesized with the same script and settings. Synthesis then restructures the whole netlist, so only register names are stable between the two netlists. ``scripts/eco_patch.py`` compares them register by register, by random simulation over common leaves and by decision diagrams on the changed cones. It finds three changed registers and nothing else that changes (no output port, macro input or clock enable).
 
@@ -727,3 +729,186 @@ The ECO's own targets were derived from the patch before the run and stand as go
 With idle_close at 32, the last request of a partly filled group is answered within 76 + n cycles of its arrival at the pins, where n is the number of responses still owed. The input, request buffer and PC registers take 3 cycles, idle_close and the closing register 33, the group store and descriptor to the first beat at the pins 8, up to four beats and the command 4, the read latency and the second beat 13, the lane pins to the aligned beat 8 (the interface limit), and the slot, response set and egress 8, which is measured rather than derived. The remaining responses leave one a cycle. The bench checks 77 + n from the cycle in which it drives the last request. This holds while issue keeps ahead of the response link, as it does for the guard test's traffic of 8 to 16 banks on both PCs, so it is not a general bound.
 
 The clock tree keeps its cells, but the router can still move clock trunks near the patch, and the frozen check does not see wires. The mean arrival of every clock is therefore measured on the ECO's sign-off extraction at both corners (``make clock-arrival``), and must stay within 4 ps of release 1.0's at the fast corner (section Hold margins). A clock beyond that window raises the ECO's port hold margin by its shift.
+
+The 1 GHz grade
+---------------
+
+Release 2.0 closes the same slice at a second grade, 1 GHz, so one layout serves 800 MHz and 1 GHz parts, which are binned at test. The function, registers, ports, pin positions and order, and the outline are those of release 1.2. The flow closes the layout at 1 GHz (``PIMSEQ_GRADE`` in the flow settings), and the sign-off judges it at each grade in a configuration of its own. In the constraints ``PIMSEQ_GRADE`` sets the core and lane period and every port budget that follows from it. Without it they are the 800 MHz grade's.
+
+.. list-table:: Clocks by grade
+   :header-rows: 1
+
+   * - Clock
+     - 800 MHz grade
+     - 1 GHz grade
+   * - ``clk_core``, ``clk_lane0`` .. ``clk_lane3``
+     - 1.25 ns
+     - 1.0 ns
+   * - ``clk_csr``
+     - 10 ns
+     - 8 ns (limit 10 ns)
+   * - every clock in ``shift``
+     - 5 ns
+     - 5 ns
+
+Setup uncertainty stays at 40 ps and hold uncertainty at 8 ps. The testbench runs ``clk_csr`` at eight core periods, and the sign-off's power check rejects a workload clock that is faster than its constraint, so the 1 GHz constraints and design description time ``clk_csr`` at 8 ns (DR-G1). The register port keeps its 4 ns budgets, which leave 3.96 ns inside at 8 ns. A top that runs ``clk_csr`` at 10 ns gives every register-port path 2 ns more.
+
+The core reset's minimum stays 32 core cycles. With ``clk_csr`` at 10 ns against a 1.0 ns core, four ``clk_csr`` cycles are 40 core cycles, so the whole capture window of the section Minimum reset lengths no longer fits in the reset. Its tighter count still does: two ``clk_csr`` cycles (20 core cycles), three for the request's fall and one for an early release give 24. The testbench runs only the ratio of eight.
+
+Budgets at 1 GHz
+~~~~~~~~~~~~~~~~
+
+Every core and lane port keeps the share of the period that its 800 MHz budget gives the outside: 44% for the fabric inputs, 40% for the fabric outputs, 35.2% for the PHY, 36% for the lanes and 48% for the ring. The scan ports get 40% of their chain's clock in ``func`` and of 5 ns in ``shift``, and the register port keeps 4 ns. At 1250 ps the shares give exactly the budgets of the section Port budgets.
+
+.. list-table:: Port budgets at 1 GHz
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay
+     - Inside
+   * - ``req_valid``, ``req_data``, ``rsp_credit``
+     - ``clk_core``
+     - 440 ps in
+     - 520 ps
+   * - ``req_credit``, ``rsp_valid``, ``rsp_data``
+     - ``clk_core``
+     - 400 ps out
+     - 560 ps
+   * - ``phy0_*``, ``phy1_*``
+     - ``clk_core``
+     - 352 ps out
+     - 608 ps
+   * - ``laneN_valid``, ``laneN_data``
+     - ``clk_laneN``
+     - 360 ps in
+     - 600 ps
+   * - ``ring_in_valid``, ``ring_in_data``
+     - ``clk_core``
+     - 480 ps in
+     - 480 ps
+   * - ``ring_out_valid``, ``ring_out_data``
+     - ``clk_core``
+     - 530 ps out (the 480 ps budget and the channel wire)
+     - 430 ps
+   * - ``csr_*``
+     - ``clk_csr``
+     - 4 ns in and out
+     - 3.96 ns
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - the chain's
+     - 400 ps (chain 4: 3.2 ns)
+     - 560 ps (chain 4: 4.76 ns)
+   * - all ports in ``shift``
+     - as at 800 MHz
+     - 40% of 5 ns
+     - 2.96 ns
+
+The neighbour's stage 1 may use 1000 - 480 - 40 = 480 ps from its ``ring_in`` pin, and the channel wire takes 50 ps, so stage 2 here has 1000 - 40 - 480 - 50 = 430 ps to its pin. The constraints therefore put the ``ring_out`` output delay at 530 ps, the neighbour's budget plus the wire. With both sides at the plain 48% the path would need 480 + 50 + 480 = 1,010 ps against 960 ps (DR-G3). At 800 MHz the 660 ps also holds 10 ps of skew between the slices, which the 40 ps uncertainty covers at 1 GHz. The abstract's acceptance times the slice-to-slice path at 1.0 ns against the 480 ps budget.
+
+The crossings keep their 800 ps bounds and the Gray buses their 150 ps spread. A bound of 800 ps stays under one core cycle at both grades, so the read-return budgets in core cycles hold as derived (section Read return), and the lane pins stay within 8 core cycles of the aligned beat. The trees keep 80 ps of skew and 350 ps of insertion, and SLVT cells stay within 35% of instances.
+
+The packer loop has about 0.91 ns at the slow corner, 1.0 ns less the uncertainty, clock-to-output and setup. Its carry-scan search alone arrived at 878 ps at 24 groups in RVT, so the loop has little room at 1 GHz, and the packers held most of the failing paths of run r20.
+
+In the flow ``scan_en`` reaches the core and lane SE pins as a multicycle of five core cycles, and the ``clk_csr`` SE pins 3 ns before the next edge of the 8 ns clock, as in the shift cycle.
+
+Hold is the same at both grades, because every hold check is made on one clock edge and the minimum delays, the hold uncertainty and the ``shift`` mode do not change. The margins stay at 6 ps inside and 10 ps on port paths, and the flow repairs to 9 and 19 ps as before (section Hold margins).
+
+Timing closure
+~~~~~~~~~~~~~~
+
+Run r20 timed release 1.2's layout at 1 GHz and sorted every endpoint under 0 ps by cause. We meant to change the RTL only for a class that the flow could not close, on the evidence of a path report of a 1 GHz layout. The first layout closed at 1 GHz (run r21) closed every class with the flow's own repair (sizing, threshold-voltage swaps and buffering), with setup at +48.7 ps and hold at +10.7 ps worst.
+
+.. list-table:: Path classes of run r20 and their fix
+   :header-rows: 1
+
+   * - Class
+     - Endpoints (r20)
+     - Where
+     - Fix
+     - Run r21
+   * - Logic depth
+     - 208, worst -85.3 ps
+     - packer slot masks and queue-full flags behind the ingress bank and row fields, the group store's full flag
+     - the flow's repair at 1 GHz
+     - met
+   * - Clock skew
+     - 165, worst -29.4 ps
+     - packers and egress, where the tree clocks the packer registers about 30 ps before the ingress
+     - the flow's repair at 1 GHz
+     - met
+   * - Macro access
+     - 10, worst -23.7 ps
+     - operand-store SRAM inputs behind wide read-pointer and read-enable fanouts
+     - the flow's repair at 1 GHz
+     - met
+   * - Wire or placement
+     - 4, worst -62.6 ps
+     - ``u_packer0`` queue-full flags launched from ``u_opstore0.opw_full[0]``
+     - the flow's repair at 1 GHz
+     - met
+   * - Ring inputs
+     - none, +102.2 ps
+     - the 48% budget shrinks with the period
+     - none needed
+     - met
+   * - Reset synchronizers
+     - none, +157.3 ps
+     - the 800 ps bound does not depend on the grade
+     - none needed
+     - met
+
+No RTL change for timing was made, and no path report asked for one. The RTL, the testbench and the model are those of release 1.2. The repair placed SLVT cells on 1.1% of the cells (596 of 56,657), against 0.5% in release 1.2.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+At 1 GHz every current rises by a quarter. With release 1.2's grid the slice's 1.45% on VDD would rise to about 1.81%, and the top's 0.55% to about 0.69%, so the sum would pass 2%. The 1 GHz limits therefore split the 2% per rail into 1.3% for the slice and 0.7% for the top (DR-G2), with the SRAMs at their stated powers scaled with the clock (3.125 mW for each 256x64 and 64x256 macro, 1.5 mW for each 256x32). The 800 MHz grade keeps 2% with 2.5 and 1.2 mW (section IR drop).
+
+The first 1 GHz layout read 1.80% on VDD and 1.66% on VSS, both at the operand-store SRAMs, which reach the M8 straps only through the M6 and M7 straps at 10.8 um. The grid now adds M6 straps at 4.32 um and M7 straps at 5.4 um over each SRAM and its halo, and leaves the M8 and M9 pins and the rest of the grid as they were. Rebuilt on r21's layout, this grid gave 0.87% on VDD (run r21 lists the trials).
+
+Area and power goals
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's goals (10,500 um2 and 13.0 mW) stood in the 800 MHz limits and left the grade that the layout closes at without a bound (DR-G4). Release 2.0 bounds cell area and logic power (``power_mw - macro_power_mw``) in the 1 GHz limits, at release 1.1's figures plus 5% of area and 5% of energy per cycle. Release 1.1 had 10,495.4 um2 and 12.84 mW at 800 MHz, which is 16.05 pJ a cycle, so the goals are 11,020 um2 and 16.9 mW. The same energy per cycle bounds the 800 MHz logic power near 13.5 mW, and the 800 MHz configuration records both figures without a limit.
+
+Figures at both grades
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Targets at both grades and run r21
+   :header-rows: 1
+
+   * - Figure
+     - 800 MHz
+     - 1 GHz
+     - r21, at 1 GHz
+   * - Setup slack
+     - >= 0
+     - >= 0
+     - +48.7 ps
+   * - Hold slack, inside / port paths
+     - >= 6 / 10 ps
+     - >= 6 / 10 ps
+     - +10.7 ps worst
+   * - Static drop per rail
+     - <= 2%
+     - <= 1.3%
+     - 1.80% VDD, 1.66% VSS (release 1.2's grid)
+   * - SLVT share
+     - <= 35%
+     - <= 35%
+     - 1.1%
+   * - Cell area
+     - recorded
+     - <= 11,020 um2
+     - cells and taps 10,775 um2
+   * - Logic power at the workload
+     - recorded
+     - <= 16.9 mW
+     - 15.84 mW
+   * - Lane pins to aligned beat
+     - <= 8 core cycles
+     - <= 8 core cycles
+     - 5 cycles
+
+The 800 MHz configuration did not run on r21. Every path has more time at 800 MHz than at 1 GHz: a register path gains 250 ps, a core or lane port keeps its share of a longer period, ``ring_out`` gains 120 ps and the register port 2 ns, and the crossing bounds are the same. The README holds the release run's figures at both grades once that run is made.
