@@ -36,7 +36,7 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 # At 1 GHz the SRAMs drew the worst drop of the block through the M6 and M7 straps at 10.8 um
-# (1.80% on VDD over the operand SRAMs, run r21). Straps at twice that density over each SRAM and its
+# (1.80% on VDD over the operand SRAMs, run r21). M6 straps at 4.32 um and M7 straps at 5.4 um over each SRAM and its
 # halo take it to 0.87% and leave the M8 and M9 pins and the rest of the grid as they were.
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
 add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 0.5

@@ -3,7 +3,7 @@ name = "pimseq-1ghz"
 design = "design-1ghz.json"
 
 # The shift-mode timing audit at the slow corner writes about 172,000 rows and ran for 60.3 minutes in
-# a clean rebuild of release 1.2 on another machine, at the edge of the plain time-out (run r20 lists
+# a clean rebuild of release 1.2 on another machine, at the edge of the plain time-out (run r23 lists
 # each audit's time), so every tool gets twice the time
 patience = 2
 
