@@ -204,6 +204,15 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - not judged
      - not run
      - 60.3%, cells and taps 10,775 um2; logic power 15.84 mW at 1 GHz
+   * - `r22 <r22_grid_layout.rst>`_
+     - 1 GHz layout with the SRAM straps and the arrival offsets of r21: ``make finish`` at commit 7201660, abstract and picture committed
+     - the 1 GHz configuration's slack, electrical, routing, power and ir checks pass: drop 0.89% VDD, 1.06% VSS; power 83.94 mW
+     - +47.9 at 1 GHz
+     - 0
+     - +10.7
+     - not judged
+     - not run
+     - logic power 15.56 mW at 1 GHz; mean arrival within 1.7 ps of release 1.0's
 
 ``signoff.csv`` holds the figures that r18 recorded for the two configurations of release 1.2 (``signoff run --record``). The sign-off command writes it, and its ``record`` check compares later runs against it. Release 2.0's configurations have no rows yet.
 
