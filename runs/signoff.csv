@@ -5,20 +5,19 @@ pimseq,bench_rsp_per_cycle,1
 pimseq,bench_single_pc_req_per_cycle,0.5703
 pimseq,bench_window_end_ns,12605
 pimseq,bench_window_start_ns,2605
-pimseq,cell_area_um2,10495.4
+pimseq,cell_area_um2,10546.2
 pimseq,core_area_um2,33533.7
 pimseq,die_area_um2,34351.4
 pimseq,excepted_endpoints,2540
 pimseq,exceptions,45
-pimseq,hold_slack_ns,0.008619
-pimseq,logic_power_mw,12.8355
+pimseq,hold_slack_ns,0.010666
 pimseq,max_delays_ns,0.8
 pimseq,period_ns,1.25
-pimseq,power_mw,67.8556
-pimseq,setup_slack_ns,0.160779
-pimseq,synth_cells,42755
+pimseq,power_mw,67.4692
+pimseq,setup_slack_ns,0.047879
+pimseq,synth_cells,44076
 pimseq,timed_endpoints,99237
-pimseq,wire_length_um,719438
+pimseq,wire_length_um,684927
 pimseq-eco,bench_cycles,12533
 pimseq-eco,bench_req_per_cycle,1
 pimseq-eco,bench_rsp_per_cycle,1
