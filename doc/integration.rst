@@ -373,12 +373,12 @@ At 1 GHz every current is a quarter higher than at 800 MHz, in the slice and in 
      - 2%
      - the rest of the chip's sum (0.55% on VDD and 0.67% on VSS with release 1.1's figures)
      - 2.5 mW, 1.2 mW for the 256x32
-     - 1.45% VDD, 1.33% VSS with release 1.2's grid (run r16). Not measured with release 2.0's grid.
+     - 0.71% VDD, 0.85% VSS (run r23)
    * - 1 GHz
      - 1.3%
      - 0.7%
      - 3.125 mW, 1.5 mW for the 256x32
-     - 1.80% VDD, 1.66% VSS with release 1.2's grid (run r21). 0.87% VDD with release 2.0's grid rebuilt on r21's layout. Not yet signed off.
+     - 0.89% VDD, 1.06% VSS (run r23). Release 1.2's grid read 1.80% and 1.66% (run r21).
 
 The new straps lie on M6 and M7 over the SRAMs, under the LEF's obstruction. VDD and VSS stay on the M8 and M9 straps at 21.6 um.
 
@@ -394,14 +394,48 @@ Hand-off views
 - SPEF for each RC corner (``pimseq_max.spef``, ``pimseq_min.spef``).
 - Four SDC files, ``pimseq_func.sdc`` and ``pimseq_shift.sdc`` for 800 MHz and ``pimseq_func_1ghz.sdc`` and ``pimseq_shift_1ghz.sdc`` for 1 GHz. ``pimseq_func_1ghz.sdc`` times ``clk_csr`` at 8 ns, which covers the top's 10 ns, and says so beside the clock.
 
-``views/`` still holds release 1.2's LEF and timing views.
+``views/`` holds release 2.0's LEF and timing views (commit 0c66937), which both configurations' ``rebuilt`` checks held equal to the layout of run r23. The LEF is identical to release 1.2's.
 
 Clock arrival
 ~~~~~~~~~~~~~
 
-The table compares the mean clock arrival of run r21, the first 1 GHz layout, with release 1.2's, on the sign-off's extraction. r21 was made before the grid change over the SRAMs and before the flow's arrival offsets were measured again, and its insertion ranges were not measured. At the fast corner ``clk_core`` arrives 4.1 ps after release 1.0's figure, 0.1 ps outside the window that the flow holds.
+The trees were built again. The tables give release 2.0's trees as run r23 measured them on the routed layout with the extracted parasitics (``make clock-trees``, ``make clock-arrival``), against release 1.2 (run r18). The flow holds each clock's mean arrival at the fast corner to release 1.0's figure, and every clock stays within 1.7 ps of it, so a top balanced to release 1.0 or 1.2 stays balanced within the window that the flow holds. The slow corner moves more, and the timing views carry the new figures.
 
-.. list-table:: Mean clock arrival at the registers, release 1.2 (r18) / 2.0 (r21)
+.. list-table:: Clock trees of release 2.0 (run r23), flop arrival range and insertion
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner
+     - Fast corner
+     - Skew, slow / fast
+   * - ``clk_core`` (14,469 sinks, 12 macros)
+     - 255.6 to 286.1 ps
+     - 145.8 to 173.7 ps
+     - 53.8 / 36.1 ps
+   * - ``clk_lane0``
+     - 158.0 to 188.5 ps
+     - 90.7 to 105.7 ps
+     - 30.5 / 15.0 ps
+   * - ``clk_lane1``
+     - 171.6 to 193.3 ps
+     - 90.6 to 105.8 ps
+     - 21.6 / 15.2 ps
+   * - ``clk_lane2``
+     - 159.7 to 174.7 ps
+     - 90.4 to 101.2 ps
+     - 15.0 / 10.8 ps
+   * - ``clk_lane3``
+     - 158.9 to 175.4 ps
+     - 85.9 to 98.6 ps
+     - 16.5 / 12.7 ps
+   * - ``clk_csr``
+     - 102.6 to 104.5 ps
+     - 55.9 to 61.2 ps
+     - 1.9 / 5.3 ps
+
+Insertion stays under 350 ps and skew under 80 ps on every core and lane tree.
+
+.. list-table:: Mean clock arrival at the registers, release 1.2 (r18) / 2.0 (r23)
    :header-rows: 1
 
    * - Clock
@@ -409,31 +443,65 @@ The table compares the mean clock arrival of run r21, the first 1 GHz layout, wi
      - Slow corner (shift)
      - Fast corner against 1.0
    * - ``clk_core``
-     - 157.4 / 161.4 ps (+4.0)
-     - 268.1 / 273.0 ps (+4.9)
-     - +4.1 ps
+     - 157.4 / 155.6 ps (-1.8)
+     - 268.1 / 263.3 ps (-4.8)
+     - -1.7 ps
    * - ``clk_lane0``
-     - 99.5 / 100.2 ps (+0.7)
-     - 184.4 / 180.1 ps (-4.3)
-     - -0.1 ps
+     - 99.5 / 99.4 ps (-0.1)
+     - 184.4 / 183.7 ps (-0.7)
+     - -0.9 ps
    * - ``clk_lane1``
-     - 99.8 / 98.4 ps (-1.4)
-     - 182.9 / 174.8 ps (-8.1)
-     - -2.3 ps
+     - 99.8 / 100.9 ps (+1.1)
+     - 182.9 / 186.8 ps (+3.9)
+     - +0.2 ps
    * - ``clk_lane2``
-     - 99.2 / 99.3 ps (+0.1)
-     - 177.9 / 174.9 ps (-3.0)
-     - -0.7 ps
+     - 99.2 / 99.5 ps (+0.3)
+     - 177.9 / 177.3 ps (-0.6)
+     - -0.5 ps
    * - ``clk_lane3``
-     - 94.9 / 95.8 ps (+0.9)
-     - 173.0 / 175.3 ps (+2.3)
-     - -2.8 ps
+     - 94.9 / 97.3 ps (+2.4)
+     - 173.0 / 177.2 ps (+4.2)
+     - -1.3 ps
    * - ``clk_csr``
-     - 59.6 / 60.0 ps (+0.4)
-     - 106.5 / 107.2 ps (+0.7)
-     - -2.2 ps
+     - 59.6 / 62.2 ps (+2.6)
+     - 106.5 / 111.8 ps (+5.3)
+     - +0.0 ps
 
-The table of hold at the ports above is release 1.2's. On r21 the worst hold of any path was +10.7 ps, so every port path keeps at least the 10 ps margin, but figures by port group have not been taken for release 2.0.
+Port budgets count from these means, so the sign-off's port checks already hold them. The worst hold of each port group in run r23 (``make port-hold`` on the sign-off's timing tables) is the same in both configurations, since hold does not depend on the grade. Every group keeps more than the 10 ps margin at the fast corner.
+
+.. list-table:: Worst hold at the ports, fast corner, run r23
+   :header-rows: 1
+
+   * - Ports
+     - func
+     - shift
+   * - ``req_valid``, ``req_data`` / ``rsp_credit``
+     - 37.6 / 42.8 ps
+     - 37.6 / 42.8 ps
+   * - ``laneN_valid``, ``laneN_data``
+     - 30.6 ps
+     - 30.6 ps
+   * - ``ring_in_valid``, ``ring_in_data``
+     - 19.1 ps
+     - 19.1 ps
+   * - register port inputs
+     - 31.0 ps
+     - 31.0 ps
+   * - ``scan_in`` / ``scan_en`` / reset pins
+     - 26.2 ps / no path / no path
+     - 26.2 / 35.4 / 23.9 ps
+   * - ``req_credit``, ``rsp_valid``, ``rsp_data``
+     - 47.8 ps
+     - 47.8 ps
+   * - ``phy0_*``, ``phy1_*``
+     - 50.1 ps
+     - 50.1 ps
+   * - ``ring_out_valid``, ``ring_out_data``
+     - 61.9 ps
+     - 61.9 ps
+   * - ``csr_ack``, ``csr_rdata`` / ``scan_out``
+     - 52.1 / 47.2 ps
+     - 52.1 / 47.2 ps
 
 What the top changes
 ~~~~~~~~~~~~~~~~~~~~

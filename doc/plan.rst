@@ -865,7 +865,7 @@ Power grid and IR drop
 
 At 1 GHz every current rises by a quarter. With release 1.2's grid the slice's 1.45% on VDD would rise to about 1.81%, and the top's 0.55% to about 0.69%, so the sum would pass 2%. The 1 GHz limits therefore split the 2% per rail into 1.3% for the slice and 0.7% for the top (DR-G2), with the SRAMs at their stated powers scaled with the clock (3.125 mW for each 256x64 and 64x256 macro, 1.5 mW for each 256x32). The 800 MHz grade keeps 2% with 2.5 and 1.2 mW (section IR drop).
 
-The first 1 GHz layout read 1.80% on VDD and 1.66% on VSS, both at the operand-store SRAMs, which reach the M8 straps only through the M6 and M7 straps at 10.8 um. The grid now adds M6 straps at 4.32 um and M7 straps at 5.4 um over each SRAM and its halo, and leaves the M8 and M9 pins and the rest of the grid as they were. Rebuilt on r21's layout, this grid gave 0.87% on VDD (run r21 lists the trials).
+The first 1 GHz layout read 1.80% on VDD and 1.66% on VSS, both at the operand-store SRAMs, which reach the M8 straps only through the M6 and M7 straps at 10.8 um. The grid now adds M6 straps at 4.32 um and M7 straps at 5.4 um over each SRAM and its halo, and leaves the M8 and M9 pins and the rest of the grid as they were. Rebuilt on r21's layout, this grid gave 0.87% on VDD (run r21 lists the trials), and the layout built with it reads 0.89% on VDD and 1.06% on VSS at 1 GHz (runs r22 and r23). The repair's threshold-voltage swaps left 93.5% of the logic RVT, 5.6% LVT and 0.9% SLVT, against 95.4%, 4.1% and 0.5% in release 1.2 (run r22).
 
 Area and power goals
 ~~~~~~~~~~~~~~~~~~~~
@@ -875,40 +875,48 @@ Release 1.1's goals (10,500 um2 and 13.0 mW) stood in the 800 MHz limits and lef
 Figures at both grades
 ~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Targets at both grades and run r21
+.. list-table:: Targets at both grades and run r23
    :header-rows: 1
 
    * - Figure
      - 800 MHz
      - 1 GHz
-     - r21, at 1 GHz
+     - r23, 800 MHz
+     - r23, 1 GHz
    * - Setup slack
      - >= 0
      - >= 0
-     - +48.7 ps
+     - +47.9 ps
+     - +47.9 ps
    * - Hold slack, inside / port paths
      - >= 6 / 10 ps
      - >= 6 / 10 ps
-     - +10.7 ps worst
-   * - Static drop per rail
+     - +10.7 / +19.1 ps
+     - +10.7 / +19.1 ps
+   * - Static drop per rail, VDD / VSS
      - <= 2%
      - <= 1.3%
-     - 1.80% VDD, 1.66% VSS (release 1.2's grid)
+     - 0.71% / 0.85%
+     - 0.89% / 1.06%
    * - SLVT share
      - <= 35%
      - <= 35%
-     - 1.1%
+     - 0.9%
+     - 0.9%
    * - Cell area
      - recorded
      - <= 11,020 um2
-     - cells and taps 10,775 um2
+     - 10,546.2 um2
+     - 10,546.2 um2
    * - Logic power at the workload
      - recorded
      - <= 16.9 mW
-     - 15.84 mW
+     - 12.45 mW
+     - 15.56 mW
    * - Lane pins to aligned beat
      - <= 8 core cycles
      - <= 8 core cycles
      - 5 cycles
+     - 5 cycles
 
-The 800 MHz configuration did not run on r21. Every path has more time at 800 MHz than at 1 GHz: a register path gains 250 ps, a core or lane port keeps its share of a longer period, ``ring_out`` gains 120 ps and the register port 2 ns, and the crossing bounds are the same. The README holds the release run's figures at both grades once that run is made.
+Run r23 judged the one layout at both grades. The worst setup at both is the core reset synchronizer under its 800 ps bound, and every ``clk_core`` register keeps at least 70 ps at 1 GHz (run r22). Every path has more time at 800 MHz than at 1 GHz: a register path gains 250 ps, a core or lane port keeps its share of a longer period, ``ring_out`` gains 120 ps and the register port 2 ns, and the crossing bounds are the same. At 800 MHz the logic draws 12.45 mW, below release 1.1's 12.84 mW and the 13.5 mW that the 1 GHz goal's energy per cycle allows.

@@ -210,9 +210,18 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - +47.9 at 1 GHz
      - 0
      - +10.7
-     - not judged
-     - not run
+     - 394 tracks, no edge short of tracks
+     - 0 (router); routing check passed
      - logic power 15.56 mW at 1 GHz; mean arrival within 1.7 ps of release 1.0's
+   * - `r23 <r23_signoff_2_0.rst>`_
+     - ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder at commit b6372f5, both configurations on the one layout
+     - SIGNOFF PASS at 800 MHz and at 1 GHz (28 checks each), every own check passing, 91 minutes; drop 0.89% and 1.06% at 1 GHz
+     - +47.9 at both grades
+     - 0
+     - +10.7
+     - as r22
+     - 0; drc and routing checks passed
+     - logic power 12.45 mW at 800 MHz and 15.56 mW at 1 GHz; cell area 10,546.2 um2
 
-``signoff.csv`` holds the figures that r18 recorded for the two configurations of release 1.2 (``signoff run --record``). The sign-off command writes it, and its ``record`` check compares later runs against it. Release 2.0's configurations have no rows yet.
+``signoff.csv`` holds the figures that r23 recorded for release 2.0's two configurations, ``pimseq`` and ``pimseq-1ghz``, and the rows that r18 recorded for release 1.2's ECO configuration, ``pimseq-eco``, which stands at tag v1.2 (``signoff run --record``). The sign-off command writes it, and its ``record`` check compares later runs against it.
 
