@@ -222,6 +222,15 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - as r22
      - 0; drc and routing checks passed
      - logic power 12.45 mW at 800 MHz and 15.56 mW at 1 GHz; cell area 10,546.2 um2
+   * - `r24 <r24_release_2_0.rst>`_
+     - ``signoff run ... --release`` of both configurations on r23's build
+     - SIGNOFF PASS at both grades (30 checks each, lock and record included); CI 769 s at commit 1177abf
+     - +47.9 at both grades
+     - 0
+     - +10.7
+     - as r22
+     - 0; drc and routing checks passed
+     - as r23
 
 ``signoff.csv`` holds the figures that r23 recorded for release 2.0's two configurations, ``pimseq`` and ``pimseq-1ghz``, and the rows that r18 recorded for release 1.2's ECO configuration, ``pimseq-eco``, which stands at tag v1.2 (``signoff run --record``). The sign-off command writes it, and its ``record`` check compares later runs against it.
 
