@@ -185,10 +185,11 @@ CHANNEL_WIRE_PS ?= 50
 VIEW_TOLERANCE_PS ?= 2
 VIEW_TOLERANCE_PCT ?= 2
 
-# The outline and signal pins must be those of the release named here, whose LEF is taken from its
-# tag. An empty ABSTRACT_REFERENCE_LEF leaves the comparison out.
-ABSTRACT_REFERENCE_TAG ?= v1.2
-ABSTRACT_REFERENCE_LEF ?= $(OWN_BUILD)/reference/pimseq_$(ABSTRACT_REFERENCE_TAG).lef
+# The outline and signal pins must be those of release 1.2 (tag v1.2). Its LEF is taken by commit,
+# since a clone of the main line does not always hold tags. An empty ABSTRACT_REFERENCE_LEF leaves
+# the comparison out.
+ABSTRACT_REFERENCE_COMMIT ?= 76363c78b64b34975447bd75af95e49709959631
+ABSTRACT_REFERENCE_LEF ?= $(OWN_BUILD)/reference/pimseq_$(ABSTRACT_REFERENCE_COMMIT).lef
 
 .PHONY: accept-abstract
 accept-abstract: $(OWN_BUILD)/clock_trees.log $(filter $(OWN_BUILD)/reference/%,$(ABSTRACT_REFERENCE_LEF))
