@@ -204,7 +204,7 @@ $(BUILD)/early/done_1ghz: $(KEYS)/early_1ghz.key $(BUILD)/early/done
 define run_bench
 	rm -rf $(1) && mkdir -p $(1)
 	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module pimseq_tb -Mdir $(1)/obj \
-	  $(3) $(4) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(call bench_files,$(2)) \
+	  $(3) $(4) $(BENCH_CELLS) $(call bench_files,$(2)) \
 	  > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
 	python3 -c 'import json, sys; [print(run) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"] or [""]]' $(2) \
 	  > $(1)/runs.txt
@@ -219,6 +219,8 @@ define run_bench
 	done < $(1)/runs.txt
 endef
 
+# Models of the kit cells that the RTL instantiates: the clock gate and the revision ties
+BENCH_CELLS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
 core_period = $(shell python3 -c 'import json, sys; print([clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk_core"][0])' $(1))
 

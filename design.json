@@ -18,6 +18,7 @@
     "rtl/result_store.sv",
     "rtl/rsp_egress.sv",
     "rtl/ring_stage.sv",
+    "rtl/revision_ties.sv",
     "rtl/csr_port.sv",
     "rtl/pimseq.sv"
   ],

@@ -30,7 +30,8 @@ module csr_port (
   localparam logic [9:0] ADDR_PACK   = 10'h002;
   localparam logic [9:0] ADDR_STATUS = 10'h003;
 
-  localparam logic [31:0] ID_VALUE = 32'h5053_0002;
+  localparam logic [15:0] ID_DESIGN   = 16'h5053;
+  localparam logic [15:0] ID_REVISION = 16'h0002;
 
   // clk_csr side
   logic        port_req;
@@ -225,10 +226,20 @@ module csr_port (
     end
   end
 
+  // REVISION
+  // The low half of ID comes from tie cells that a metal-only fix can rewire
+  logic [15:0] revision;
+
+  revision_ties #(
+    .VALUE (ID_REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
   // READ HOLD
   always_comb begin
     case (core_addr)
-      ADDR_ID:     read_value = ID_VALUE;
+      ADDR_ID:     read_value = {ID_DESIGN, revision};
       ADDR_TIMING: read_value = {18'd0, t_wtr, 2'd0, t_rtw, 3'd0, read_latency};
       ADDR_PACK:   read_value = {8'd0, idle_close, 6'd0, close_timeout};
       ADDR_STATUS: read_value = {20'd0, lane_overflow, 4'd0, lane_ready};

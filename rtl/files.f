@@ -15,5 +15,6 @@ rtl/deskew_join.sv
 rtl/result_store.sv
 rtl/rsp_egress.sv
 rtl/ring_stage.sv
+rtl/revision_ties.sv
 rtl/csr_port.sv
 rtl/pimseq.sv
