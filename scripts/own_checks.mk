@@ -213,3 +213,41 @@ $(OWN_BUILD)/clock_trees.log: $(FINAL_DEF)
 $(OWN_BUILD)/reference/pimseq_%.lef:
 	@mkdir -p $(@D)
 	git show $*:views/pimseq.lef > $@
+
+# SPARE CELLS AND REVISION FIELD
+# SPARE_REVISION is the ID that the layout's revision ties must read. For a metal-only release,
+# SPARE_CHANGED names a file of changed registers, and the report lists the free spare cells near each.
+SPARE_REVISION ?= 0x0002
+SPARE_CHANGED ?=
+PLACED_DB ?= $(ORFS_RESULTS)/3_place.odb
+spare_report = python3 scripts/spare_report.py --def $(1) --lef $(LEF_FILES) --revision $(SPARE_REVISION) \
+  $(if $(SPARE_CHANGED),--changed $(SPARE_CHANGED)) --report $(2)
+
+.PHONY: spare-report spare-report-placed
+spare-report:
+	$(call own_run,$(OWN_BUILD)/spare_report.log,$(call spare_report,$(FINAL_DEF),$(OWN_BUILD)/spare_report.txt))
+
+spare-report-placed: $(OWN_BUILD)/placed/pimseq.def
+	$(call own_run,$(OWN_BUILD)/spare_report_placed.log,\
+	  $(call spare_report,$(OWN_BUILD)/placed/pimseq.def,$(OWN_BUILD)/spare_report_placed.txt))
+
+$(OWN_BUILD)/placed/pimseq.def: $(PLACED_DB)
+	@mkdir -p $(@D)
+	$(call write_layout_def,$(PLACED_DB),$@)
+
+# BASE RECORD
+# Every instance of the base layout, fill and taps included, with its master, origin and orientation.
+# A metal-only release is compared with the committed record and must leave every one in place.
+BASE_RECORD ?= base/pimseq_base.txt.gz
+
+.PHONY: base-record check-base
+base-record:
+	@test -n "$(strip $(BASE_TOOL_VERSIONS))" || { echo "BASE_TOOL_VERSIONS is not defined"; exit 1; }
+	@mkdir -p $(dir $(BASE_RECORD))
+	$(call own_run,$(OWN_BUILD)/base_record.log,\
+	  python3 scripts/base_record.py write --def $(FINAL_DEF) --record $(BASE_RECORD) --versions '$(BASE_TOOL_VERSIONS)')
+
+check-base:
+	$(call own_run,$(OWN_BUILD)/check_base.log,\
+	  python3 scripts/base_record.py compare --def $(FINAL_DEF) --record $(BASE_RECORD) \
+	  $(if $(strip $(BASE_TOOL_VERSIONS)),--versions '$(BASE_TOOL_VERSIONS)'))
