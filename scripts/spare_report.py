@@ -314,6 +314,8 @@ class Grid:
         self.high = (max(key[0] for key in keys), max(key[1] for key in keys))
 
     def rings(self, x, y):
+        if not self.buckets:
+            return
         column, row = int(x // self.size), int(y // self.size)
         reach = max(abs(column - self.low[0]), abs(column - self.high[0]),
                     abs(row - self.low[1]), abs(row - self.high[1]))
@@ -722,7 +724,12 @@ def analyse(netlist, args):
             for kind in GATE_TYPES + ("flop",):
                 grid = free_grids.get(kind)
                 found = grid.within(*point, lambda name: distance(point, spare_centre[name]), limit) if grid else []
-                text = ", ".join(f"{plain(name)} {gap:.2f}" for gap, name in found) or "none"
+                if kind == "flop":
+                    text = ", ".join(f"{plain(name)} {gap:.2f} ({netlist.clock_source(name)[0] or 'no domain'})"
+                                     for gap, name in found)
+                else:
+                    text = ", ".join(f"{plain(name)} {gap:.2f}" for gap, name in found)
+                text = text or "none"
                 lines.append(f"  {kind:6s} {text}")
         lines += [f"not in the layout: {name}" for name in unknown]
         results.append(("changed registers", not unknown, f"{len(registers)} found, {len(unknown)} not in the layout", True))
