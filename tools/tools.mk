@@ -44,6 +44,10 @@ define write_layout_netlist
 	  || { tail -20 $(dir $(2))write_netlist.log; exit 1; }
 endef
 
+# BASE RECORD
+# Versions of the tools that built a base layout, without their names
+BASE_TOOL_VERSIONS = synthesis $(filter-out gatesyn,$(SYNTH_VERSION)); layout $(filter-out laypnr,$(LAYOUT_VERSION))
+
 # EQUIVALENCE
 comma := ,
 EQUIV_VERSION = $(shell eqcheck --version 2>/dev/null)
