@@ -11,7 +11,7 @@ RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 BENCH := $(wildcard tb/*.sv tb/macros/*.v)
 # The views and picture scripts read the finished layout and are no input to it
 VIEW_FILES := flow/views.tcl flow/layout_picture.tcl
-FLOW_FILES := flow/config.mk $(filter-out $(VIEW_FILES),$(wildcard flow/*.tcl))
+FLOW_FILES := flow/config.mk flow/spare_sites.py $(filter-out $(VIEW_FILES),$(wildcard flow/*.tcl))
 
 .DEFAULT_GOAL := all
 

@@ -41,6 +41,7 @@ export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.625
 # Outline frozen with the RTL: 52% starting utilization of the frozen netlist at 1.6:1
 export FLOORPLAN_CORE_SIZE = 231.714 144.720
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan_pre.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pins.tcl
@@ -48,10 +49,11 @@ export TAPCELL_TCL = $(FLOW_HOME)/scripts/noop.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 
 # PLACEMENT
-# Every pin is placed with the floorplan, so the flow skips its first placement without pins;
-# the chains are stitched after the real global placement instead.
+# Every pin is placed with the floorplan, so the flow skips its first placement without pins.
+# Spare clusters take free sites of the legal placement, so that no later legalization moves them
+# away from the registers they serve, and the chains are stitched after them to take the spare flops.
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/spare_cells.tcl
 
 # CLOCK TREE
 # LVT tree sized by level for M5 wire: BUFx16f at the root, BUFx12f between and BUFx6f at the leaves,
