@@ -20,6 +20,8 @@ UNITS = [
 OTHER_COLOUR = 0x5a5a5a
 MACRO_COLOUR = 0xb8b8b8
 FENCE_COLOUR = 0xffffff
+SPARE_COLOUR = 0xffff00
+REVISION_COLOUR = 0x00ffff
 
 PIN_GROUPS = [
     ("fabric", r"(req|rsp)_", 0xd860d8),
@@ -103,11 +105,17 @@ def colour_of(name, table):
     return None
 
 
+def dim(colour):
+    return sum(int(((colour >> shift) & 0xff) * 0.35) << shift for shift in (0, 8, 16))
+
+
 def main():
     lefs = os.environ["PICTURE_LEFS"].split()
     design = read_def(os.environ["PICTURE_DEF"])
     out = os.environ["PICTURE_OUT"]
     width = int(os.environ.get("PICTURE_WIDTH", "1600"))
+    # The spare map dims every unit and marks each cluster with a box of 4 um round its cells
+    spares = os.environ.get("PICTURE_SPARES", "0") == "1"
     sizes = lef_sizes(lefs)
     scale = design["dbu"]
 
@@ -123,6 +131,7 @@ def main():
 
     # CELLS AND MACROS
     centres = {}
+    clusters = {}
     for name, master, x, y, orient in design["components"]:
         if master not in sizes:
             continue
@@ -139,11 +148,30 @@ def main():
             continue
         if re.match(r"(TAPCELL|FILLER|DECAP)", master):
             continue
+        cluster = re.match(r"spare(\d+)_", name)
+        if spares and cluster:
+            top.shapes(layer("spare")).insert(box)
+            clusters.setdefault(cluster.group(1), []).append(box)
+            continue
+        if spares and name.startswith("u_csr.u_revision."):
+            top.shapes(layer("revision")).insert(box)
+            continue
         colour = colour_of(name, UNITS)
-        top.shapes(layer(colour if colour is not None else OTHER_COLOUR)).insert(box)
+        colour = colour if colour is not None else OTHER_COLOUR
+        if spares:
+            colour = dim(colour)
+        top.shapes(layer(colour)).insert(box)
         for pattern, label in LABELS:
             if re.match(pattern, name):
                 centres.setdefault(label, []).append(box.center())
+
+    for boxes in clusters.values():
+        frame = db.Box()
+        for box in boxes:
+            frame += box
+        frame = frame.enlarged(int(scale), int(scale))
+        top.shapes(layer("spare")).insert(db.Path([frame.p1, db.Point(frame.right, frame.bottom), frame.p2,
+                                                   db.Point(frame.left, frame.top), frame.p1], int(0.4 * scale)))
 
     # FENCES
     for _, (x0, y0, x1, y1) in design["regions"]:
@@ -197,9 +225,9 @@ def main():
     view.set_config("apply-text-trans", "false")
     view.show_layout(layout, False)
     view.clear_layers()
-    order = ["macro"] + [colour for _, _, colour in UNITS] + [OTHER_COLOUR]
-    order = [key for key in [OTHER_COLOUR] + order[:-1] if key in layers]
-    order += [key for key in layers if isinstance(key, tuple)] + ["fence", "die", "plate", "text"]
+    colours = [OTHER_COLOUR, "macro"] + [colour for _, _, colour in UNITS]
+    order = [key for key in colours + [dim(colour) for colour in colours if colour != "macro"] if key in layers]
+    order += [key for key in layers if isinstance(key, tuple)] + ["fence", "spare", "revision", "die", "plate", "text"]
     for key in order:
         if key not in layers:
             continue
@@ -209,6 +237,10 @@ def main():
             fill, frame, dither = MACRO_COLOUR, 0xffffff, 0
         elif key in ("fence", "die"):
             fill, frame, dither = FENCE_COLOUR, FENCE_COLOUR, 0
+        elif key == "spare":
+            fill, frame, dither = SPARE_COLOUR, SPARE_COLOUR, 0
+        elif key == "revision":
+            fill, frame, dither = REVISION_COLOUR, REVISION_COLOUR, 0
         elif key == "plate":
             fill, frame, dither = 0x000000, 0x000000, 0
         elif key == "text":

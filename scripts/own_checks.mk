@@ -41,7 +41,7 @@ define own_run
 endef
 
 .PHONY: own-checks gray-buses clock-trees clock-arrival targets scan-shift xcheck hold-cells
-own-checks: gray-buses clock-trees clock-arrival targets scan-shift xcheck hold-cells
+own-checks: gray-buses clock-trees clock-arrival targets scan-shift xcheck hold-cells spare-report check-base
 
 # GRAY POINTER BUSES
 gray-buses:
@@ -105,7 +105,8 @@ xcheck:
 	@test -n "$(strip $(call XCHECK_SIM,files,top,1))" || { echo "XCHECK_SIM is not defined"; exit 1; }
 	mkdir -p $(OWN_BUILD)/xcheck
 ifeq ($(XCHECK_NETLIST),)
-	{ cat $(XCHECK_RTL); echo $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v; \
+	{ cat $(XCHECK_RTL); printf '%s\n' $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	  $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v; \
 	  printf '%s\n' $(MACRO_MODELS) tb/xcheck_tb.sv; } > $(OWN_BUILD)/xcheck/files.f
 else
 	python3 scripts/scan_shift.py --models-only --netlist $(XCHECK_NETLIST) --liberty $(CELL_LIBERTY_SLOW) \

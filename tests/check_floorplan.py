@@ -465,7 +465,7 @@ def check_scan(design, lef, chains_path, report):
     report.expect(len(seen) == len(flops), f"{len(flops) - len(seen)} flops are on no chain")
     core = [len(orders[c]) for c in CORE_CHAINS if c in orders]
     if core:
-        report.expect(max(core) - min(core) <= max(2, 0.02 * max(core)), f"core chain lengths spread from {min(core)} to {max(core)}")
+        report.expect(max(core) == min(core), f"core chain lengths spread from {min(core)} to {max(core)}")
 
     recorded = {}
     for line in open(chains_path).read().splitlines()[1:]:
