@@ -165,6 +165,13 @@ picture: $(BUILD)/views/done
 	  QT_QPA_PLATFORM=offscreen python3 flow/placement_picture.py \
 	  > $(BUILD)/views/picture_doc.log 2>&1 || { tail -20 $(BUILD)/views/picture_doc.log; exit 1; }
 
+# The floorplan document's map of the spare clusters and the revision tie pairs over the dimmed units
+.PHONY: spare-map
+spare-map: $(BUILD)/views/done
+	env PICTURE_LEFS="$(LEF_FILES)" PICTURE_DEF=$(ORFS_RESULTS)/6_final.def PICTURE_OUT=doc/spares.png PICTURE_WIDTH=1000 \
+	  PICTURE_SPARES=1 QT_QPA_PLATFORM=offscreen python3 flow/placement_picture.py \
+	  > $(BUILD)/views/spare_map.log 2>&1 || { tail -20 $(BUILD)/views/spare_map.log; exit 1; }
+
 # PLACEMENT CHECK
 # Unconstrained endpoints, names that match nothing, illegal macros and open supplies all fail
 # Each mode is checked in a session of its own, and func also reports its slack at the slow corner
