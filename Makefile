@@ -234,6 +234,47 @@ $(BUILD)/sim_1ghz/done: $(KEYS)/sim.key
 	$(call run_bench,$(@D),design-1ghz.json,$(RTL),tb/macros/*.v)
 	touch $@
 
+# The bench again with clk_csr at ten core periods, from one build at both grades, and one more run
+# with an access in the first clk_csr cycle after each reset release. Every run goes ahead, and the
+# target fails at the end if any did not pass.
+CSR_RATIO_RUNS := +test=drift +release_access +seed=1
+
+# $(1) folder of the grade, $(2) design description
+define run_ratio_grade
+	mkdir -p $(1)
+	python3 -c 'import json, sys; [print(run) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(2) \
+	  > $(1)/runs.txt
+	echo '$(CSR_RATIO_RUNS)' >> $(1)/runs.txt
+	: > $(1)/failed
+	while read -r run; do \
+	  name=$$(echo "$$run" | tr -c 'A-Za-z0-9=_\n' '_'); \
+	  start=$$(date +%s%N); \
+	  $(BUILD)/sim_csr_ratio/obj/Vcsr_ratio_tb $$run +period_ns=$(call core_period,$(2)) > $(1)/$$name.log 2>&1 || true; \
+	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	  if grep -qx 'BENCH PASS' $(1)/$$name.log && ! grep -q '^BENCH FAIL' $(1)/$$name.log; then \
+	    echo "sim-csr-ratio $(notdir $(1)) $$name: BENCH PASS in $$milliseconds ms"; \
+	  else \
+	    echo "sim-csr-ratio $(notdir $(1)) $$name: FAILED in $$milliseconds ms"; \
+	    grep ' ERROR ' $(1)/$$name.log | head -5; \
+	    echo "$(notdir $(1)) $$name" >> $(1)/failed; \
+	  fi; \
+	done < $(1)/runs.txt
+endef
+
+.PHONY: sim-csr-ratio
+sim-csr-ratio: $(BUILD)/sim_csr_ratio/done
+$(BUILD)/sim_csr_ratio/done: $(KEYS)/sim.key
+	rm -rf $(@D) && mkdir -p $(@D)
+	start=$$(date +%s%N); \
+	  verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module csr_ratio_tb -Mdir $(@D)/obj \
+	    $(RTL) tb/macros/*.v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	    $(call bench_files,design.json) tb/csr_ratio_tb.sv > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }; \
+	  echo "sim-csr-ratio build in $$(( ($$(date +%s%N) - start) / 1000000 )) ms"
+	$(call run_ratio_grade,$(@D)/800,design.json)
+	$(call run_ratio_grade,$(@D)/1000,design-1ghz.json)
+	if [ -s $(@D)/800/failed ] || [ -s $(@D)/1000/failed ]; then cat $(@D)/800/failed $(@D)/1000/failed; exit 1; fi
+	touch $@
+
 # MODEL
 model:
 	$(MAKE) -C model/murphi
@@ -275,4 +316,4 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/early $(BUILD)/routed $(BUILD)/sim \
-	  $(BUILD)/sim_1ghz $(BUILD)/own $(KEYS)
+	  $(BUILD)/sim_1ghz $(BUILD)/sim_csr_ratio $(BUILD)/own $(KEYS)
