@@ -243,17 +243,18 @@ $(BUILD)/sim_1ghz/done: $(KEYS)/sim.key
 	$(call run_bench,$(@D),design-1ghz.json,$(RTL),tb/macros/*.v)
 	touch $@
 
-# The bench again with clk_csr at ten core periods, from one build at both grades, and one more run
-# with an access in the first clk_csr cycle after each reset release. Every run goes ahead, and the
-# target fails at the end if any did not pass.
-CSR_RATIO_RUNS := +test=drift +release_access +seed=1
+# The bench again with clk_csr at ten core periods, from one build at both grades, with one more run
+# that makes an access in the first clk_csr cycle after each reset release, and a second seed of
+# resets_together, whose first seed gives rst_lane0_n one lane cycle less than its minimum. Every run
+# goes ahead, and the target fails at the end if any did not pass.
+CSR_RATIO_RUNS := '+test=drift +release_access +seed=1' '+test=resets_together +seed=2'
 
 # $(1) folder of the grade, $(2) design description
 define run_ratio_grade
 	mkdir -p $(1)
 	python3 -c 'import json, sys; [print(run) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(2) \
 	  > $(1)/runs.txt
-	echo '$(CSR_RATIO_RUNS)' >> $(1)/runs.txt
+	printf '%s\n' $(CSR_RATIO_RUNS) >> $(1)/runs.txt
 	: > $(1)/failed
 	while read -r run; do \
 	  name=$$(echo "$$run" | tr -c 'A-Za-z0-9=_\n' '_'); \
@@ -276,8 +277,7 @@ $(BUILD)/sim_csr_ratio/done: $(KEYS)/sim.key
 	rm -rf $(@D) && mkdir -p $(@D)
 	start=$$(date +%s%N); \
 	  verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module csr_ratio_tb -Mdir $(@D)/obj \
-	    $(RTL) tb/macros/*.v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-	    $(call bench_files,design.json) tb/csr_ratio_tb.sv > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }; \
+	    $(RTL) tb/macros/*.v $(BENCH_CELLS) $(call bench_files,design.json) tb/csr_ratio_tb.sv > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }; \
 	  echo "sim-csr-ratio build in $$(( ($$(date +%s%N) - start) / 1000000 )) ms"
 	$(call run_ratio_grade,$(@D)/800,design.json)
 	$(call run_ratio_grade,$(@D)/1000,design-1ghz.json)
