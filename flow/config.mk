@@ -62,9 +62,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_A
   -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_buffer BUFx6f_ASAP7_75t_L $(CTS_TOOL_ARGS)
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/cts_pre.tcl
 # Mean arrival of each clock at the fast corner as release 1.0 published it, in ps, and how much later
-# the estimate on the global routes reads than the routed layout's extraction (run r21, the first 1 GHz layout)
+# the estimate on the global routes reads than the routed layout's extraction (run r21, the first 1 GHz layout).
+# The core's offset depends on the root that the trials pick: 14.7 ps with BUFx10 and a lead buffer
+# (run r23) and 17.9 ps with BUFx16f alone (run r25), so it is set between them.
 export PIMSEQ_ARRIVAL_TARGETS = clk_core 157.3 clk_lane0 100.3 clk_lane1 100.7 clk_lane2 100.0 clk_lane3 98.6 clk_csr 62.2
-export PIMSEQ_ARRIVAL_OFFSETS = clk_core 13.1 clk_lane0 5.5 clk_lane1 7.2 clk_lane2 6.5 clk_lane3 7.1 clk_csr 3.6
+export PIMSEQ_ARRIVAL_OFFSETS = clk_core 16.3 clk_lane0 5.5 clk_lane1 7.2 clk_lane2 6.5 clk_lane3 7.1 clk_csr 3.6
 export SRAM_CLOCK_HEIGHT = 2
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
