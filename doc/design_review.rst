@@ -1,7 +1,7 @@
 PIMSEQ design review
 ====================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary traffic, limits, errors and mode changes, and the budgets recomputed. Each row below is a fault shown by its failing case, with the fix now in the plan and what covers it. No requirement was eased. Rows DR-17 to DR-20 came from the same kind of reading while the specification was written, and changed it. DR-21 came from the review of the closure margins after the RTL freeze. DR-E1 to DR-E5 came from a reading of the release 1.2 ECO plan before the ECO was built, and the ECO configuration and CI steps that they name stand at tag v1.2. DR-G1 to DR-G4 came from a reading of the release 2.0 plan for the 1 GHz grade.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary traffic, limits, errors and mode changes, and the budgets recomputed. Each row below is a fault shown by its failing case, with the fix now in the plan and what covers it. No requirement was eased. Rows DR-17 to DR-20 came from the same kind of reading while the specification was written, and changed it. DR-21 came from the review of the closure margins after the RTL freeze. DR-E1 to DR-E5 came from a reading of the release 1.2 ECO plan before the ECO was built, and the ECO configuration and CI steps that they name stand at tag v1.2. DR-G1 to DR-G4 came from a reading of the release 2.0 plan for the 1 GHz grade. DR-S1 to DR-S5 came from a reading of the release 2.1 plan for the production base, and DR-S6 and DR-S7 are the two items that release 2.0 left open.
 
 The test column names runs of the testbench (``test=NAME``), checks of the sign-off command by name, and the project's checks.
 
@@ -164,3 +164,38 @@ The test column names runs of the testbench (``test=NAME``), checks of the sign-
      - moderate
      - Release 2.0 bounds both in the 1 GHz limits, at release 1.1 plus 5% of area and of energy per cycle: 11,020 um2 and 16.9 mW. The 800 MHz configuration records both figures.
      - Both configurations' power figures in the release run.
+   * - DR-S1
+     - A spare connection was priced at a few ps, counting the wire alone. 20 um of M2 to M4 is about 3.5 fF on the tapped net's driver, which costs an x1 RVT cell at the slow corner about 20 ps of delay and 45 ps of transition. A packer control fix that gains 25 ps in the netlist (the worst ``clk_core`` registers keep about 70 ps at 1 GHz) ends 17 to 28 ps short in metal, and no base layer can change.
+     - serious
+     - Spare gates at x1p5 or x2 where the kit has them. Every packer and egress flop within 10 um of a spare NAND2, NOR2, INV and BUF, every other flop within 20 um of a complete cluster of its domain. The cost per um stands in the plan, and every later fix is timed on its real spare positions.
+     - ``make spare-report`` on the routed base in ``make signoff`` (run r25: worst packer or egress gate 9.3 um), and the first metal-only release's timing.
+   * - DR-S2
+     - A metal-only release rebuilds its start from the base's committed files, and the frozen check compares its result with that rebuild. A tool update that moves one cell or filler by a site (0.054 um) passes, and the new metal no longer fits the base layers on the wafers.
+     - serious
+     - A committed record of the base layers (every instance's name, master, origin and orientation, fill and taps included) with the tool versions. Every metal-only release compares its rebuilt start with it and stops on any difference.
+     - ``make check-base`` in ``make signoff``. The base record's own test fails on a copy with one filler moved by a site, and run r26 rebuilt the layout in a second folder and matched the record.
+   * - DR-S3
+     - Only synthesis was asked to keep the revision's tie pairs. The flow's dead-logic removal ahead of the floorplan deletes each open tie, and its tie repair moves the other to its load, so 16 of the 32 cells are gone and the rest moved. Equivalence and structure still pass, and a later revision change would need spare gates and new wires per bit.
+     - moderate
+     - Both cells and their nets are dont_touch in synthesis and again ahead of the floorplan's dead-logic removal (``flow/floorplan_pre.tcl``). The spare report fails unless every ``ID`` revision bit has a TIEHI and a TIELO side by side and reads the expected value.
+     - ``make spare-report`` (run r25: 16 pairs abutting, ``ID[15:0]`` 0x0002). The report's tests fail on a layout with one tie removed.
+   * - DR-S4
+     - 48 clusters placed by control registers alone, one or more per unit and PC, leave the operand store two clusters for four pair channels, and a register in mid-channel is at least 21 um from any cluster outside it. A ring-2 fence corner is 25.2 um of wire from a centred cluster, and two clusters in a lane fence reach 19.9 um before legalization.
+     - moderate
+     - Reach measured as rectilinear distance. Clusters placed by coverage first (each pair channel, each ring fence, four in each lane fence, the register port), then by the packers' and egress' gate reach and by control registers, on the legal placement so that nothing moves them later.
+     - ``make spare-report`` on the routed base (run r25: 165 clusters, worst flop 19.2 um from a complete cluster).
+   * - DR-S5
+     - A report that demands a complete cluster in reach fails in the first release that takes a cluster's only hold buffer into use, or counts used cells and reports a reach that no longer exists.
+     - minor
+     - Completeness and reach are judged on the base. A later release lists the free cells of each type within reach of each changed register (``SPARE_CHANGED``).
+     - The report's tests of ``--changed``, and the spare report in the first metal-only release.
+   * - DR-S6
+     - The abstract's acceptance took its reference LEF from the tag ``v1.2``, and the README's rebuild notes named tags alone. A clone of the main line does not always hold tags, and a clean checkout without them failed the acceptance.
+     - moderate
+     - The acceptance takes release 1.2's LEF from commit 76363c7. The README names each release's commit beside its tag.
+     - ``make accept-abstract`` at both grades in ``make signoff`` from a clone without tags (run r27).
+   * - DR-S7
+     - The testbench runs ``clk_csr`` at eight core periods only. A 1 GHz part on the top's 100 MHz register clock runs at ten, and the core reset's bound at that ratio was argued but not simulated.
+     - moderate
+     - A testbench of our own runs the locked testbench's runs with ``clk_csr`` at ten core periods, each reset at its minimum length, alone and together, in mid-traffic and with an access in the first cycle after each.
+     - ``make sim-csr-ratio`` at both grades.

@@ -347,7 +347,7 @@ The worst point, over an operand SRAM, stays near half the specification's 2% (1
 Scan
 ----
 
-After the floorplan, every DFFHQNx1 to x3 is replaced by SDFHx1 to x3 of the same flavour, with SE on ``scan_en``. ASAP7 has no scan flop with an asynchronous reset or with a Q output, so any other flop stops the swap. After the first global placement the flops are stitched into 16 chains by location, and once the clock tree stands they are stitched again in the tree's order, with the same chains for the lanes and the register port.
+After the floorplan, every DFFHQNx1 to x3 is replaced by SDFHx1 to x3 of the same flavour, with SE on ``scan_en``. ASAP7 has no scan flop with an asynchronous reset or with a Q output, so any other flop stops the swap. On the legal placement, after the spare cells are in, the flops are stitched into 16 chains by location, and once the clock tree stands they are stitched again in the tree's order, with the same chains for the lanes and the register port.
 
 .. list-table:: Chains
    :header-rows: 1
@@ -371,6 +371,40 @@ After the floorplan, every DFFHQNx1 to x3 is replaced by SDFHx1 to x3 of the sam
 
 The domain of a flop is the clock port reached by tracing its clock pin back through buffers, inverters and clock gates. A chain never ends on a synchronizer's first stage (a flop named ``stage1``, or one whose D comes from another domain or a reset pin) or on a flop that drives a port: the nearest plain register is moved to the end instead. The scan outputs lose their tie cells when stitched. SDFH has only QN, so each link inverts. The placement's order is kept in ``scan_chains_placed.tsv`` and the final order in ``scan_chains.tsv``, both in the run's results folder. The shift simulation and the check on the routed layout read the final order, and the check on the placed design reads the placement's.
 
+Spare cells
+-----------
+
+The 165 spare clusters and the 16 revision tie pairs are placed by the spare stage on free sites of the legal placement (the plan, section The production base). The map shows each cluster's cells in yellow inside a box 1 um larger than their extent, and the tie pairs in cyan, over the dimmed units (``make spare-map``, from the layout of run r25).
+
+.. image:: spares.png
+
+.. list-table:: Clusters by region
+   :header-rows: 1
+
+   * - Region
+     - Clusters
+     - Why
+   * - Operand-store pair channels
+     - 1 in each of 4
+     - only a cluster inside a 10.8 wide channel reaches its registers
+   * - Ring fences
+     - 1 or more in each
+     - exclusive fences, reached only from inside
+   * - Elastic buffer fences
+     - 4 in each, at the quarter points
+     - the lane domains live only there
+   * - Register port
+     - 2 on ``clk_csr``
+     - the ``clk_csr`` flops at the west edge
+   * - Packers and egress
+     - 106
+     - every flop within 10 um of each of four gate types
+   * - Elsewhere on ``clk_core``
+     - the rest
+     - the 20 um reach, placed at control registers first
+
+Each cluster's cells take the free sites nearest its centre, so a cluster spans a few rows and about 3 um. The revision pairs stand at their loads in the register port, at the west edge.
+
 Checks
 ------
 
@@ -382,7 +416,7 @@ Checks
 - a fence missing, a member outside its fence, a ring fence outside the band, an elastic buffer fence off the south edge or not under its lane's pins;
 - a port on the wrong edge or layer, ``req_*`` or ``rsp_*`` in the wrong half, the PHY ports not outside the lanes, a lane clock outside its lane's pins, a ring bit on different tracks east and west;
 - ``MAX_ROUTING_LAYER`` above M7, or a signal net routed above M7;
-- a plain flop, a flop on no chain, a chain that breaks, mixes domains or ends on a first stage, an SE pin off ``scan_en``, core chains more than 2% apart in length, or a chain order that differs from the record.
+- a plain flop, a flop on no chain, a chain that breaks, mixes domains or ends on a first stage, an SE pin off ``scan_en``, core chains of unequal length, or a chain order that differs from the record.
 
 With ``--self-test`` it also flips the first operand SRAM and fails unless that flipped copy fails.
 

@@ -296,7 +296,7 @@ The acceptance runs for one grade at a time (``ABSTRACT_GRADE=800`` or ``1000``)
      - 1000 ps
      - 480 ps
 
-The LEF is also compared with the LEF of release 1.2, which the check takes from tag v1.2. The outline, the origin, the set of signal pins and every signal pin's direction, layers and shapes must be exactly those of release 1.2. Obstructions and supply pins are not compared.
+The LEF is also compared with the LEF of release 1.2, which the check takes from that release's commit 76363c7 (tag v1.2), since a clone does not always hold tags. The outline, the origin, the set of signal pins and every signal pin's direction, layers and shapes must be exactly those of release 1.2. Obstructions and supply pins are not compared.
 
 Changes in release 2.0
 ----------------------

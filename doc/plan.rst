@@ -408,7 +408,7 @@ An acknowledge takes about seven ``clk_csr`` cycles: request register (1), inter
 Scan and clock gating
 ---------------------
 
-The design is full scan. All flip-flops, the synchronizer flops included, are scan flops, which is possible because none has an asynchronous reset. Scan is inserted in the layout. The flops are swapped after the floorplan, and the chains are stitched by location after a first global placement, each within one clock domain. Once the clock tree is built, the chains are stitched again in the tree's order. Each domain's flops are walked down the tree, one leaf buffer or clock gate at a time and the nearest subtree first, and the core's walk is cut into eleven chains of equal length. A chain link then leaves its leaf only where a leaf group ends, so almost no shift path sees the skew between two leaves and needs a hold cell. The chains hold about 1,100 flops each, so one load takes about 5.5 us at the shift period. The chain assignment is given in the interface page, section Test ports. The lane chains stay inside the fenced buffers, and each lane's scan pins sit near its lane pins.
+The design is full scan. All flip-flops, the synchronizer flops included, are scan flops, which is possible because none has an asynchronous reset. Scan is inserted in the layout. The flops are swapped after the floorplan, and the chains are stitched by location on the legal placement, after the spare cells (section The production base), each within one clock domain. Once the clock tree is built, the chains are stitched again in the tree's order. Each domain's flops are walked down the tree, one leaf buffer or clock gate at a time and the nearest subtree first, and the core's walk is cut into eleven chains of equal length. A chain link then leaves its leaf only where a leaf group ends, so almost no shift path sees the skew between two leaves and needs a hold cell. The core chains hold 1,341 flops each, so one load takes about 6.7 us at the shift period. The chain assignment is given in the interface page, section Test ports. The lane chains stay inside the fenced buffers, and each lane's scan pins sit near its lane pins.
 
 Clock gates are ICG cells behind ``clock_gate``, with the test enable on ``scan_en``, so all gates are open during shift. Wide data registers that load under an enable sit behind a gate.
 
@@ -678,6 +678,8 @@ Commit 4c9b2d8 put a clock gate on each result slot's member mask, for a reason 
 
 Commit 93c2f01 took release 1.2's change to the register port from the ECO's patches into ``rtl/`` and the bench, so the sources hold the function that ships (section Release 1.2 ECO). Release 2.0 made no RTL change.
 
+Commit ec96754 put ``ID[15:0]`` behind the revision wrapper of tie cells, for the reason in section The production base. The function and the value read are unchanged, and the outline stays as frozen.
+
 Release 1.2 ECO
 ---------------
 
@@ -920,3 +922,95 @@ Figures at both grades
      - 5 cycles
 
 Run r23 judged the one layout at both grades. The worst setup at both is the core reset synchronizer under its 800 ps bound, and every ``clk_core`` register keeps at least 70 ps at 1 GHz (run r22). Every path has more time at 800 MHz than at 1 GHz: a register path gains 250 ps, a core or lane port keeps its share of a longer period, ``ring_out`` gains 120 ps and the register port 2 ns, and the crossing bounds are the same. At 800 MHz the logic draws 12.45 mW, below release 1.1's 12.84 mW and the 13.5 mW that the 1 GHz goal's energy per cycle allows.
+
+The production base
+-------------------
+
+Release 2.1 is the base that goes to masks. It keeps release 2.0's function, registers, ports, pin positions and order, outline, both grades and every limit, and adds spare cells and a revision field that metal alone can change. Every later fix then changes M1 to M7 and their vias only, and never a base layer.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+A cluster is one group of RVT cells, with gates at x1p5 or x2 where the kit has them.
+
+.. list-table:: One spare cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - NAND2x1p5, NOR2x1p5, INVx2
+     - two each
+     - most logic fixes
+   * - AOI22x1, OAI22x1 (the kit has no stronger ones)
+     - one each
+     - a multiplexer or a wider term
+   * - XOR2x2
+     - one
+     - a compare or a parity bit
+   * - BUFx2
+     - one
+     - a late slew fix or a branch of a long net
+   * - HB4xp67
+     - one
+     - a late hold fix, since a metal-only fix cannot add a cell
+   * - SDFHx1 (scan flop)
+     - two
+     - a new register that stays scanned
+   * - TIELOx1, TIEHIx1
+     - one each
+     - every spare input is tied low, and the high tie is there for a fix
+
+One cluster is 7.5 um of row (2.03 um2). Every gate input and each spare flop's D input is on the cluster's low tie, and the outputs are open.
+
+Reach and its cost
+~~~~~~~~~~~~~~~~~~
+
+A spare connection loads the driver of the net that it taps. On M2 to M4, 20 um of wire is about 3.5 fF, which costs an x1 RVT driver at the slow corner about 20 ps of delay and 45 ps of transition, about 1 ps per um, and half that at x2. The packers and the egress keep under about 100 ps of setup slack at 1 GHz, and a packer control fix that gains 25 ps in the netlist would lose all of it over 20 um. So two reaches bind, each measured as the rectilinear distance between cell centres:
+
+- every flip-flop is within 20 um of a complete cluster of its own clock domain, and
+- every flip-flop of the packers and the egress is also within 10 um of a spare NAND2, NOR2, INV and BUF.
+
+Every later fix is timed on the positions of the spares that it takes before it is accepted.
+
+Placement of clusters
+~~~~~~~~~~~~~~~~~~~~~
+
+The spare stage (``flow/spare_cells.tcl`` with the planner ``flow/spare_sites.py``) runs after detailed placement and before the clock tree. It finds its regions by query: units by the first level of the instance names, fences from the database's regions, clock domains by tracing each flop's clock pin to its port, and the operand-store pair channels as the gaps under 12 um between two SRAMs of one store. It then places clusters in this order:
+
+1. Coverage seeds: one in each of the four pair channels, one in each ring fence, four in each lane fence at its quarter points, and one at the register port's flops.
+2. The packers' and the egress' gate reach, by a greedy cover of their flops.
+3. Every domain's remaining flops, by a greedy cover in which a control register (a register of 16 bits or fewer, such as a state, a counter, a handshake or a register field) weighs three times a data bit.
+4. Clusters that a later one made redundant are removed, and clusters are added where the packers' gates are farthest until the core's spare flops fill the eleven core chains evenly.
+
+Each cell then takes the free sites nearest its cluster's centre, the four gates that the packers need first. The stage runs on the legal placement rather than on the global one, so no later legalization moves a spare from its registers. Gates and ties are fixed and dont_touch, with their tie nets. The spare flops stay free, so the tree builder takes them as sinks and the chains take them as any other flop. The planner keeps 0.5 um of each reach for the small moves of flops in later repair.
+
+The layout has 165 clusters, 147 on ``clk_core``, four on each lane clock and two on ``clk_csr``, in 2,475 cells and 334.4 um2 (run r25). That is more than the 80 to 110 that the plan first expected. The packers' and the egress' 6,208 flops are spread over about 10,500 um2 of the placement, partly into the ring band and row A, and a 10 um reach covers at most 200 um2 of it, so the gate reach alone needs 106 clusters. The floorplan document has the map of the clusters.
+
+Spare flops and chains
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each spare flop is a sink of its domain's tree, and the chains are stitched after the spare stage, so each one sits on its domain's chain in tree order. The 294 core spare flops bring the core to 14,751 flops, eleven chains of exactly 1,341. Each lane chain has 1,057 flops and the register-port chain 77. A flop that a fix takes into use keeps its scan input, and only its D input is rewired.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``ID[15:0]`` comes from ``revision_ties``, the one wrapper of the revision field. For each bit it holds a TIEHI and a TIELO cell, and the bit is wired to the one of the value. Both cells and their nets are dont_touch in synthesis, so the read multiplexer reads a net and never folds the constant, and again ahead of the floorplan's dead-logic removal and tie repair, which would delete each open tie and move the other to its load (DR-S3). The spare stage puts each bit's pair side by side in one row at its load. One via or one short wire then sets either value, and ``ID`` reads 0x5053_0002. The wrapper is an RTL change after the freeze, and this section is its reason.
+
+Base record
+~~~~~~~~~~~
+
+A metal-only release rebuilds its start database from the base's committed files, and its frozen check compares its result with that rebuild. A tool update that moves one cell or filler by a site would pass that check, while the new metal would no longer fit the base layers on the wafers (DR-S2). The base record ``base/pimseq_base.txt.gz`` lists every instance of the final layout, fill and taps included, with its master, origin and orientation, and the versions of the tools that built it. ``scripts/base_record.py`` writes it from the final DEF (``make base-record``) and compares a rebuild with it (``make check-base``), failing on any difference.
+
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+A later fix on this base takes these steps.
+
+1. The RTL change is synthesized, and the changed registers' fan-in cones are taken as the functional patch.
+2. The patch's gates are mapped onto free spares by distance. The spare report lists the free cells of each type within reach of each changed register (``SPARE_CHANGED``), and completeness and reach are no longer judged once spares are used (DR-S5).
+3. The base's start database is rebuilt from the committed files at the base commit, and compared with the base record.
+4. The spares are rewired in the start database: their tie connections are removed and the patch's nets connected.
+5. Only the touched nets are routed again, by an incremental global route with their wires destroyed, then a detailed route.
+6. The sign-off's frozen check holds the base layers and every untouched cell against the start, and the base record is compared again.
+7. Timing and the hold margins are checked on the real spare positions. A fix changes the Liberty and SPEF views, never the LEF.
