@@ -193,9 +193,9 @@ The test column names runs of the testbench (``test=NAME``), checks of the sign-
      - The abstract's acceptance took its reference LEF from the tag ``v1.2``, and the README's rebuild notes named tags alone. A clone of the main line does not always hold tags, and a clean checkout without them failed the acceptance.
      - moderate
      - The acceptance takes release 1.2's LEF from commit 76363c7. The README names each release's commit beside its tag.
-     - ``make accept-abstract`` at both grades in ``make signoff`` from a clone without tags (run r27).
+     - ``make accept-abstract`` at both grades in ``make signoff`` from a clone without tags (run r29).
    * - DR-S7
      - The testbench runs ``clk_csr`` at eight core periods only. A 1 GHz part on the top's 100 MHz register clock runs at ten, and the core reset's bound at that ratio was argued but not simulated.
      - moderate
-     - A testbench of our own runs the locked testbench's runs with ``clk_csr`` at ten core periods, each reset at its minimum length, alone and together, in mid-traffic and with an access in the first cycle after each.
-     - ``make sim-csr-ratio`` at both grades.
+     - A testbench of our own wraps the locked testbench unchanged and runs its runs with ``clk_csr`` at ten core periods, each reset at its minimum length, alone and together, in mid-traffic and with an access in the first ``clk_csr`` cycle after each release. It checks the ratio and every reset's length.
+     - ``make sim-csr-ratio`` at both grades (run r28: every design check passes, and one seed whose lane reset the locked bench makes one cycle short stays as a listed miss), and both configurations' extra bench.

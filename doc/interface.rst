@@ -55,6 +55,8 @@ Every reset may be asserted and released at any time relative to any clock. Each
      - 4 core cycles
      - Synchronizer (three cycles) plus one edge.
 
+On a 1 GHz part with ``clk_csr`` at 10 ns, four ``clk_csr`` cycles are 40 core cycles, more than the core reset's 32. The capture itself needs at most 24 core cycles at that ratio (the plan, section The 1 GHz grade), so 32 core cycles stay the minimum at both grades.
+
 A reset of one domain alone does the following.
 
 - ``rst_core_n`` clears all core state except the ring: the request buffer, open groups, operand queues, group stores, batch descriptors, result slots, responses in progress and both credit counters. It also clears the write pointers of the four elastic buffers in their lane domains. Requests that were accepted and not answered are lost; the fabric resets its ends of both links with the slice (see `Fabric request link`_). The PHY drops every return that is still outstanding. The ring keeps running.

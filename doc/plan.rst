@@ -755,7 +755,7 @@ Release 2.0 closes the same slice at a second grade, 1 GHz, so one layout serves
 
 Setup uncertainty stays at 40 ps and hold uncertainty at 8 ps. The testbench runs ``clk_csr`` at eight core periods, and the sign-off's power check rejects a workload clock that is faster than its constraint, so the 1 GHz constraints and design description time ``clk_csr`` at 8 ns (DR-G1). The register port keeps its 4 ns budgets, which leave 3.96 ns inside at 8 ns. A top that runs ``clk_csr`` at 10 ns gives every register-port path 2 ns more.
 
-The core reset's minimum stays 32 core cycles. With ``clk_csr`` at 10 ns against a 1.0 ns core, four ``clk_csr`` cycles are 40 core cycles, so the whole capture window of the section Minimum reset lengths no longer fits in the reset. Its tighter count still does: two ``clk_csr`` cycles (20 core cycles), three for the request's fall and one for an early release give 24. The testbench runs only the ratio of eight.
+The core reset's minimum stays 32 core cycles. With ``clk_csr`` at 10 ns against a 1.0 ns core, four ``clk_csr`` cycles are 40 core cycles, so the whole capture window of the section Minimum reset lengths no longer fits in the reset. Its tighter count still does: two ``clk_csr`` cycles (20 core cycles), three for the request's fall and one for an early release give 24. The locked testbench runs only the ratio of eight. A testbench of our own runs its runs at the ratio of ten with every reset at its minimum (``make sim-csr-ratio``, run r28), and every check of the design passes there.
 
 Budgets at 1 GHz
 ~~~~~~~~~~~~~~~~
