@@ -298,6 +298,114 @@ The acceptance runs for one grade at a time (``ABSTRACT_GRADE=800`` or ``1000``)
 
 The LEF is also compared with the LEF of release 1.2, which the check takes from that release's commit 76363c7 (tag v1.2), since a clone does not always hold tags. The outline, the origin, the set of signal pins and every signal pin's direction, layers and shapes must be exactly those of release 1.2. Obstructions and supply pins are not compared.
 
+Changes in release 2.1
+----------------------
+
+Release 2.1 is the production base. Its function, registers, ports, pin positions and order, outline, supply pins and both grades are those of release 2.0, so nothing changes at the pins, and the LEF is byte-equal to release 1.2's. The layout is new. It holds 165 spare-cell clusters and a revision field that metal alone can change, so every later fix changes M1 to M7 and their vias only.
+
+Spare cells and the revision field
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each cluster holds two NAND2, two NOR2 and two INV, one AOI22, OAI22, XOR2, BUF and hold buffer, and two scan flops, with a low and a high tie, all RVT. Every flop of the slice is within 20 um of a complete cluster of its own clock domain, and every packer and egress flop within 10 um of a spare NAND2, NOR2, INV and BUF. The spare flops are sinks of their domain's tree and sit on their domain's scan chain, so chain lengths change.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Release 2.0
+     - Release 2.1
+   * - 0 to 3 (lanes)
+     - 1,049 each
+     - 1,057 each
+   * - 4 (``clk_csr``)
+     - 73
+     - 77
+   * - 5 to 15 (core)
+     - 1,314 or 1,315
+     - 1,341 each
+
+``ID`` still reads 0x5053_0002. Its low half comes from one tie-high and one tie-low cell per bit, side by side in the register port, so a later release can set any revision by moving a via or a short wire.
+
+A metal-only release changes the netlist, the Liberty views and the SPEF, and never the LEF, the GDS's base layers or the place of any cell. The top takes its new timing views and checks its paths to the slice again, and keeps its floorplan.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+The trees were built again with the spare flops among their sinks, 14,763 on ``clk_core`` (with 12 macros), 1,057 on each lane clock and 77 on ``clk_csr``. The flow holds each clock's mean arrival at the fast corner to release 1.0's figure. The tables give the figures of run r29 on the routed layout with the sign-off's extraction (``make clock-trees``, ``make clock-arrival``), against release 2.0 (run r23).
+
+.. list-table:: Clock trees of release 2.1 (run r29), flop arrival range and skew
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner
+     - Fast corner
+     - Skew, slow / fast
+   * - ``clk_core``
+     - 247.9 to 277.3 ps
+     - 145.1 to 169.7 ps
+     - 52.6 / 34.9 ps
+   * - ``clk_lane0``
+     - 154.1 to 176.7 ps
+     - 89.5 to 102.7 ps
+     - 22.5 / 13.1 ps
+   * - ``clk_lane1``
+     - 168.0 to 194.4 ps
+     - 91.1 to 113.6 ps
+     - 26.5 / 22.6 ps
+   * - ``clk_lane2``
+     - 151.6 to 180.0 ps
+     - 89.3 to 106.0 ps
+     - 28.4 / 16.7 ps
+   * - ``clk_lane3``
+     - 157.7 to 184.1 ps
+     - 89.3 to 104.2 ps
+     - 26.4 / 14.9 ps
+   * - ``clk_csr``
+     - 112.6 to 115.1 ps
+     - 60.6 to 66.8 ps
+     - 2.5 / 6.1 ps
+
+.. list-table:: Mean clock arrival at the registers, release 2.0 (r23) / 2.1 (r29)
+   :header-rows: 1
+
+   * - Clock
+     - Fast corner
+     - Slow corner
+     - Fast corner against 1.0
+   * - ``clk_core``
+     - 155.6 / 156.0 ps (+0.4)
+     - 263.3 / 261.9 ps (-1.4)
+     - -1.3 ps
+   * - ``clk_lane0``
+     - 99.4 / 99.9 ps (+0.5)
+     - 183.7 / 176.9 ps (-6.8)
+     - -0.4 ps
+   * - ``clk_lane1``
+     - 100.9 / 102.4 ps (+1.5)
+     - 186.8 / 185.3 ps (-1.5)
+     - +1.7 ps
+   * - ``clk_lane2``
+     - 99.5 / 100.7 ps (+1.2)
+     - 177.3 / 178.5 ps (+1.2)
+     - +0.7 ps
+   * - ``clk_lane3``
+     - 97.3 / 98.5 ps (+1.2)
+     - 177.2 / 180.6 ps (+3.4)
+     - -0.1 ps
+   * - ``clk_csr``
+     - 62.2 / 65.2 ps (+3.0)
+     - 111.8 / 117.6 ps (+5.8)
+     - +3.0 ps
+
+Every clock stays within 3.0 ps of release 1.0's mean at the fast corner, so a top balanced to release 1.0 or 2.0 stays within the window that the flow holds. The slow corner moves more, and the timing views carry the new figures.
+
+What the top changes
+~~~~~~~~~~~~~~~~~~~~
+
+- Nothing at the pins, and nothing in its floorplan.
+- It takes the new timing views and netlist, and rebalances its clock tree to the insertion that the new abstract carries, since the slice's trees were built again.
+- It keeps the base's GDS as the reference for every later metal-only release of the slice.
+
 Changes in release 2.0
 ----------------------
 
