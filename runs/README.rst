@@ -231,6 +231,42 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - as r22
      - 0; drc and routing checks passed
      - as r23
+   * - `r25 <r25_spare_layout.rst>`_
+     - revision ties and the spare stage (165 clusters on the legal placement): ``make finish`` at commit 7e04b01, the 800 MHz function checks on the 2.1 RTL
+     - the 1 GHz configuration's 21 layout, logic and timing checks pass; spare report, chains, scan shift and equivalence pass; ``clk_core``'s mean fast arrival 5.0 ps early (own check fails)
+     - +39.1 at 1 GHz
+     - 0
+     - +11.7
+     - 1,760 tracks, no edge short of tracks
+     - 0 (router); drc and routing checks passed
+     - cell area 10,907.3 um2; logic power 16.72 mW at 1 GHz
+   * - `r26 <r26_rebuild.rst>`_
+     - the same commit built again from synthesis in an empty folder
+     - final DEF byte-equal to r25's, base record comparison passes; first 2.1 abstract and base record
+     - as r25
+     - 0
+     - as r25
+     - as r25
+     - as r25
+     - as r25
+   * - `r27 <r27_arrival_offset.rst>`_
+     - core arrival offset 16.3 ps (commit 26570c0)
+     - every clock within 3.0 ps of release 1.0's mean; abstract, base record and pictures committed
+     - see r29
+     - 0
+     - see r29
+     - as r25
+     - 0 (router)
+     - logic power 16.73 mW at 1 GHz (power check alone)
+   * - `r28 <r28_csr_ratio.rst>`_
+     - the bench with ``clk_csr`` at ten core periods (``make sim-csr-ratio``)
+     - 26 of 28 runs pass at both grades; two listed misses where the locked bench gives a lane reset one cycle short
+     - no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 ``signoff.csv`` holds the figures that r23 recorded for release 2.0's two configurations, ``pimseq`` and ``pimseq-1ghz``, and the rows that r18 recorded for release 1.2's ECO configuration, ``pimseq-eco``, which stands at tag v1.2 (``signoff run --record``). The sign-off command writes it, and its ``record`` check compares later runs against it.
 
