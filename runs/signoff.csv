@@ -5,39 +5,39 @@ pimseq,bench_rsp_per_cycle,1
 pimseq,bench_single_pc_req_per_cycle,0.5703
 pimseq,bench_window_end_ns,12605
 pimseq,bench_window_start_ns,2605
-pimseq,cell_area_um2,10546.2
+pimseq,cell_area_um2,10908.7
 pimseq,core_area_um2,33533.7
 pimseq,die_area_um2,34351.4
 pimseq,excepted_endpoints,2540
 pimseq,exceptions,45
-pimseq,hold_slack_ns,0.010666
+pimseq,hold_slack_ns,0.011405
 pimseq,max_delays_ns,0.8
 pimseq,period_ns,1.25
-pimseq,power_mw,67.4692
-pimseq,setup_slack_ns,0.047879
-pimseq,synth_cells,44076
-pimseq,timed_endpoints,99237
-pimseq,wire_length_um,684927
+pimseq,power_mw,68.413
+pimseq,setup_slack_ns,0.040758
+pimseq,synth_cells,43817
+pimseq,timed_endpoints,100227
+pimseq,wire_length_um,725685
 pimseq-1ghz,bench_cycles,12532
 pimseq-1ghz,bench_req_per_cycle,1
 pimseq-1ghz,bench_rsp_per_cycle,1
 pimseq-1ghz,bench_single_pc_req_per_cycle,0.5703
 pimseq-1ghz,bench_window_end_ns,10083
 pimseq-1ghz,bench_window_start_ns,2083
-pimseq-1ghz,cell_area_um2,10546.2
+pimseq-1ghz,cell_area_um2,10908.7
 pimseq-1ghz,core_area_um2,33533.7
 pimseq-1ghz,die_area_um2,34351.4
 pimseq-1ghz,excepted_endpoints,2540
 pimseq-1ghz,exceptions,45
-pimseq-1ghz,hold_slack_ns,0.010666
-pimseq-1ghz,logic_power_mw,15.5568
+pimseq-1ghz,hold_slack_ns,0.011405
+pimseq-1ghz,logic_power_mw,16.7326
 pimseq-1ghz,max_delays_ns,0.8
 pimseq-1ghz,period_ns,1
-pimseq-1ghz,power_mw,83.9438
-pimseq-1ghz,setup_slack_ns,0.047879
-pimseq-1ghz,synth_cells,44076
-pimseq-1ghz,timed_endpoints,99237
-pimseq-1ghz,wire_length_um,684927
+pimseq-1ghz,power_mw,85.1236
+pimseq-1ghz,setup_slack_ns,0.040758
+pimseq-1ghz,synth_cells,43817
+pimseq-1ghz,timed_endpoints,100227
+pimseq-1ghz,wire_length_um,725685
 pimseq-eco,bench_cycles,12533
 pimseq-eco,bench_req_per_cycle,1
 pimseq-eco,bench_rsp_per_cycle,1
