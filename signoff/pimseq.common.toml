@@ -129,3 +129,12 @@ plusargs = [
   "+test=gray +seed=1",
   "+test=single_pc +seed=1",
 ]
+
+# At 1 GHz the packer's tail-slot shift stuck at 0 (mutant 30) passes every run of the bench's own
+# draw. The same test with seed 2, here at ten core periods per clk_csr cycle, loads PC1's bank 2 behind a
+# shift and fails with that mutant.
+[[extra_bench]]
+top = "csr_ratio_tb"
+files = ["model/pimseq_model.sv", "tb/clock_source.sv", "tb/phy_model.sv", "tb/pimseq_tb.sv", "tb/csr_ratio_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=resets_alone +seed=2"]
