@@ -1014,3 +1014,44 @@ A later fix on this base takes these steps.
 5. Only the touched nets are routed again, by an incremental global route with their wires destroyed, then a detailed route.
 6. The sign-off's frozen check holds the base layers and every untouched cell against the start, and the base record is compared again.
 7. Timing and the hold margins are checked on the real spare positions. A fix changes the Liberty and SPEF views, never the LEF.
+
+Figures against release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r29 judged the 2.1 layout at both grades, against run r23 for release 2.0.
+
+.. list-table:: Release 2.0 (r23) and 2.1 (r29)
+   :header-rows: 1
+
+   * - Figure
+     - 2.0
+     - 2.1
+   * - Setup at both grades (core reset synchronizer)
+     - +47.9 ps
+     - +40.8 ps
+   * - Worst ``clk_core`` register at 1 GHz
+     - +70 ps or more
+     - +54.4 ps
+   * - Hold, inside / port paths
+     - +10.7 / +19.1 ps
+     - +11.4 / +21.5 ps
+   * - Cell area (goal 11,020 um2)
+     - 10,546.2 um2
+     - 10,908.7 um2
+   * - Logic power, 800 MHz / 1 GHz (goal 16.9 mW)
+     - 12.45 / 15.56 mW
+     - 13.39 / 16.73 mW
+   * - Drop at 1 GHz, VDD / VSS (limit 1.3%)
+     - 0.89% / 1.06%
+     - 0.90% / 1.06%
+   * - Placed cells, hold cells
+     - 56,056, 2,578
+     - 58,761, 2,711
+   * - ``clk_core`` skew / insertion, slow corner
+     - 53.8 / 286.1 ps
+     - 52.6 / 277.3 ps
+   * - Mean fast arrival against release 1.0
+     - within 1.7 ps
+     - within 3.0 ps
+
+The spare cells take 361 um2 of the 474 um2 that release 2.0 left under the area goal. At 1 GHz they add 1.17 mW of logic power, of which the spare flops' clock pins and their tree branches take about 0.8 mW, and 0.17 mW stays under the goal. A spare flop on an ungated tree costs this in every part. A clock gate for the spare flops, opened only by scan or by a fix, would save most of it, but it would put a gated branch into each tree and a fix would then have to open that gate too.
