@@ -267,6 +267,24 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - n/a
      - n/a
      - n/a
+   * - `r29 <r29_signoff_2_1.rst>`_
+     - ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder in a clone without tags at commit ecdd2e4
+     - SIGNOFF PASS at 800 MHz and at 1 GHz (29 checks each), every own check passing, base record equal, 89 minutes
+     - +40.8 at both grades
+     - 0
+     - +11.4
+     - as r25
+     - 0; drc and routing checks passed
+     - cell area 10,908.7 um2; logic power 13.39 mW at 800 MHz and 16.73 mW at 1 GHz
+   * - `r30 <r30_release_2_1.rst>`_
+     - ``signoff run ... --release`` of both configurations on r29's build at commit 7177179
+     - SIGNOFF PASS at both grades (30 checks each, lock and record included); mutant 30 caught by the second extra bench
+     - +40.8 at both grades
+     - 0
+     - +11.4
+     - as r25
+     - 0; drc and routing checks passed
+     - as r29
 
-``signoff.csv`` holds the figures that r23 recorded for release 2.0's two configurations, ``pimseq`` and ``pimseq-1ghz``, and the rows that r18 recorded for release 1.2's ECO configuration, ``pimseq-eco``, which stands at tag v1.2 (``signoff run --record``). The sign-off command writes it, and its ``record`` check compares later runs against it.
+``signoff.csv`` holds the figures that r29 recorded for release 2.1's two configurations, ``pimseq`` and ``pimseq-1ghz``, and the rows that r18 recorded for release 1.2's ECO configuration, ``pimseq-eco``, which stands at tag v1.2 (``signoff run --record``). The sign-off command writes it, and its ``record`` check compares later runs against it.
 
