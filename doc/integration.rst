@@ -399,6 +399,11 @@ The trees were built again with the spare flops among their sinks, 14,763 on ``c
 
 Every clock stays within 3.0 ps of release 1.0's mean at the fast corner, so a top balanced to release 1.0 or 2.0 stays within the window that the flow holds. The slow corner moves more, and the timing views carry the new figures.
 
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` writes the same set as in release 2.0 from the 2.1 layout: GDS, LEF, Liberty for each mode and corner, netlist, SPEF and the SDC of both modes at both grades. ``views/`` holds the 2.1 LEF and timing views (commit 37173a8), which both configurations' ``rebuilt`` checks held equal to the layout of run r29, and the acceptance passed at both grades with the LEF byte-equal to release 1.2's. Hold at the ports keeps at least 21.5 ps at the fast corner (``req_valid``, ``req_data``, run r29), against the 10 ps margin.
+
 What the top changes
 ~~~~~~~~~~~~~~~~~~~~
 
