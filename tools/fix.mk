@@ -6,6 +6,3 @@ define write_fix_reference
 	  --remove-port scan_out --findings $(1)/reference/pimseq.found -o $(1)/reference/pimseq.v -f $(3) \
 	  > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
 endef
-
-# The fix's stage runs in the layout tool through the flow's own run target
-FIX_TOOL_VARS = FLOW_VARIANT=fix
