@@ -11,7 +11,9 @@ RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 BENCH := $(wildcard tb/*.sv tb/macros/*.v)
 # The views and picture scripts read the finished layout and are no input to it
 VIEW_FILES := flow/views.tcl flow/layout_picture.tcl
-FLOW_FILES := flow/config.mk flow/spare_sites.py $(filter-out $(VIEW_FILES),$(wildcard flow/*.tcl))
+# The fix's stage runs on the finished base, so it is no input to the base either
+FIX_FLOW_FILES := flow/metal_fix.tcl
+FLOW_FILES := flow/config.mk flow/spare_sites.py $(filter-out $(VIEW_FILES) $(FIX_FLOW_FILES),$(wildcard flow/*.tcl))
 
 .DEFAULT_GOAL := all
 
@@ -19,6 +21,7 @@ FLOW_FILES := flow/config.mk flow/spare_sites.py $(filter-out $(VIEW_FILES),$(wi
 export PIMSEQ_GRADE := $(shell sed -n 's/^export PIMSEQ_GRADE *= *//p' flow/config.mk)
 
 include tools/tools.mk
+include tools/fix.mk
 
 # ORFS
 ORFS_WORK := $(abspath $(BUILD)/flow)
@@ -29,7 +32,7 @@ ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS)
 
 .PHONY: all synth floorplan place cts route finish views picture check-place equiv early sim model signoff ci clean tools-check FORCE
-all: views check-place equiv early early-1ghz sim sim-1ghz
+all: views check-place equiv early early-1ghz sim sim-1ghz fix-views fix-equiv fix-sim fix-sim-1ghz
 
 # CONTENT KEYS
 # A key file is rewritten only when the hash of its inputs changes, so a stage runs again
@@ -154,10 +157,9 @@ define build_views
 	  > $(2)/work/picture.log 2>&1 || { tail -20 $(2)/work/picture.log; exit 1; }
 endef
 
-# The committed abstract under views/ is the shipped layout's LEF and timing views
+# The committed abstract under views/ is the fixed layout's
 .PHONY: abstract
-abstract: $(BUILD)/views/done
-	cp $(addprefix $(BUILD)/views/,$(ABSTRACT_FILES)) views/
+abstract: fix-abstract
 
 # The README's picture: placement without wires, cells coloured by unit, fences, macros and pin groups
 picture: $(BUILD)/views/done
@@ -249,7 +251,7 @@ $(BUILD)/sim_1ghz/done: $(KEYS)/sim.key
 # goes ahead, and the target fails at the end if any did not pass.
 CSR_RATIO_RUNS := '+test=drift +release_access +seed=1' '+test=resets_together +seed=2'
 
-# $(1) folder of the grade, $(2) design description
+# $(1) folder of the grade, $(2) design description, $(3) folder of the bench's build
 define run_ratio_grade
 	mkdir -p $(1)
 	python3 -c 'import json, sys; [print(run) for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(2) \
@@ -259,7 +261,7 @@ define run_ratio_grade
 	while read -r run; do \
 	  name=$$(echo "$$run" | tr -c 'A-Za-z0-9=_\n' '_'); \
 	  start=$$(date +%s%N); \
-	  $(BUILD)/sim_csr_ratio/obj/Vcsr_ratio_tb $$run +period_ns=$(call core_period,$(2)) > $(1)/$$name.log 2>&1 || true; \
+	  $(3)/obj/Vcsr_ratio_tb $$run +period_ns=$(call core_period,$(2)) > $(1)/$$name.log 2>&1 || true; \
 	  milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
 	  if grep -qx 'BENCH PASS' $(1)/$$name.log && ! grep -q '^BENCH FAIL' $(1)/$$name.log; then \
 	    echo "sim-csr-ratio $(notdir $(1)) $$name: BENCH PASS in $$milliseconds ms"; \
@@ -271,17 +273,23 @@ define run_ratio_grade
 	done < $(1)/runs.txt
 endef
 
+# $(1) folder, $(2) RTL files, $(3) macro models, $(4) bench folder, $(5) and $(6) design descriptions at 800 MHz
+# and 1 GHz
+define run_csr_ratio
+	rm -rf $(1) && mkdir -p $(1)
+	start=$$(date +%s%N); \
+	  verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module csr_ratio_tb -Mdir $(1)/obj \
+	    $(2) $(3) $(BENCH_CELLS) $(call bench_files,$(5)) $(4)/csr_ratio_tb.sv > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }; \
+	  echo "sim-csr-ratio build in $$(( ($$(date +%s%N) - start) / 1000000 )) ms"
+	$(call run_ratio_grade,$(1)/800,$(5),$(1))
+	$(call run_ratio_grade,$(1)/1000,$(6),$(1))
+	if [ -s $(1)/800/failed ] || [ -s $(1)/1000/failed ]; then cat $(1)/800/failed $(1)/1000/failed; exit 1; fi
+endef
+
 .PHONY: sim-csr-ratio
 sim-csr-ratio: $(BUILD)/sim_csr_ratio/done
 $(BUILD)/sim_csr_ratio/done: $(KEYS)/sim.key
-	rm -rf $(@D) && mkdir -p $(@D)
-	start=$$(date +%s%N); \
-	  verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module csr_ratio_tb -Mdir $(@D)/obj \
-	    $(RTL) tb/macros/*.v $(BENCH_CELLS) $(call bench_files,design.json) tb/csr_ratio_tb.sv > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }; \
-	  echo "sim-csr-ratio build in $$(( ($$(date +%s%N) - start) / 1000000 )) ms"
-	$(call run_ratio_grade,$(@D)/800,design.json)
-	$(call run_ratio_grade,$(@D)/1000,design-1ghz.json)
-	if [ -s $(@D)/800/failed ] || [ -s $(@D)/1000/failed ]; then cat $(@D)/800/failed $(@D)/1000/failed; exit 1; fi
+	$(call run_csr_ratio,$(@D),$(RTL),tb/macros/*.v,tb,design.json,design-1ghz.json)
 	touch $@
 
 # MODEL
@@ -290,24 +298,34 @@ model:
 
 # SIGN-OFF
 SIGNOFF_FLAGS ?=
-# Everything from a clean build folder to the GDS and views, then the sign-off command at both grades
-# on the one layout and the project's own checks. The two sign-off runs go one after the other, since two
-# at once can run out of memory on a 48 GB machine. Every check runs whatever an earlier one gave, and the
-# target fails at the end if any failed.
+# Everything from a clean build folder: the 2.1 base and its views, the fix on it with its views, then the
+# sign-off command on the fixed layout at both grades and the project's own checks. The two sign-off runs
+# go one after the other, since two at once can run out of memory on a 48 GB machine. Every check runs
+# whatever an earlier one gave, and the target fails at the end if any failed.
 signoff:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/early $(BUILD)/routed $(BUILD)/own \
-	  $(BUILD)/sim $(BUILD)/sim_1ghz $(KEYS)
+	  $(BUILD)/sim $(BUILD)/sim_1ghz $(BUILD)/sim_csr_ratio $(FIX) $(KEYS)
 	$(MAKE) BUILD=$(BUILD) views
+	$(MAKE) BUILD=$(BUILD) fix-views
 	status=0; \
-	  $(MAKE) BUILD=$(BUILD) equiv || status=1; \
-	  $(MAKE) BUILD=$(BUILD) sim || status=1; \
-	  $(MAKE) BUILD=$(BUILD) sim-1ghz || status=1; \
-	  signoff run signoff/pimseq.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
-	  signoff run signoff/pimseq-1ghz.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) BUILD=$(BUILD) own-signoff || status=1; \
+	  $(MAKE) BUILD=$(BUILD) fix-equiv || status=1; \
+	  $(MAKE) BUILD=$(BUILD) fix-sim || status=1; \
+	  $(MAKE) BUILD=$(BUILD) fix-sim-1ghz || status=1; \
+	  $(MAKE) BUILD=$(BUILD) fix-sim-csr-ratio || status=1; \
+	  signoff run signoff/pimseq-fix.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	  signoff run signoff/pimseq-fix-1ghz.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) BUILD=$(BUILD) fix-own-signoff || status=1; \
 	  exit $$status
 
-# Every own check on the built layout and views, the abstract's acceptance at both grades
+# The base's sign-off, the 2.1 configurations on the base layout
+.PHONY: base-signoff
+base-signoff: $(BUILD)/views/done
+	status=0; \
+	  signoff run signoff/pimseq.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	  signoff run signoff/pimseq-1ghz.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	  exit $$status
+
+# Every own check on the base layout and views, the abstract's acceptance at both grades
 .PHONY: own-signoff
 own-signoff: $(BUILD)/views/done
 	status=0; \
@@ -319,6 +337,136 @@ own-signoff: $(BUILD)/views/done
 	  exit $$status
 
 include scripts/own_checks.mk
+
+# RELEASE 2.2: METAL-ONLY FIX ON THE 2.1 BASE
+# The base's sources stay as they are, so the steps above still rebuild the 2.1 layout equal to the base
+# record. The fix's RTL, bench and model are patches under fix/, applied to a copy in the build folder.
+FIX := $(BUILD)/fix
+FIX_SRC := $(FIX)/src
+FIX_PATCHES := $(sort $(wildcard fix/*.patch))
+FIX_COPIED := rtl tb model
+FIX_RTL = $(shell grep -v '^\s*\(#\|//\|$$\)' $(FIX_SRC)/rtl/files.f)
+FIX_RESULTS := $(ORFS_WORK)/results/asap7/pimseq/fix
+FIX_ORFS = $(ORFS) FLOW_VARIANT=fix
+
+$(eval $(call content_key,fix_src,$(FIX_PATCHES) $(RTL) rtl/files.f $(BENCH) $(wildcard tb/unit/*.sv) $(wildcard model/*.sv) design.json design-1ghz.json scripts/fix_design.py,))
+$(eval $(call content_key,fix_synth,$(KEYS)/fix_src.key constraints/func.sdc tools/synth.tcl tools/tools.mk tools/fix.mk,$(OPEN_GROUPS) $(SYNTH_VERSION) $(PIMSEQ_GRADE)))
+$(eval $(call content_key,fix_patch,$(KEYS)/finish.key fix/patch.tsv scripts/fix_map.py scripts/base_record.py $(BASE_RECORD),))
+$(eval $(call content_key,fix_layout,$(KEYS)/fix_patch.key $(FIX_FLOW_FILES) flow/config.mk constraints/func.sdc,$(LAYOUT_VERSION)))
+$(eval $(call content_key,fix_views,$(KEYS)/fix_layout.key constraints/shift.sdc $(VIEW_FILES),))
+$(eval $(call content_key,fix_equiv,$(KEYS)/fix_layout.key $(KEYS)/fix_synth.key $(EQUIV_INPUTS),$(EQUIV_VERSION)))
+
+.PHONY: fix-src fix-sim fix-sim-1ghz fix-sim-csr-ratio fix-synth fix-patch fix-layout fix-views fix-equiv
+fix-src: $(FIX_SRC)/done
+$(FIX_SRC)/done: $(KEYS)/fix_src.key
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r $(FIX_COPIED) design.json design-1ghz.json $(@D)/
+	for patch in $(FIX_PATCHES); do patch -d $(@D) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	sed 's|^rtl/|$(@D)/rtl/|' rtl/files.f > $(@D)/rtl/files.f
+	for design in design design-1ghz; do \
+	  python3 scripts/fix_design.py --design $(@D)/$$design.json --prefix $(@D) --copied $(FIX_COPIED) \
+	    --out $(@D)/$$design.json || exit 1; \
+	done
+	touch $@
+
+# The fix's bench on the fix's RTL, with the runs that the copy's design descriptions list
+fix-sim: $(FIX)/sim/done
+$(FIX)/sim/done: $(FIX_SRC)/done
+	$(call run_bench,$(@D),$(FIX_SRC)/design.json,$(FIX_RTL),$(FIX_SRC)/tb/macros/*.v)
+	touch $@
+
+fix-sim-1ghz: $(FIX)/sim_1ghz/done
+$(FIX)/sim_1ghz/done: $(FIX_SRC)/done
+	$(call run_bench,$(@D),$(FIX_SRC)/design-1ghz.json,$(FIX_RTL),$(FIX_SRC)/tb/macros/*.v)
+	touch $@
+
+fix-sim-csr-ratio: $(FIX)/sim_csr_ratio/done
+$(FIX)/sim_csr_ratio/done: $(FIX_SRC)/done
+	$(call run_csr_ratio,$(@D),$(FIX_RTL),$(FIX_SRC)/tb/macros/*.v,$(FIX_SRC)/tb,$(FIX_SRC)/design.json,$(FIX_SRC)/design-1ghz.json)
+	touch $@
+
+# The fix's RTL synthesized as the base was, for the patch's cones and the equivalence reference
+fix-synth: $(FIX)/synth/done
+$(FIX)/synth/done: $(KEYS)/fix_synth.key $(FIX_SRC)/done
+	mkdir -p $(@D)
+	$(call run_synthesis,$(@D),$(FIX_SRC)/rtl/files.f,constraints/func.sdc,$(OPEN_GROUPS))
+	$(call write_fix_reference,$(@D),$(OPEN_GROUPS),$(FIX_SRC)/rtl/files.f)
+	touch $@
+
+# PATCH
+# The rebuilt base must equal the base record before anything is mapped onto it. The patch is then
+# mapped onto the nearest free spares of each type.
+fix-patch: $(FIX)/patch/done
+$(FIX)/patch/done: $(KEYS)/fix_patch.key $(BUILD)/flow/finish.done
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 scripts/base_record.py compare --def $(ORFS_RESULTS)/6_final.def --record $(BASE_RECORD) \
+	  --versions '$(BASE_TOOL_VERSIONS)' > $(@D)/check_base.log 2>&1 || { tail -20 $(@D)/check_base.log; exit 1; }
+	tail -1 $(@D)/check_base.log
+	python3 scripts/fix_map.py --patch fix/patch.tsv --def $(ORFS_RESULTS)/6_final.def --netlist $(ORFS_RESULTS)/6_final.v \
+	  --plan $(ORFS_RESULTS)/spare_plan.tsv --out $(@D) > $(@D)/map.log 2>&1 || { tail -20 $(@D)/map.log; exit 1; }
+	head -1 $(@D)/map_report.txt
+	touch $@
+
+# FIX LAYOUT
+# The patch goes into the routed base as a layout variant of its own. No cell is added, removed, resized
+# or moved, and only the nets whose pins change are routed again.
+fix-layout: $(FIX)/layout/done
+$(FIX)/layout/done: $(KEYS)/fix_layout.key $(FIX)/patch/done
+	rm -rf $(@D) $(FIX_RESULTS) $(ORFS_WORK)/logs/asap7/pimseq/fix $(ORFS_WORK)/reports/asap7/pimseq/fix \
+	  $(ORFS_WORK)/objects/asap7/pimseq/fix
+	mkdir -p $(@D) $(FIX_RESULTS)
+	cp $(ORFS_RESULTS)/6_final.sdc $(FIX_RESULTS)/5_route.sdc
+	cp $(ORFS_RESULTS)/scan_chains.tsv $(ORFS_RESULTS)/spare_plan.tsv $(FIX_RESULTS)/
+	env PIMSEQ_FIX_START=$(ORFS_RESULTS)/6_final.odb PIMSEQ_FIX_EDITS=$(abspath $(FIX)/patch/edits.tcl) \
+	  PIMSEQ_FIX_USED=$(abspath $(FIX)/patch/used_cells.txt) PIMSEQ_SDC=$(abspath constraints/func.sdc) \
+	  PIMSEQ_FIX_REPORTS=$(abspath $(@D)) PIMSEQ_FIX_OUT=$(FIX_RESULTS)/5_route.odb \
+	  $(FIX_ORFS) run RUN_SCRIPT=$(abspath flow/metal_fix.tcl) > $(@D)/fix.log 2>&1 || { tail -30 $(@D)/fix.log; exit 1; }
+	grep '^FIX:' $(@D)/fix.log
+	$(FIX_ORFS) do-finish
+	$(FIX_ORFS) do-gds
+	touch $@
+
+# FIX VIEWS
+# Built into a folder of their own, so the base's views stay as they were
+fix-views: $(FIX)/views/done
+$(FIX)/views/done: $(KEYS)/fix_views.key $(FIX)/layout/done
+	$(call build_views,$(FIX_RESULTS),$(@D))
+	touch $@
+
+# FIX EQUIVALENCE
+# The fixed layout's netlist against the fix's resynthesized RTL
+fix-equiv: $(FIX)/equiv/done
+$(FIX)/equiv/done: $(KEYS)/fix_equiv.key $(FIX)/layout/done $(FIX)/synth/done
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call write_layout_netlist,$(FIX_RESULTS)/6_final.odb,$(@D)/routed.v)
+	$(call run_equivalence,$(@D)/rtl,$(@D)/routed.v,$(FIX)/synth)
+	touch $@
+
+# FIX OWN CHECKS
+# Every own check of the base on the fixed layout and the fix's views, with the fix's RTL and bench where a
+# check simulates, the spare report in its release mode against the mapped patch, the base record against
+# the fixed layout's cells, and the mask list of the 2.1 and 2.2 GDS files
+FIX_OWN = BUILD=$(BUILD) ORFS_RESULTS=$(FIX_RESULTS) OWN_BUILD=$(FIX)/own ABSTRACT_DIR=$(FIX)/views \
+  XCHECK_RTL=$(FIX_SRC)/rtl/files.f READPATH_ROOT=$(FIX_SRC) READPATH_LOG=$(FIX)/unit/readpath.log \
+  ARRIVAL_SPEF_SLOW=$(BUILD)/signoff/pimseq-fix/parasitics/SS.spef ARRIVAL_SPEF_FAST=$(BUILD)/signoff/pimseq-fix/parasitics/FF.spef \
+  SPARE_REVISION=0x0003 SPARE_CHANGED=fix/changed_registers.txt SPARE_MAPPED=$(FIX)/patch/mapped.tsv \
+  SPARE_DONT_TOUCH=$(FIX)/layout/dont_touch.tsv MASK_OLD=$(ORFS_RESULTS)/6_final.gds MASK_NEW=$(FIX_RESULTS)/6_final.gds
+
+.PHONY: fix-own-signoff
+fix-own-signoff: $(FIX)/views/done
+	status=0; \
+	  $(MAKE) -k $(FIX_OWN) gray-buses clock-trees clock-arrival targets scan-shift xcheck hold-cells check-base \
+	    spare-report-release mask-list || status=1; \
+	  $(MAKE) $(FIX_OWN) ABSTRACT_GRADE=800 accept-abstract || status=1; \
+	  $(MAKE) $(FIX_OWN) ABSTRACT_GRADE=1000 accept-abstract || status=1; \
+	  python3 tests/check_floorplan.py --def $(FIX_RESULTS)/6_final.def --config flow/config.mk \
+	    --outline $(ORFS_REPORTS)/floorplan_outline.txt --chains $(FIX_RESULTS)/scan_chains.tsv || status=1; \
+	  exit $$status
+
+# The committed abstract under views/ is the fixed layout's LEF and timing views
+.PHONY: fix-abstract
+fix-abstract: $(FIX)/views/done
+	cp $(addprefix $(FIX)/views/,$(ABSTRACT_FILES)) views/
 
 ci:
 	.ci/run

@@ -1,0 +1,104 @@
+include = ["signoff/pimseq-1ghz.limits.toml", "signoff/pimseq.common.toml"]
+name = "pimseq-fix-1ghz"
+design = "$build/fix/src/design-1ghz.json"
+
+# The shift-mode timing audit at the slow corner writes about 172,000 rows and ran for 60.3 minutes in
+# a clean rebuild of release 1.2 on another machine, at the edge of the plain time-out (run r23 lists
+# each audit's time), so every tool gets twice the time
+patience = 2
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/fix/synth/pimseq.v"
+def = "$build/flow/results/asap7/pimseq/fix/6_final.def"
+gds = "$build/flow/results/asap7/pimseq/fix/6_final.gds"
+
+# MODES
+# The 1 GHz grade, with clk_csr at 8 ns
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { PIMSEQ_GRADE = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# FROZEN BASE
+# The fix starts from the routed 2.1 layout, rebuilt by the same make from the base's files and equal to
+# the base record. Only metal and vias may change.
+[frozen]
+start = "$build/flow/results/asap7/pimseq/base/6_final.def"
+keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline"]
+reason = "release 2.2 is a metal-only fix on the masked 2.1 base"
+
+# FIX TARGETS
+# Derived from the mapped patch ahead of the run (the plan, section Release 2.2): spare cells only change
+# their connections, and the router may draw again the patch's nets and those that share a global
+# routing cell with them.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 6041
+
+# HAND-OFF VIEWS
+# The committed abstract is the fix's, copied by make fix-abstract from the fix's own views
+[[rebuilt]]
+committed = "views/pimseq.lef"
+built = "$build/fix/views/pimseq.lef"
+
+[[rebuilt]]
+committed = "views/pimseq_func_slow.lib"
+built = "$build/fix/views/pimseq_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/pimseq_func_fast.lib"
+built = "$build/fix/views/pimseq_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/pimseq_shift_slow.lib"
+built = "$build/fix/views/pimseq_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/pimseq_shift_fast.lib"
+built = "$build/fix/views/pimseq_shift_fast.lib"
+
+# BENCHES
+# The fix's own bench at ten core periods per clk_csr cycle, as a 1 GHz part has it on the top's 100 MHz
+# register clock, with an access in the first clk_csr cycle after each reset release in the drift run
+[[extra_bench]]
+top = "csr_ratio_tb"
+files = ["$build/fix/src/model/pimseq_model.sv", "$build/fix/src/tb/clock_source.sv", "$build/fix/src/tb/phy_model.sv", "$build/fix/src/tb/pimseq_tb.sv", "$build/fix/src/tb/csr_ratio_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload +seed=1",
+  "+test=drift +release_access +seed=1",
+  "+test=resets_alone +seed=1",
+  "+test=resets_together +seed=1",
+  "+test=resets_together +seed=2",
+  "+test=ordering +seed=1",
+  "+test=sram_worst +seed=1",
+  "+test=full +seed=1",
+  "+test=credit_skew +seed=1",
+  "+test=ring +seed=1",
+  "+test=csr +then=timing_range +seed=1",
+  "+test=gray +seed=1",
+  "+test=single_pc +seed=1",
+]
