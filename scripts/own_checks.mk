@@ -119,8 +119,10 @@ endif
 
 # READ PATH BENCH
 # The read-return unit bench gives the lane-pins-to-beat figure that the targets check reads
-READPATH_FILES := tb/unit/readpath_tb.sv rtl/lane_ebuf.sv rtl/deskew_join.sv rtl/result_store.sv \
-  rtl/sram_64x256.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv tb/macros/fakeram7_64x256.v \
+# READPATH_ROOT holds the tb/ and rtl/ folders that it reads, the project's own or a patched copy
+READPATH_ROOT ?= .
+READPATH_FILES = $(addprefix $(READPATH_ROOT)/,tb/unit/readpath_tb.sv rtl/lane_ebuf.sv rtl/deskew_join.sv \
+  rtl/result_store.sv rtl/sram_64x256.sv rtl/sync_2ff.sv rtl/reset_sync.sv rtl/clock_gate.sv tb/macros/fakeram7_64x256.v) \
   $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: readpath
