@@ -452,11 +452,24 @@ FIX_OWN = BUILD=$(BUILD) ORFS_RESULTS=$(FIX_RESULTS) OWN_BUILD=$(FIX)/own ABSTRA
   SPARE_REVISION=0x0003 SPARE_CHANGED=fix/changed_registers.txt SPARE_MAPPED=$(FIX)/patch/mapped.tsv \
   SPARE_DONT_TOUCH=$(FIX)/layout/dont_touch.tsv MASK_OLD=$(ORFS_RESULTS)/6_final.gds MASK_NEW=$(FIX_RESULTS)/6_final.gds
 
+# Setup and hold of each register that the fix changes, at both grades from the sign-off's own tables, against
+# the plan's inside hold margin
+FIX_TIMING_800 ?= $(BUILD)/signoff/pimseq-fix/timing
+FIX_TIMING_1000 ?= $(BUILD)/signoff/pimseq-fix-1ghz/timing
+.PHONY: fix-paths
+fix-paths: $(FIX)/patch/done
+	mkdir -p $(FIX)/own
+	python3 scripts/fix_paths.py --changed fix/changed_registers.txt --mapped $(FIX)/patch/mapped.tsv \
+	  --timing 800=$(FIX_TIMING_800) 1000=$(FIX_TIMING_1000) > $(FIX)/own/fix_paths.log 2>&1 \
+	  || { tail -20 $(FIX)/own/fix_paths.log; exit 1; }
+	tail -3 $(FIX)/own/fix_paths.log
+
 .PHONY: fix-own-signoff
 fix-own-signoff: $(FIX)/views/done
 	status=0; \
 	  $(MAKE) -k $(FIX_OWN) gray-buses clock-trees clock-arrival targets scan-shift xcheck hold-cells check-base \
 	    spare-report-release mask-list || status=1; \
+	  $(MAKE) BUILD=$(BUILD) fix-paths || status=1; \
 	  $(MAKE) $(FIX_OWN) ABSTRACT_GRADE=800 accept-abstract || status=1; \
 	  $(MAKE) $(FIX_OWN) ABSTRACT_GRADE=1000 accept-abstract || status=1; \
 	  python3 tests/check_floorplan.py --def $(FIX_RESULTS)/6_final.def --config flow/config.mk \
