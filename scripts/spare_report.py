@@ -91,6 +91,7 @@ class Layout:
         self.components = {}
         self.ports = {}
         self.nets = {}
+        self.special_nets = set()
         self.pin_net = {}
 
 
@@ -151,6 +152,8 @@ def read_def(path):
             if section:
                 if text.startswith("END " + section):
                     section = None
+                elif section == "SPECIALNETS" and text.startswith("- "):
+                    layout.special_nets.add(text.split()[1])
                 continue
             words = text.split()
             if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
@@ -371,7 +374,7 @@ class Cluster:
         return max(sign_x * point[0] + sign_y * point[1] + corner for sign_x, sign_y, corner in self.corners)
 
 
-def find_clusters(netlist):
+def find_clusters(netlist, used=frozenset()):
     clusters = {}
     for instance in netlist.layout.components:
         match = SPARE.search(plain(instance))
@@ -386,12 +389,12 @@ def find_clusters(netlist):
         else:
             cluster.cells[role] = instance
     for cluster in clusters.values():
-        check_cluster(netlist, cluster)
+        check_cluster(netlist, cluster, used)
         cluster.place(netlist)
     return [clusters[number] for number in sorted(clusters)]
 
 
-def check_cluster(netlist, cluster):
+def check_cluster(netlist, cluster, used):
     missing = [role for role in ROLES if role not in cluster.cells]
     if missing:
         cluster.problems.append(f"missing {', '.join(missing)}")
@@ -405,6 +408,9 @@ def check_cluster(netlist, cluster):
         if cluster.tie_net is None:
             cluster.problems.append("the TIELO output is open")
     for role, instance in sorted(cluster.cells.items()):
+        if instance in used:
+            cluster.problems.append(f"{plain(instance)} in use")
+            continue
         if role_type(role) in GATE_TYPES:
             pins = netlist.signal_pins(instance, "INPUT")
         elif role_type(role) == "flop":
@@ -519,6 +525,186 @@ def place_text(netlist, instance):
     return f"{x:.3f} {y:.3f}"
 
 
+# RELEASE INPUTS
+
+def read_rows(path, width):
+    try:
+        handle = open(path)
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error.strerror}")
+    rows = []
+    with handle:
+        for number, line in enumerate(handle, 1):
+            text = line.split("#", 1)[0].rstrip()
+            if not text.strip():
+                continue
+            fields = [field.strip() for field in text.split("\t")]
+            if len(fields) != width or not all(fields):
+                raise InputError(f"unparsed line {number} in {path}: {line.rstrip()}")
+            rows.append((number, fields))
+    if not rows:
+        raise InputError(f"{path} lists nothing")
+    return rows
+
+
+def read_patch(path):
+    cells = {}
+    for number, (instance, master, pin, net) in read_rows(path, 4):
+        cell = cells.setdefault(instance, {"master": master, "pins": {}})
+        if cell["master"] != master:
+            raise InputError(f"line {number} in {path} gives {instance} a second master, {master}")
+        if pin in cell["pins"]:
+            raise InputError(f"line {number} in {path} lists {instance}/{pin} twice")
+        cell["pins"][pin] = None if net == "-" else net
+    return cells
+
+
+def read_dont_touch(path):
+    objects = {"cell": set(), "net": set()}
+    for number, (kind, name) in read_rows(path, 2):
+        if kind not in objects:
+            raise InputError(f"line {number} in {path} has kind {kind}, not cell or net")
+        objects[kind].add(name)
+    return objects
+
+
+# RELEASE CHECKS
+
+def is_open(netlist, instance, pin):
+    net = netlist.net(instance, pin)
+    return net is None or netlist.layout.nets[net] == [(instance, pin)]
+
+
+def check_used(netlist, patch, spare_cells):
+    by_plain = {plain(instance): instance for instance in netlist.layout.components}
+    kinds = {}
+    rows = []
+    problems = []
+    for name in sorted(patch):
+        entry = patch[name]
+        instance = by_plain.get(name)
+        if instance is None:
+            problems.append(f"{name} is not in the layout")
+            rows.append([name, entry["master"], "-", "-", "not in the layout"])
+            continue
+        master = netlist.master(instance)
+        found = []
+        if instance in spare_cells:
+            role = spare_cells[instance][1]
+            kind = role_type(role)
+            if master != ROLES[role]:
+                found.append(f"is {master}, the base has {ROLES[role]}")
+        elif REVISION.search(name):
+            side = REVISION.search(name).group(2)
+            kind = "revision " + side[2:]
+            if not TIE_MASTER[side].match(master):
+                found.append(f"is {master}, not a {side[2:]} tie")
+        else:
+            kind = "-"
+            found.append("is neither a spare nor a revision cell")
+        if master != entry["master"]:
+            found.append(f"is {master}, the patch has {entry['master']}")
+
+        pins = {pin for pin, (_, use) in netlist.masters[master]["pins"].items() if use not in ("POWER", "GROUND")}
+        for pin in sorted(pins | set(entry["pins"])):
+            if pin not in pins:
+                found.append(f"has no pin {pin}")
+            elif pin not in entry["pins"]:
+                found.append(f"{pin} is not in the patch")
+            else:
+                net = netlist.net(instance, pin)
+                net = plain(net) if net is not None else None
+                if net != entry["pins"][pin]:
+                    found.append(f"{pin} on {net or 'nothing'}, the patch has {entry['pins'][pin] or 'open'}")
+        kinds[instance] = kind
+        problems += [f"{name} {text}" for text in found]
+        rows.append([name, master, kind, len(entry["pins"]), "; ".join(found) or "as patched"])
+    lines = table(rows, ["cell", "master", "type", "pins", "result"])
+    return kinds, lines, problems
+
+
+def check_unused(netlist, clusters, used, dont_touch):
+    problems = []
+    free = {}
+    for cluster in clusters:
+        missing = [role for role in ROLES if role not in cluster.cells]
+        if missing:
+            problems.append(f"{cluster.name} has no {', '.join(missing)}")
+        tie_net = netlist.net(cluster.cells["tielo"], "L") if "tielo" in cluster.cells else None
+        if "tielo" in cluster.cells and tie_net is None:
+            problems.append(f"{cluster.name}_tielo L is open")
+        elif tie_net is not None and plain(tie_net) != f"{cluster.name}_low":
+            problems.append(f"{cluster.name}_tielo L is on {plain(tie_net)}, not {cluster.name}_low")
+
+        domains = set()
+        touched = False
+        for role, instance in sorted(cluster.cells.items()):
+            kind = role_type(role)
+            if kind == "flop":
+                source, reason = netlist.clock_source(instance)
+                domains.add(source if source in DOMAINS else None)
+                if source not in DOMAINS:
+                    problems.append(f"{plain(instance)} clock not traced to a domain ({reason or 'port ' + source})")
+            if instance in used:
+                continue
+            found = []
+            if netlist.master(instance) != ROLES[role]:
+                found.append(f"is {netlist.master(instance)}, not {ROLES[role]}")
+            if kind == "flop":
+                inputs, outputs = ["D"], []
+            elif kind == "tielo":
+                inputs, outputs = [], []
+            else:
+                inputs, outputs = netlist.signal_pins(instance, "INPUT"), netlist.signal_pins(instance, "OUTPUT")
+            loose = [pin for pin in inputs if tie_net is None or netlist.net(instance, pin) != tie_net]
+            if loose:
+                found.append(f"{', '.join(loose)} off {cluster.name}_low")
+            driven = [pin for pin in outputs if not is_open(netlist, instance, pin)]
+            if driven:
+                found.append(f"{', '.join(driven)} not open")
+            if kind != "flop":
+                touched = True
+                if plain(instance) not in dont_touch["cell"]:
+                    found.append("not dont_touch")
+            problems += [f"{plain(instance)} {text}" for text in found]
+            if not found and kind != "tielo":
+                free.setdefault(cluster.name, defaultdict(int))[kind] += 1
+        if len(domains - {None}) > 1:
+            problems.append(f"{cluster.name} flops on different clocks ({', '.join(sorted(domains - {None}))})")
+        if touched and tie_net is not None and plain(tie_net) not in dont_touch["net"]:
+            problems.append(f"{plain(tie_net)} not dont_touch")
+    return free, problems
+
+
+def check_dont_touch(netlist, patch, dont_touch):
+    problems = []
+    for name, entry in sorted(patch.items()):
+        if name not in dont_touch["cell"]:
+            problems.append(f"used cell {name} not dont_touch")
+        for pin, net in sorted(entry["pins"].items()):
+            if net is not None and net not in dont_touch["net"]:
+                problems.append(f"net {net} of {name}/{pin} not dont_touch")
+
+    for instance in sorted(netlist.layout.components):
+        if not REVISION.search(plain(instance)):
+            continue
+        if plain(instance) not in dont_touch["cell"]:
+            problems.append(f"revision cell {plain(instance)} not dont_touch")
+        for pin in netlist.signal_pins(instance, "OUTPUT"):
+            net = netlist.net(instance, pin)
+            if net is not None and plain(net) not in dont_touch["net"]:
+                problems.append(f"revision net {plain(net)} not dont_touch")
+
+    # The list must come from the database of this layout
+    cells = {plain(instance) for instance in netlist.layout.components}
+    nets = {plain(net) for net in list(netlist.layout.nets) + list(netlist.layout.special_nets)}
+    strangers = sorted(dont_touch["cell"] - cells) + sorted(dont_touch["net"] - nets)
+    if strangers:
+        problems.append(f"the dont_touch list names {len(strangers)} objects that the layout does not hold, "
+                        f"for instance {', '.join(strangers[:3])}")
+    return problems
+
+
 # REPORT
 
 def table(rows, header):
@@ -574,9 +760,18 @@ def analyse(netlist, args):
     results = []
     limit, gate_limit = args.cluster_limit, args.gate_limit
     changed_mode = args.changed is not None
+    release_mode = args.patch is not None
+    base_binding = not changed_mode and not release_mode
     components = netlist.layout.components
 
-    clusters = find_clusters(netlist)
+    patch = dont_touch = None
+    used = set()
+    if release_mode:
+        patch = read_patch(args.patch)
+        dont_touch = read_dont_touch(args.dont_touch)
+        used = {instance for instance in components if plain(instance) in patch}
+
+    clusters = find_clusters(netlist, used)
     by_name = {cluster.name: cluster for cluster in clusters}
     complete = [cluster for cluster in clusters if not cluster.problems]
     spare_cells = {instance: (cluster, role) for cluster in clusters for role, instance in cluster.cells.items()}
@@ -612,7 +807,8 @@ def analyse(netlist, args):
     for kind in GATE_TYPES + ("flop", "tielo", "tiehi"):
         cells = [(cluster, role) for cluster in clusters for role in cluster.cells if role_type(role) == kind]
         masters = sorted({netlist.master(cluster.cells[role]) for cluster, role in cells})
-        free = sum(1 for cluster, role in cells if is_free(netlist, cluster, role)) if kind not in ("tielo", "tiehi") else "-"
+        free = (sum(1 for cluster, role in cells if cluster.cells[role] not in used and is_free(netlist, cluster, role))
+                if kind not in ("tielo", "tiehi") else "-")
         area = sum(netlist.area(cluster.cells[role]) for cluster, role in cells)
         rows.append([kind, " ".join(masters) or "-", len(cells), free, f"{area:.3f}"])
     lines += table(rows, ["type", "masters", "cells", "free", "area um2"])
@@ -640,7 +836,7 @@ def analyse(netlist, args):
         detail = "no spare clusters in the layout"
     else:
         detail = f"{len(complete)} of {len(clusters)} complete"
-    results.append(("clusters complete", bool(clusters) and not broken, detail, not changed_mode))
+    results.append(("clusters complete", bool(clusters) and not broken, detail, base_binding))
 
     # DISTANCE TO CLUSTERS
     domain_grids = {domain: Grid((*cluster.centre, cluster.name) for cluster in complete if cluster.domain == domain)
@@ -670,7 +866,7 @@ def analyse(netlist, args):
     over = sum(1 for flop in measured if measured[flop][0] > limit + 1e-9)
     results.append(("cluster distance", not untraced and not over and bool(flops),
                     f"{over} of {len(flops)} flip-flops over {limit:g} um, {len(untraced)} without a traced domain",
-                    not changed_mode))
+                    base_binding))
 
     # DISTANCE TO GATES
     type_grids = {}
@@ -697,7 +893,7 @@ def analyse(netlist, args):
     lines += table(rows, ["unit", "type", "flip-flops", "largest um", "worst flip-flop", "nearest cell"])
     results.append(("gate distance", not gate_over and bool(gate_flops),
                     f"{gate_over} flip-flop and type pairs over {gate_limit:g} um, {len(gate_flops)} flip-flops",
-                    not changed_mode))
+                    base_binding))
 
     # REVISION FIELD
     revision_lines, revision_problems, revision_area = check_revision(netlist, args.revision, args.gap_limit)
@@ -708,12 +904,44 @@ def analyse(netlist, args):
     lines += ["", "SPARE AREA",
               f"{cluster_area:.3f} um2 in {len(spare_cells)} cluster cells, {revision_area:.3f} um2 in the revision field"]
 
+    # RELEASE
+    if release_mode:
+        used_kinds, used_lines, used_problems = check_used(netlist, patch, spare_cells)
+        lines += ["", f"USED CELLS AGAINST THE PATCH {args.patch}"] + used_lines
+        counts = defaultdict(int)
+        for kind in used_kinds.values():
+            counts[kind] += 1
+        lines += ["", "USED CELLS BY TYPE"]
+        lines += table([[kind, counts[kind]] for kind in sorted(counts)], ["type", "cells"])
+        lines += [f"problem: {problem}" for problem in used_problems]
+        results.append(("used cells", not used_problems,
+                        used_problems[0] if used_problems else f"{len(patch)} cells as patched", True))
+
+        free, unused_problems = check_unused(netlist, clusters, used, dont_touch)
+        kinds = GATE_TYPES + ("flop", "tiehi")
+        rows = [[cluster.name, cluster.domain or "-", *(free.get(cluster.name, {}).get(kind, 0) for kind in kinds)]
+                for cluster in clusters]
+        rows.append(["all", "-", *(sum(row[2 + at] for row in rows) for at in range(len(kinds)))])
+        lines += ["", "FREE CELLS BY CLUSTER"] + table(rows, ["cluster", "domain", *kinds])
+        lines += [f"problem: {problem}" for problem in unused_problems]
+        results.append(("unused cells", bool(clusters) and not unused_problems,
+                        unused_problems[0] if unused_problems else
+                        f"{sum(len(cluster.cells) for cluster in clusters) - len(used & set(spare_cells))} cells intact",
+                        True))
+
+        touch_problems = check_dont_touch(netlist, patch, dont_touch)
+        lines += ["", f"DONT_TOUCH FROM {args.dont_touch}",
+                  f"{len(dont_touch['cell'])} cells and {len(dont_touch['net'])} nets listed"]
+        lines += [f"problem: {problem}" for problem in touch_problems]
+        results.append(("dont_touch", not touch_problems,
+                        touch_problems[0] if touch_problems else "used cells, their nets and the revision field", True))
+
     # CHANGED REGISTERS
     if changed_mode:
         registers, unknown = read_changed(args.changed, netlist)
         free_cells = defaultdict(list)
         for instance, (cluster, role) in spare_cells.items():
-            if is_free(netlist, cluster, role):
+            if instance not in used and is_free(netlist, cluster, role):
                 free_cells[role_type(role)].append(instance)
         free_grids = {kind: Grid((*spare_centre[instance], instance) for instance in cells)
                       for kind, cells in free_cells.items()}
@@ -752,10 +980,14 @@ def main():
     parser.add_argument("--gate-limit", type=float, default=10.0)
     parser.add_argument("--gap-limit", type=float, default=0.216)
     parser.add_argument("--changed")
+    parser.add_argument("--patch")
+    parser.add_argument("--dont-touch")
     parser.add_argument("--report")
     args = parser.parse_args()
 
     try:
+        if (args.patch is None) != (args.dont_touch is None):
+            raise InputError("the release mode needs both --patch and --dont-touch")
         netlist = Netlist(read_def(args.def_path), read_lef(args.lef))
         lines, passed = analyse(netlist, args)
     except InputError as error:

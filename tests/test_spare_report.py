@@ -145,6 +145,53 @@ def farthest_cell(case, cluster, point):
     return max(spare_report.distance(point, case.centre(name)) for name in names)
 
 
+# RELEASE CASES
+
+def release_case(revision=0x0003):
+    case = base_case(revision)
+    for number in ("001", "002"):
+        case.nets[f"spare{number}_low"] = case.nets.pop(f"spare{number}_lo")
+    case.cell("u_packer0.fix_source_a", "BUFx2_ASAP7_75t_R", 20.0, 10.8, A="pack_q", Y="u_packer0.fix_a")
+    case.cell("u_packer0.fix_source_b", "BUFx2_ASAP7_75t_R", 20.0, 11.07, A="rsp_q", Y="u_packer0.fix_b")
+    case.cell("u_packer0.fix_load", "BUFx2_ASAP7_75t_R", 12.0, 13.5, A="spare001_so_0")
+    case.reconnect("spare001_nand2_0", "A", "u_packer0.fix_a")
+    case.reconnect("spare001_nand2_0", "B", "u_packer0.fix_b")
+    case.reconnect("spare001_nand2_0", "Y", "u_packer0.fix_y")
+    # AOI22 as a NAND2 of A1 and A2, with B1 and B2 left on the tie
+    case.reconnect("spare001_aoi22", "A1", "u_packer0.fix_y")
+    case.reconnect("spare001_aoi22", "A2", "u_packer0.fix_a")
+    case.reconnect("spare001_aoi22", "Y", "u_packer0.fix_d")
+    case.reconnect("spare001_flop_0", "D", "u_packer0.fix_d")
+    return case
+
+
+USED = ("spare001_nand2_0", "spare001_aoi22", "spare001_flop_0",
+        revision_name(0, "u_high"), revision_name(0, "u_low"))
+
+
+def patch_text(case, names=USED):
+    lines = ["# instance\tmaster\tpin\tnet"]
+    for name in names:
+        master = case.cells[name][0]
+        for pin, (_, use) in MASTERS[master]["pins"].items():
+            if use in ("POWER", "GROUND"):
+                continue
+            net = next((net for net, connections in case.nets.items() if (name, pin) in connections), "-")
+            lines.append(f"{name}\t{master}\t{pin}\t{net}")
+    return "\n".join(lines) + "\n"
+
+
+def dont_touch_text(case, names=USED):
+    cells = [name for name in case.cells
+             if (name.startswith("spare") and "_flop_" not in name) or "u_revision" in name or name in names]
+    nets = {net for net, connections in case.nets.items()
+            if net.endswith("_low") or any(name in cells and "u_revision" in name for name, _ in connections)}
+    for name in names:
+        nets |= {net for net, connections in case.nets.items() if any(entry[0] == name for entry in connections)}
+    lines = [f"cell\t{name}" for name in sorted(cells)] + [f"net\t{net}" for net in sorted(nets)]
+    return "\n".join(lines) + "\n"
+
+
 class SpareReportTest(unittest.TestCase):
     def run_report(self, case, *options, revision="0x0002", text=None):
         with tempfile.TemporaryDirectory() as folder:
@@ -316,6 +363,77 @@ class SpareReportTest(unittest.TestCase):
         status, output = self.run_report(case, "--changed", ("changed.txt", "u_packer0.no_such_q\n"))
         self.assertEqual(status, 1)
         self.assertIn("not in the layout: u_packer0.no_such_q", output)
+
+
+    def run_release(self, case, patch=None, dont_touch=None, revision="0x0003"):
+        patch = patch_text(case) if patch is None else patch
+        dont_touch = dont_touch_text(case) if dont_touch is None else dont_touch
+        return self.run_report(case, "--patch", ("patch.tsv", patch), "--dont-touch", ("dont_touch.tsv", dont_touch),
+                               revision=revision)
+
+    def test_release_passes(self):
+        status, output = self.run_release(release_case())
+        self.assertEqual(status, 0, output)
+        self.assertEqual(self.verdict(output, "used cells"), "PASS")
+        self.assertEqual(self.verdict(output, "unused cells"), "PASS")
+        self.assertEqual(self.verdict(output, "dont_touch"), "PASS")
+        self.assertEqual(self.verdict(output, "clusters complete"), "report")
+        self.assertEqual(self.verdict(output, "cluster distance"), "report")
+        self.assertIn("ID[15:0] = 0x0003, expected 0x0003", output)
+        self.assertRegex(output, r"spare001\s+clk_core\s+1\s+2\s+2\s+0\s+1\s+1\s+1\s+1\s+1\s+1")
+        self.assertRegex(output, r"spare002\s+clk_lane0\s+2\s+2\s+2\s+1\s+1\s+1\s+1\s+1\s+2\s+1")
+        self.assertRegex(output, r"aoi22\s+1\n")
+        self.assertRegex(output, r"revision high\s+1\n")
+
+    def test_release_input_left_on_tie_fails(self):
+        case = release_case()
+        patch = patch_text(case)
+        case.reconnect("spare001_nand2_0", "B", "spare001_low")
+        status, output = self.run_release(case, patch=patch)
+        self.assertEqual(status, 1)
+        self.assertEqual(self.verdict(output, "used cells"), "FAIL")
+        self.assertIn("spare001_nand2_0 B on spare001_low, the patch has u_packer0.fix_b", output)
+
+    def test_release_unused_input_off_tie_fails(self):
+        case = release_case()
+        case.reconnect("spare002_xor2", "A", "some_net")
+        status, output = self.run_release(case)
+        self.assertEqual(status, 1)
+        self.assertEqual(self.verdict(output, "used cells"), "PASS")
+        self.assertEqual(self.verdict(output, "unused cells"), "FAIL")
+        self.assertIn("spare002_xor2 A off spare002_low", output)
+
+    def test_release_used_cell_not_dont_touch_fails(self):
+        case = release_case()
+        text = dont_touch_text(case).replace("cell\tspare001_aoi22\n", "")
+        status, output = self.run_release(case, dont_touch=text)
+        self.assertEqual(status, 1)
+        self.assertEqual(self.verdict(output, "dont_touch"), "FAIL")
+        self.assertIn("used cell spare001_aoi22 not dont_touch", output)
+        text = dont_touch_text(case).replace("net\tu_packer0.fix_d\n", "")
+        status, output = self.run_release(case, dont_touch=text)
+        self.assertEqual(status, 1)
+        self.assertIn("net u_packer0.fix_d of spare001_aoi22/Y not dont_touch", output)
+
+    def test_release_wrong_revision_fails(self):
+        case = release_case(revision=0x0002)
+        status, output = self.run_release(case)
+        self.assertEqual(status, 1)
+        self.assertEqual(self.verdict(output, "revision field"), "FAIL")
+        self.assertEqual(self.verdict(output, "used cells"), "PASS")
+        self.assertIn("ID reads 0x0002, expected 0x0003", output)
+
+    def test_release_inputs_that_cannot_be_read_fail(self):
+        case = release_case()
+        status, output = self.run_release(case, patch=patch_text(case) + "spare001_inv_0\tINVx2_ASAP7_75t_R\tA\n")
+        self.assertEqual(status, 1)
+        self.assertIn("unparsed line", output)
+        status, output = self.run_release(case, dont_touch="# nothing\n")
+        self.assertEqual(status, 1)
+        self.assertIn("lists nothing", output)
+        status, output = self.run_report(case, "--patch", ("patch.tsv", patch_text(case)), revision="0x0003")
+        self.assertEqual(status, 1)
+        self.assertIn("needs both --patch and --dont-touch", output)
 
 
 if __name__ == "__main__":
