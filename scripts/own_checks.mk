@@ -237,6 +237,22 @@ $(OWN_BUILD)/placed/pimseq.def: $(PLACED_DB)
 	@mkdir -p $(@D)
 	$(call write_layout_def,$(PLACED_DB),$@)
 
+# SPARE REPORT OF A METAL-ONLY RELEASE
+# The fix's stage writes the mapped patch (instance, master, pin and net of every pin of each cell
+# that it uses or rewires) and the dont_touch objects of the final database, both tab-separated.
+# Completeness and reach are judged on the base alone, so here they are reported only.
+RELEASE_DEF ?= $(BUILD)/fix/6_final.def
+RELEASE_PATCH ?= $(BUILD)/fix/patch_mapped.tsv
+RELEASE_DONT_TOUCH ?= $(BUILD)/fix/dont_touch.tsv
+RELEASE_REVISION ?= 0x0003
+
+.PHONY: spare-report-release
+spare-report-release:
+	$(call own_run,$(OWN_BUILD)/spare_report_release.log,\
+	  python3 scripts/spare_report.py --def $(RELEASE_DEF) --lef $(LEF_FILES) --revision $(RELEASE_REVISION) \
+	  --patch $(RELEASE_PATCH) --dont-touch $(RELEASE_DONT_TOUCH) $(if $(SPARE_CHANGED),--changed $(SPARE_CHANGED)) \
+	  --report $(OWN_BUILD)/spare_report_release.txt)
+
 # BASE RECORD
 # Every instance of the base layout, fill and taps included, with its master, origin and orientation.
 # A metal-only release is compared with the committed record and must leave every one in place.
