@@ -269,3 +269,38 @@ check-base:
 	$(call own_run,$(OWN_BUILD)/check_base.log,\
 	  python3 scripts/base_record.py compare --def $(FINAL_DEF) --record $(BASE_RECORD) \
 	  $(if $(strip $(BASE_TOOL_VERSIONS)),--versions '$(BASE_TOOL_VERSIONS)'))
+
+# MASK LIST
+# Every layer of two GDS files, named by the kit's layer map, with whether its flattened geometry
+# differs, and the mask set of those that do. A difference on any layer but M1 to M9 and V0 to V9
+# fails the list, and so does a layer without a name.
+MASK_OLD ?= $(ORFS_RESULTS)/6_final.gds
+MASK_NEW ?= $(BUILD)/fix/6_final.gds
+# The GDS merge writes the DEF's soft placement blockages and fence regions on layers that the stream
+# writer numbers, which the kit's map does not hold. They take the names that the technology file
+# gives these objects, after their shapes were matched to the four blockages and six fences of 2.1.
+MASK_NAMES ?= 31/0=PLACEMENT_BLK 32/0=REGIONS
+mask_list = python3 scripts/mask_list.py --old $(1) --new $(2) --platform $(ASAP7_DIR) \
+  $(foreach name,$(MASK_NAMES),--name $(name)) --threads 4 --report $(3)
+
+.PHONY: mask-list mask-trials
+mask-list:
+	$(call own_run,$(OWN_BUILD)/mask_list.log,$(call mask_list,$(MASK_OLD),$(MASK_NEW),$(OWN_BUILD)/mask_list.txt))
+
+# The list of MASK_OLD against itself, against a copy with one M2 box added and against a copy with
+# one TIEHI moved by one site. Each comparison of the full layout takes about two minutes, so the
+# trials stay out of the unit tests, which run the same cases on a block of four cells.
+MASK_TRIALS := $(OWN_BUILD)/mask_trials
+mask-trials:
+	@mkdir -p $(MASK_TRIALS)
+	python3 scripts/mask_copies.py --gds $(MASK_OLD) --added $(MASK_TRIALS)/added_m2.gds --moved $(MASK_TRIALS)/moved_cell.gds
+	$(call mask_list,$(MASK_OLD),$(MASK_OLD),$(MASK_TRIALS)/same.txt) > /dev/null
+	grep -qx 'mask set: (none)' $(MASK_TRIALS)/same.txt
+	$(call mask_list,$(MASK_OLD),$(MASK_TRIALS)/added_m2.gds,$(MASK_TRIALS)/added_m2.txt) > /dev/null
+	grep -qx 'mask set: M2' $(MASK_TRIALS)/added_m2.txt
+	status=0; $(call mask_list,$(MASK_OLD),$(MASK_TRIALS)/moved_cell.gds,$(MASK_TRIALS)/moved_cell.txt) > /dev/null \
+	  || status=$$?; test $$status -eq 1
+	grep -q '^problem: layers other than metal and via differ: .*Gate drawing' $(MASK_TRIALS)/moved_cell.txt
+	grep -h -e '^mask set' -e '^problem' -e ' in [0-9.]* s$$' $(MASK_TRIALS)/same.txt $(MASK_TRIALS)/added_m2.txt \
+	  $(MASK_TRIALS)/moved_cell.txt
+	@echo "mask trials: as expected"
