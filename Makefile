@@ -449,8 +449,8 @@ $(FIX)/equiv/done: $(KEYS)/fix_equiv.key $(FIX)/layout/done $(FIX)/synth/done
 FIX_OWN = BUILD=$(BUILD) ORFS_RESULTS=$(FIX_RESULTS) OWN_BUILD=$(FIX)/own ABSTRACT_DIR=$(FIX)/views \
   XCHECK_RTL=$(FIX_SRC)/rtl/files.f READPATH_ROOT=$(FIX_SRC) READPATH_LOG=$(FIX)/unit/readpath.log \
   ARRIVAL_SPEF_SLOW=$(BUILD)/signoff/pimseq-fix/parasitics/SS.spef ARRIVAL_SPEF_FAST=$(BUILD)/signoff/pimseq-fix/parasitics/FF.spef \
-  SPARE_REVISION=0x0003 SPARE_CHANGED=fix/changed_registers.txt SPARE_MAPPED=$(FIX)/patch/mapped.tsv \
-  SPARE_DONT_TOUCH=$(FIX)/layout/dont_touch.tsv MASK_OLD=$(ORFS_RESULTS)/6_final.gds MASK_NEW=$(FIX_RESULTS)/6_final.gds
+  SPARE_CHANGED=fix/changed_registers.txt RELEASE_DEF=$(FIX_RESULTS)/6_final.def RELEASE_PATCH=$(FIX)/patch/mapped.tsv \
+  RELEASE_DONT_TOUCH=$(FIX)/layout/dont_touch.tsv MASK_OLD=$(ORFS_RESULTS)/6_final.gds MASK_NEW=$(FIX_RESULTS)/6_final.gds
 
 # Setup and hold of each register that the fix changes, at both grades from the sign-off's own tables, against
 # the plan's inside hold margin

@@ -559,12 +559,15 @@ def read_patch(path):
     return cells
 
 
+TIE_NET = re.compile(r"^spare\d+_(low|high)$")
+
+
 def read_dont_touch(path):
     objects = {"cell": set(), "net": set()}
     for number, (kind, name) in read_rows(path, 2):
         if kind not in objects:
             raise InputError(f"line {number} in {path} has kind {kind}, not cell or net")
-        objects[kind].add(name)
+        objects[kind].add(plain(name))
     return objects
 
 
@@ -677,12 +680,22 @@ def check_unused(netlist, clusters, used, dont_touch):
 
 
 def check_dont_touch(netlist, patch, dont_touch):
+    # A used gate or tie is marked again, with the net that it drives and any tie net left on its inputs.
+    # A used flop stays unmarked as in the base, and base nets that the patch reaches keep their own marks.
     problems = []
+    by_plain = {plain(instance): instance for instance in netlist.layout.components}
     for name, entry in sorted(patch.items()):
+        if entry["master"].startswith(("SDF", "DFF")):
+            continue
         if name not in dont_touch["cell"]:
             problems.append(f"used cell {name} not dont_touch")
+        instance = by_plain.get(name)
+        outputs = set(netlist.signal_pins(instance, "OUTPUT")) if instance is not None else set()
         for pin, net in sorted(entry["pins"].items()):
-            if net is not None and net not in dont_touch["net"]:
+            if net is None:
+                continue
+            judged = pin in outputs or TIE_NET.match(net)
+            if judged and net not in dont_touch["net"]:
                 problems.append(f"net {net} of {name}/{pin} not dont_touch")
 
     for instance in sorted(netlist.layout.components):
