@@ -354,7 +354,7 @@ $(eval $(call content_key,fix_synth,$(KEYS)/fix_src.key constraints/func.sdc too
 $(eval $(call content_key,fix_patch,$(KEYS)/finish.key fix/patch.tsv scripts/fix_map.py scripts/base_record.py $(BASE_RECORD),))
 $(eval $(call content_key,fix_layout,$(KEYS)/fix_patch.key $(FIX_FLOW_FILES) flow/config.mk constraints/func.sdc,$(LAYOUT_VERSION)))
 $(eval $(call content_key,fix_views,$(KEYS)/fix_layout.key constraints/shift.sdc $(VIEW_FILES),))
-$(eval $(call content_key,fix_equiv,$(KEYS)/fix_layout.key $(KEYS)/fix_synth.key $(EQUIV_INPUTS),$(EQUIV_VERSION)))
+$(eval $(call content_key,fix_equiv,$(KEYS)/fix_layout.key tools/eqcheck_fix.yaml scripts/fix_cut.py fix/changed_registers.txt,$(EQUIV_VERSION)))
 
 .PHONY: fix-src fix-sim fix-sim-1ghz fix-sim-csr-ratio fix-synth fix-patch fix-layout fix-views fix-equiv
 fix-src: $(FIX_SRC)/done
@@ -434,12 +434,17 @@ $(FIX)/views/done: $(KEYS)/fix_views.key $(FIX)/layout/done
 	touch $@
 
 # FIX EQUIVALENCE
-# The fixed layout's netlist against the fix's resynthesized RTL
+# The fixed netlist against the start's, with the data input of every changed register and of each used
+# spare flop cut in both, so that nothing else may differ. The proof runs once more with the ID read
+# register left out of the cut, and must then find the difference. Equivalence with the fix's resynthesized
+# RTL is the sign-off's own check.
 fix-equiv: $(FIX)/equiv/done
-$(FIX)/equiv/done: $(KEYS)/fix_equiv.key $(FIX)/layout/done $(FIX)/synth/done
+$(FIX)/equiv/done: $(KEYS)/fix_equiv.key $(FIX)/layout/done
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(call write_layout_netlist,$(FIX_RESULTS)/6_final.odb,$(@D)/routed.v)
-	$(call run_equivalence,$(@D)/rtl,$(@D)/routed.v,$(FIX)/synth)
+	grep '_flop_' $(FIX)/patch/used_cells.txt > $(@D)/used_flops.txt
+	grep -v 'read_hold\[0\]' fix/changed_registers.txt > $(@D)/one_short.txt
+	$(call run_fix_start_equivalence,$(@D)/start,$(ORFS_RESULTS)/6_final.v,$(FIX_RESULTS)/6_final.v,fix/changed_registers.txt $(@D)/used_flops.txt,0)
+	$(call run_fix_start_equivalence,$(@D)/one_short,$(ORFS_RESULTS)/6_final.v,$(FIX_RESULTS)/6_final.v,$(@D)/one_short.txt $(@D)/used_flops.txt,1)
 	touch $@
 
 # FIX OWN CHECKS
