@@ -481,6 +481,13 @@ fix-own-signoff: $(FIX)/views/done
 	    --outline $(ORFS_REPORTS)/floorplan_outline.txt --chains $(FIX_RESULTS)/scan_chains.tsv || status=1; \
 	  exit $$status
 
+# The plan's map of the spare cells that the fix uses, over the dimmed units and the unused clusters
+.PHONY: fix-map
+fix-map: $(FIX)/views/done
+	env PICTURE_LEFS="$(LEF_FILES)" PICTURE_DEF=$(FIX_RESULTS)/6_final.def PICTURE_OUT=doc/fix.png PICTURE_WIDTH=1000 \
+	  PICTURE_SPARES=1 PICTURE_USED=$(FIX)/patch/used_cells.txt QT_QPA_PLATFORM=offscreen python3 flow/placement_picture.py \
+	  > $(FIX)/views/fix_map.log 2>&1 || { tail -20 $(FIX)/views/fix_map.log; exit 1; }
+
 # The committed abstract under views/ is the fixed layout's LEF and timing views
 .PHONY: fix-abstract
 fix-abstract: $(FIX)/views/done

@@ -1055,3 +1055,71 @@ Run r29 judged the 2.1 layout at both grades, against run r23 for release 2.0.
      - within 3.0 ps
 
 The spare cells take 361 um2 of the 474 um2 that release 2.0 left under the area goal. At 1 GHz they add 1.17 mW of logic power, of which the spare flops' clock pins and their tree branches take about 0.8 mW, and 0.17 mW stays under the goal. A spare flop on an ungated tree costs this in every part. A clock gate for the spare flops, opened only by scan or by a fix, would save most of it, but it would put a gated branch into each tree and a fix would then have to open that gate too.
+
+Release 2.2: the TIMING write guard as a metal-only fix
+-------------------------------------------------------
+
+Release 2.1 is the base on masks. Release 2.2 changes the function with its spare cells and metal alone. Every base layer, cell, place and orientation stays as the base record holds it, and only M1 to M7 and their vias may change.
+
+Function
+~~~~~~~~
+
+A ``TIMING`` write while a batch is outstanding moves the read capture window under read commands that are already issued, so beats are taken in the wrong cycle and responses carry wrong data. Release 2.1 left the rule to software. Release 2.2 refuses such a write in hardware, flags it in ``STATUS[16]`` (timing_rejected) and reads ``ID`` as 0x5053_0003. The interface specification gives the register rows and the outcome of a write in the reserve and free cycles.
+
+A batch is outstanding while any result slot of either PC is in use, which is while the result store's ``used_count`` is not 0. A slot is in use from the cycle after the one in which it is reserved until the cycle in which it is freed. It is freed the cycle after its last response enters the response stage, so a response that ``rsp_credit`` holds in that stage no longer blocks a write (DR-M1). The flag is cleared by a ``STATUS`` write with bit 16 set and by the core reset. Its register has a synchronous clear from the core reset synchronizer's output, because the spare scan flop that holds it has no reset pin.
+
+The fix lives beside the base's sources. ``fix/rtl.patch`` and ``fix/bench.patch`` change a copy of ``rtl/``, ``tb/``, ``model/`` and the design descriptions in the build folder (``make fix-src``), and that copy is what the fix's bench, coverage, mutants, synthesis and equivalence use. The base's sources stay as they are, so ``make`` still rebuilds the 2.1 layout equal to the base record. The RTL patch is an RTL change after the freeze, and this section is its reason.
+
+Patch on the spares
+~~~~~~~~~~~~~~~~~~~
+
+The changed registers are the nine ``TIMING`` field flops, whose enable gains the guard, ``read_hold[16]``, which reads the flag, ``read_hold[0]``, which reads the revision bit, and the new flag. The fix's synthesized netlist gives each one's new cone. ``fix/patch.tsv`` writes those cones in the spare cell types over the base's own nets, named by their drivers. The enable of the field flops is the base's decoded ``TIMING`` write (``_049132_``), so the patch gates that net and gives the result to its one load. ``scripts/fix_map.py`` maps each patch cell onto the nearest free spare of its type to the centre of its anchor registers, and writes the edits, the mapped netlist with every pin (ties included) and the nets that the edits touch (``make fix-patch``).
+
+.. list-table:: The patch on the 2.1 base (run r31)
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Spares, distance from the anchor
+   * - PC0 slot in use, beside ``u_result0.used_count``
+     - NAND2, AOI22 as NAND2 (B pair on the low tie), NOR2, NAND2, BUF
+     - spare032, 6.3 to 7.2 um
+   * - PC1 slot in use, beside ``u_result1.used_count``
+     - NAND2, AOI22 as NAND2, NOR2, NAND2, BUF
+     - spare050 and spare058's AOI22, 8.2 to 9.1 um
+   * - no slot in use, accepted write
+     - NOR2, NAND2, INV into the base inverter ``_049136_``
+     - spare105, 4.3 to 4.7 um
+   * - flag next state, as ``(write and busy) or (flag and not cleared and not in reset)``
+     - INV, OAI22, OAI22
+     - spare105, spare109, 4.6 to 7.6 um
+   * - flag register
+     - scan flop, D rewired, scan input, chain place and clock kept
+     - ``spare105_flop_0``, 3.8 um
+   * - ``STATUS[16]`` read into ``read_hold[16]``
+     - INV, AOI22, INV
+     - spare136, 4.6 to 4.9 um
+   * - revision 3
+     - the loads of ``ID`` bit 0 move from the bit's TIELO net to its TIEHI net
+     - ``u_csr.u_revision.g_bit[0]``
+
+The patch takes 20 spare cells of 2,475, 19 gates and one flop, and adds no cell. Each PC's slot-in-use level is formed beside its result store and runs as one net to the register port, driven by a spare BUFx2. Those two nets are the long ones, 175 um from PC0 and 170 um from PC1 as routed. The other new nets are under 17 um.
+
+Rewiring and routing
+~~~~~~~~~~~~~~~~~~~~
+
+``flow/metal_fix.tcl`` runs on the routed base (``make fix-layout``). The base marks every spare gate, tie and tie net dont_touch, and the revision pairs with their nets, and the database refuses to change them. Each edit clears the mark on exactly the cell and nets whose pins it changes, makes the change, and marks them again (DR-M2). The 19 new nets are marked as the spares' own nets are. The stage stops if the cell count changes.
+
+Only the nets whose pins change lose their wires: the 19 new nets and 25 base nets that gain or lose a pin, 44 in all. An incremental global route draws them, the patch's endpoints are timed on those routes at both grades, and the detailed router draws them again. The fill cells of the base stay where they are, since no cell moves.
+
+The goal on nets rerouted was derived from the patch before the sign-off run: the 44 touched nets and every net whose global route shares a routing cell with theirs, 6,041 in all (``scripts/fix_neighbours.py``). The router drew 45 again (r31).
+
+Timing of the patch
+~~~~~~~~~~~~~~~~~~~
+
+Every register that the patch reaches was timed on the real spare positions at both grades before the detailed route, and again from the sign-off's tables after it (``make fix-paths``), against the plan's hold margins. The long nets start at ``used_count``, cross five gates, the BUFx2 and 170 um of wire, and end at the field flops through the base's enable logic.
+
+The masks
+~~~~~~~~~
+
+``scripts/mask_list.py`` compares the 2.1 and 2.2 GDS files layer by layer and lists every layer that differs, which is the set of masks that the fix makes again (``make mask-list``). It fails if a layer other than metal or via differs. The fix differs on M2, V1, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7, twelve masks. M1, V0 and every base layer are equal, since each spare pin is reached from M2.

@@ -22,6 +22,7 @@ MACRO_COLOUR = 0xb8b8b8
 FENCE_COLOUR = 0xffffff
 SPARE_COLOUR = 0xffff00
 REVISION_COLOUR = 0x00ffff
+USED_COLOUR = 0xff3030
 
 PIN_GROUPS = [
     ("fabric", r"(req|rsp)_", 0xd860d8),
@@ -116,6 +117,10 @@ def main():
     width = int(os.environ.get("PICTURE_WIDTH", "1600"))
     # The spare map dims every unit and marks each cluster with a box of 4 um round its cells
     spares = os.environ.get("PICTURE_SPARES", "0") == "1"
+    # A fix's map also draws the spare cells that it uses, and frames their clusters, in a colour of their own
+    used = set()
+    if os.environ.get("PICTURE_USED"):
+        used = {line.strip() for line in open(os.environ["PICTURE_USED"]) if line.strip()}
     sizes = lef_sizes(lefs)
     scale = design["dbu"]
 
@@ -132,6 +137,7 @@ def main():
     # CELLS AND MACROS
     centres = {}
     clusters = {}
+    used_clusters = set()
     for name, master, x, y, orient in design["components"]:
         if master not in sizes:
             continue
@@ -150,8 +156,10 @@ def main():
             continue
         cluster = re.match(r"spare(\d+)_", name)
         if spares and cluster:
-            top.shapes(layer("spare")).insert(box)
+            top.shapes(layer("used" if name in used else "spare")).insert(box)
             clusters.setdefault(cluster.group(1), []).append(box)
+            if name in used:
+                used_clusters.add(cluster.group(1))
             continue
         if spares and name.startswith("u_csr.u_revision."):
             top.shapes(layer("revision")).insert(box)
@@ -165,13 +173,14 @@ def main():
             if re.match(pattern, name):
                 centres.setdefault(label, []).append(box.center())
 
-    for boxes in clusters.values():
+    for number, boxes in clusters.items():
         frame = db.Box()
         for box in boxes:
             frame += box
-        frame = frame.enlarged(int(scale), int(scale))
-        top.shapes(layer("spare")).insert(db.Path([frame.p1, db.Point(frame.right, frame.bottom), frame.p2,
-                                                   db.Point(frame.left, frame.top), frame.p1], int(0.4 * scale)))
+        key, margin, line = ("used", 3, 1.2) if number in used_clusters else ("spare", 1, 0.4)
+        frame = frame.enlarged(int(margin * scale), int(margin * scale))
+        top.shapes(layer(key)).insert(db.Path([frame.p1, db.Point(frame.right, frame.bottom), frame.p2,
+                                               db.Point(frame.left, frame.top), frame.p1], int(line * scale)))
 
     # FENCES
     for _, (x0, y0, x1, y1) in design["regions"]:
@@ -227,7 +236,7 @@ def main():
     view.clear_layers()
     colours = [OTHER_COLOUR, "macro"] + [colour for _, _, colour in UNITS]
     order = [key for key in colours + [dim(colour) for colour in colours if colour != "macro"] if key in layers]
-    order += [key for key in layers if isinstance(key, tuple)] + ["fence", "spare", "revision", "die", "plate", "text"]
+    order += [key for key in layers if isinstance(key, tuple)] + ["fence", "spare", "used", "revision", "die", "plate", "text"]
     for key in order:
         if key not in layers:
             continue
@@ -241,6 +250,8 @@ def main():
             fill, frame, dither = SPARE_COLOUR, SPARE_COLOUR, 0
         elif key == "revision":
             fill, frame, dither = REVISION_COLOUR, REVISION_COLOUR, 0
+        elif key == "used":
+            fill, frame, dither = USED_COLOUR, USED_COLOUR, 0
         elif key == "plate":
             fill, frame, dither = 0x000000, 0x000000, 0
         elif key == "text":
