@@ -1,7 +1,7 @@
 PIMSEQ interface
 ================
 
-PIMSEQ is one HBM3 channel's near-bank atomic command sequencer. This page gives what is seen at its ports and registers in release 2.0, fully enough to build a testbench from. Internal structure is in the plan. The slice comes in two grades, 800 MHz and 1 GHz, from one layout, and the grades differ only in their clocks. All times are in core cycles (1.25 ns at 800 MHz, 1.0 ns at 1 GHz) unless a port's own clock is named.
+PIMSEQ is one HBM3 channel's near-bank atomic command sequencer. This page gives what is seen at its ports and registers in release 2.2, fully enough to build a testbench from. Internal structure is in the plan. The slice comes in two grades, 800 MHz and 1 GHz, from one layout, and the grades differ only in their clocks. All times are in core cycles (1.25 ns at 800 MHz, 1.0 ns at 1 GHz) unless a port's own clock is named.
 
 Clocks and resets
 -----------------
@@ -290,7 +290,7 @@ A core reset during an access never gives a second acknowledge. A write acknowle
    * - ``0x000``
      - ``ID``
      - read
-     - 0x5053_0002, fields below.
+     - 0x5053_0003, fields below.
    * - ``0x004``
      - ``TIMING``
      - read, write
@@ -302,7 +302,7 @@ A core reset during an access never gives a second acknowledge. A write acknowle
    * - ``0x00C``
      - ``STATUS``
      - read; write 1 to clear
-     - ``[3:0]`` lane_ready: lane N is out of reset as seen by the core (read only). ``[11:8]`` lane_overflow: lane N wrote into a full buffer and the word was dropped (sticky; write 1 to clear).
+     - ``[3:0]`` lane_ready: lane N is out of reset as seen by the core (read only). ``[11:8]`` lane_overflow: lane N wrote into a full buffer and the word was dropped (sticky; write 1 to clear). ``[16]`` timing_rejected (0): a ``TIMING`` write was refused (sticky; write 1 to clear).
    * - others
      -
      - read
@@ -319,9 +319,31 @@ A core reset during an access never gives a second acknowledge. A write acknowle
      - 0x5053
    * - ``[15:0]``
      - revision
-     - 0x0002
+     - 0x0003
 
-``TIMING`` must be written only while no batch is outstanding (after reset, before the first request). A read_latency written below 6 is set to 6, and one written above 24 is set to 24. The field reads back the value set, and the data bus follows it.
+A read_latency written below 6 is set to 6, and one written above 24 is set to 24. The field reads back the value set, and the data bus follows it.
+
+``TIMING`` takes a write only while no batch is outstanding on either PC. A batch is outstanding while its result slot is in use, which is from the cycle after the one in which the slot is reserved through the cycle in which it is freed. A slot is freed in the cycle after the batch's last response enters the response stage, which may be before that response leaves on the link. A write is applied in one core cycle between the rise of ``csr_req`` and that of ``csr_ack``, and that cycle decides its outcome. A refused write is still acknowledged.
+
+.. list-table:: ``TIMING`` write
+   :header-rows: 1
+
+   * - Write applied
+     - Outcome
+   * - With no result slot in use on either PC
+     - Fields set as written, read_latency limited to 6 to 24.
+   * - While a result slot of either PC is in use (reserved, commanded, complete or lost)
+     - No field changes and ``TIMING`` reads its old value. ``STATUS[16]`` is set.
+   * - In the cycle in which the first slot is reserved
+     - Set, since that slot is in use only from the next cycle.
+   * - In the cycle in which the last slot is freed
+     - Refused.
+   * - In the cycle after the last slot is freed
+     - Set.
+   * - With the last response waiting in the response stage for a credit (``rsp_credit`` low)
+     - Set, since its slot is already free.
+
+``STATUS[16]`` stays set until a ``STATUS`` write with bit 16 at 1 or a core reset clears it. The register port makes one access at a time, so a clear and a refusal never fall in one cycle. ``rst_csr_n`` alone leaves the bit as it is.
 
 ``PACK`` may be written at any time and takes effect within 2 cycles of the acknowledge. A write with both fields at 0 would leave the last open group open for good and its requests unanswered, so it sets idle_close to its reset value of 32 instead. ``PACK`` reads back the value set, 0x0020_0000 after such a write.
 
@@ -392,12 +414,19 @@ Where requests meet
    * - Operand memory
      - A full bank queue (64 entries), a full write holding queue or a full group store stalls the packer; credits stop until it drains. No request is lost.
    * - Result memory
-     - 21 batches per PC may be outstanding between slot reservation and their last response. With no free slot the PC issues nothing more.
+     - 21 batches per PC may be outstanding, each in a result slot of its own (see `Register port`_ for when a slot is in use). With no free slot the PC issues nothing more.
    * - Response link
      - Both PCs share it, round robin, one response a cycle; without credits responses wait, and the backlog stops the request link through full queues.
+   * - ``TIMING`` write while a batch is outstanding
+     - Refused and flagged in ``STATUS[16]`` (see `Register port`_). Traffic goes on at the old timing.
 
 Differences from earlier releases
 ---------------------------------
+
+Release 2.2 enforces the rule on ``TIMING`` writes in hardware. Ports, clocks, resets and every other register are as in release 2.1, whose function is that of release 2.0.
+
+- In releases 1.2 to 2.1 ``ID`` reads 0x5053_0002.
+- In release 2.1 and earlier a ``TIMING`` write is always applied, ``STATUS[16]`` reads 0, and software must write ``TIMING`` only while no batch is outstanding.
 
 Release 2.0 adds the 1 GHz grade. Its ports, registers and function are those of release 1.2, and only the clock rates of this page differ between the grades.
 
