@@ -32,7 +32,8 @@ ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS)
 
 .PHONY: all synth floorplan place cts route finish views picture check-place equiv early sim model signoff ci clean tools-check FORCE
-all: views check-place equiv early early-1ghz sim sim-1ghz fix-views fix-equiv fix-sim fix-sim-1ghz
+all: views check-place equiv early early-1ghz sim sim-1ghz fix-views fix-equiv fix-sim fix-sim-1ghz fix-sim-csr-ratio \
+  fix-sim-guard-cycles
 
 # CONTENT KEYS
 # A key file is rewritten only when the hash of its inputs changes, so a stage runs again
@@ -312,6 +313,7 @@ signoff:
 	  $(MAKE) BUILD=$(BUILD) fix-sim || status=1; \
 	  $(MAKE) BUILD=$(BUILD) fix-sim-1ghz || status=1; \
 	  $(MAKE) BUILD=$(BUILD) fix-sim-csr-ratio || status=1; \
+	  $(MAKE) BUILD=$(BUILD) fix-sim-guard-cycles || status=1; \
 	  signoff run signoff/pimseq-fix.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	  signoff run signoff/pimseq-fix-1ghz.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) BUILD=$(BUILD) fix-own-signoff || status=1; \
@@ -356,7 +358,7 @@ $(eval $(call content_key,fix_layout,$(KEYS)/fix_patch.key $(FIX_FLOW_FILES) flo
 $(eval $(call content_key,fix_views,$(KEYS)/fix_layout.key constraints/shift.sdc $(VIEW_FILES),))
 $(eval $(call content_key,fix_equiv,$(KEYS)/fix_layout.key tools/eqcheck_fix.yaml scripts/fix_cut.py fix/changed_registers.txt,$(EQUIV_VERSION)))
 
-.PHONY: fix-src fix-sim fix-sim-1ghz fix-sim-csr-ratio fix-synth fix-patch fix-layout fix-views fix-equiv
+.PHONY: fix-src fix-sim fix-sim-1ghz fix-sim-csr-ratio fix-sim-guard-cycles fix-synth fix-patch fix-layout fix-views fix-equiv
 fix-src: $(FIX_SRC)/done
 $(FIX_SRC)/done: $(KEYS)/fix_src.key
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -383,6 +385,29 @@ $(FIX)/sim_1ghz/done: $(FIX_SRC)/done
 fix-sim-csr-ratio: $(FIX)/sim_csr_ratio/done
 $(FIX)/sim_csr_ratio/done: $(FIX_SRC)/done
 	$(call run_csr_ratio,$(@D),$(FIX_RTL),$(FIX_SRC)/tb/macros/*.v,$(FIX_SRC)/tb,$(FIX_SRC)/design.json,$(FIX_SRC)/design-1ghz.json)
+	touch $@
+
+# The TIMING writes in the cycles in which a slot is reserved and freed, timed from the design's slot counters
+# and the register port's access cycle. The sign-off also runs its benches on netlists, where those names are
+# gone, so a bench of their own wraps the testbench and runs at both grades.
+GUARD_CYCLES_RUNS := '+test=guard_cycles +seed=1' '+test=guard_cycles +seed=2'
+
+fix-sim-guard-cycles: $(FIX)/sim_guard_cycles/done
+$(FIX)/sim_guard_cycles/done: $(FIX_SRC)/done
+	rm -rf $(@D) && mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module guard_cycles_tb -Mdir $(@D)/obj \
+	  $(FIX_RTL) $(FIX_SRC)/tb/macros/*.v $(BENCH_CELLS) $(call bench_files,$(FIX_SRC)/design.json) $(FIX_SRC)/tb/guard_cycles_tb.sv \
+	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+	for design in $(FIX_SRC)/design.json $(FIX_SRC)/design-1ghz.json; do \
+	  period=$$(python3 -c 'import json, sys; print([clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk_core"][0])' $$design); \
+	  for run in $(GUARD_CYCLES_RUNS); do \
+	    name=$$(echo "$$run $$period" | tr -c 'A-Za-z0-9=_\n' '_'); \
+	    $(@D)/obj/Vguard_cycles_tb $$run +period_ns=$$period > $(@D)/$$name.log 2>&1 || true; \
+	    { grep -qx 'BENCH PASS' $(@D)/$$name.log && ! grep -q '^BENCH FAIL' $(@D)/$$name.log; } \
+	      || { echo "fix-sim-guard-cycles $$name failed"; grep ' ERROR ' $(@D)/$$name.log | head -5; exit 1; }; \
+	    echo "fix-sim-guard-cycles $$name: BENCH PASS"; \
+	  done; \
+	done
 	touch $@
 
 # The fix's RTL synthesized as the base was, for the patch's cones and the equivalence reference

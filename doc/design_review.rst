@@ -1,7 +1,7 @@
 PIMSEQ design review
 ====================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary traffic, limits, errors and mode changes, and the budgets recomputed. Each row below is a fault shown by its failing case, with the fix now in the plan and what covers it. No requirement was eased. Rows DR-17 to DR-20 came from the same kind of reading while the specification was written, and changed it. DR-21 came from the review of the closure margins after the RTL freeze. DR-E1 to DR-E5 came from a reading of the release 1.2 ECO plan before the ECO was built, and the ECO configuration and CI steps that they name stand at tag v1.2. DR-G1 to DR-G4 came from a reading of the release 2.0 plan for the 1 GHz grade. DR-S1 to DR-S5 came from a reading of the release 2.1 plan for the production base, and DR-S6 and DR-S7 are the two items that release 2.0 left open.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary traffic, limits, errors and mode changes, and the budgets recomputed. Each row below is a fault shown by its failing case, with the fix now in the plan and what covers it. No requirement was eased. Rows DR-17 to DR-20 came from the same kind of reading while the specification was written, and changed it. DR-21 came from the review of the closure margins after the RTL freeze. DR-E1 to DR-E5 came from a reading of the release 1.2 ECO plan before the ECO was built, and the ECO configuration and CI steps that they name stand at tag v1.2. DR-G1 to DR-G4 came from a reading of the release 2.0 plan for the 1 GHz grade. DR-S1 to DR-S5 came from a reading of the release 2.1 plan for the production base, and DR-S6 and DR-S7 are the two items that release 2.0 left open. DR-M1 to DR-M4 came from a reading of the release 2.2 plan for the first metal-only fix, and DR-M5 to DR-M7 are the three weaknesses of the testbench that release 2.1 listed.
 
 The test column names runs of the testbench (``test=NAME``), checks of the sign-off command by name, and the project's checks.
 
@@ -199,3 +199,23 @@ The test column names runs of the testbench (``test=NAME``), checks of the sign-
      - moderate
      - A testbench of our own wraps the locked testbench unchanged and runs its runs with ``clk_csr`` at ten core periods, each reset at its minimum length, alone and together, in mid-traffic and with an access in the first ``clk_csr`` cycle after each release. It checks the ratio and every reset's length.
      - ``make sim-csr-ratio`` at both grades (run r28: every design check passes, and one seed whose lane reset the locked bench makes one cycle short stays as a listed miss), and both configurations' extra bench.
+   * - DR-M1
+     - The plan called a batch outstanding until its last response had left, but ``used_count`` drops on ``slot_free``, the cycle after the last response enters the response stage. With PC1 idle and ``rsp_credit`` low, a ``TIMING`` write two cycles after PC0's last response is formed finds both counts at 0 and is accepted while the response still waits. A testbench written from the plan's table fails it, and no data are at risk, since every beat has been written.
+     - moderate
+     - A batch is outstanding until its slot is freed, the cycle after its last response enters the response stage. The specification says so, and gives the outcome of a write in the reserve and free cycles.
+     - The fix's testbench: a write with the last response held by ``rsp_credit`` low is accepted, and writes in the reserve and free cycles.
+   * - DR-M2
+     - The spare stage marks every spare gate, tie and tie net dont_touch, and the revision pairs with their nets. The marks are in the rebuilt start, and the layout tool refuses to connect or disconnect a pin of a dont_touch cell or net, so the fix stops at the first spare input lifted off its tie, at the spare flop's D and at ``ID`` bit 0.
+     - moderate
+     - The fix's stage clears the mark on exactly the cell and nets whose pins each edit changes, makes the edit and marks them again, and marks the new nets as well.
+     - ``flow/metal_fix.tcl`` in ``make fix-layout`` (run r31: the dont_touch list of the start and of the fix differ only by the 19 new nets), and the release spare report's dont_touch check.
+   * - DR-M3
+     - Both configurations took their extra benches (the ratio-ten runs) from the shared include, with the testbench in ``tb/``. A 2.2 configuration that includes it runs a testbench that reads ``ID`` as 0x5053_0002 against RTL that gives 0x5053_0003, and an included file cannot be overridden.
+     - moderate
+     - Each configuration names the benches of its own RTL, extra benches included: ``pimseq`` and ``pimseq-1ghz`` the 2.1 testbench on the base, ``pimseq-fix`` and ``pimseq-fix-1ghz`` the patched copy's.
+     - Both fix configurations' bench, coverage and mutant checks.
+   * - DR-M4
+     - A cluster has two NAND2 and two NOR2, and a 5-bit OR of ``used_count`` needs about six gates, so the mapper takes an AOI22 as a NAND2 (B1 and B2 on the low tie) or an OAI22 as a NOR2. A release report that fails every used cell with an input on a tie fails these correct maps.
+     - minor
+     - The release report compares each used cell's connections with the mapped patch netlist, pin by pin, ties included.
+     - ``make spare-report-release`` on the fixed layout (run r31: 22 cells as patched, with two AOI22s as NAND2), and shown failing on a copy with one AOI22 input left on its tie where the patch drives it.

@@ -298,6 +298,52 @@ The acceptance runs for one grade at a time (``ABSTRACT_GRADE=800`` or ``1000``)
 
 The LEF is also compared with the LEF of release 1.2, which the check takes from that release's commit 76363c7 (tag v1.2), since a clone does not always hold tags. The outline, the origin, the set of signal pins and every signal pin's direction, layers and shapes must be exactly those of release 1.2. Obstructions and supply pins are not compared.
 
+Changes in release 2.2
+----------------------
+
+Release 2.2 is the first metal-only fix on the 2.1 base. Every cell, place and orientation, the ports, pins, outline, supply pins and both grades are those of release 2.1, and the LEF is byte-equal to release 1.2's. Only metal and vias change, on the masks that the table lists.
+
+For software
+~~~~~~~~~~~~
+
+The hardware now enforces the rule that ``TIMING`` is written only while no batch is outstanding.
+
+.. list-table:: Register changes
+   :header-rows: 1
+
+   * - Register
+     - Release 2.1
+     - Release 2.2
+   * - ``TIMING`` write while a result slot of either PC is in use
+     - applied, and moves the read capture window under issued reads
+     - ignored, the fields keep their values, and ``STATUS[16]`` is set
+   * - ``STATUS[16]`` timing_rejected
+     - reads 0
+     - set by a refused ``TIMING`` write, cleared by a ``STATUS`` write with bit 16 at 1 and by the core reset
+   * - ``ID``
+     - 0x5053_0002
+     - 0x5053_0003
+
+A batch counts as outstanding from the cycle after its first slot is reserved until the cycle after its last response enters the response stage, so a response that ``rsp_credit`` holds back no longer blocks a write. Software that follows release 2.1's rule sees no change. Software that wants to know whether a write took effect reads ``STATUS[16]``, or reads ``TIMING`` back. The interface page gives the outcome of a write in the reserve and free cycles.
+
+For the top
+~~~~~~~~~~~
+
+The top keeps its floorplan, its pins and its LEF. It takes the new netlist, Liberty views and SPEF, and times its paths to the slice again. The trees were not touched, so the clock insertion and mean arrival figures of release 2.1 stand.
+
+Masks
+~~~~~
+
+The layer-by-layer comparison of the 2.1 and 2.2 GDS files (``make mask-list``, run r31) finds these layers changed, which is the mask set that the fix makes again. Every base layer, M1, V0 and M8 to M9 are equal.
+
+.. list-table:: Masks of release 2.2
+   :header-rows: 1
+
+   * - Metal
+     - Via
+   * - M2, M3, M4, M5, M6, M7
+     - V1, V2, V3, V4, V5, V6
+
 Changes in release 2.1
 ----------------------
 

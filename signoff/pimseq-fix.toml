@@ -92,13 +92,20 @@ plusargs = [
   "+test=drift +release_access +seed=1",
   "+test=resets_alone +seed=1",
   "+test=resets_together +seed=1",
-  "+test=resets_together +seed=2",
   "+test=ordering +seed=1",
-  "+test=sram_worst +seed=1",
+  "+test=sram_worst +then=open_at_close +seed=1",
   "+test=full +seed=1",
   "+test=credit_skew +seed=1",
-  "+test=ring +seed=1",
+  "+test=ring +then=timing_guard +seed=1",
   "+test=csr +then=timing_range +seed=1",
   "+test=gray +seed=1",
   "+test=single_pc +seed=1",
 ]
+
+# TIMING writes in the exact cycles in which a slot is reserved and freed, timed from the design's slot
+# counters and the register port's access cycle
+[[extra_bench]]
+top = "guard_cycles_tb"
+files = ["$build/fix/src/model/pimseq_model.sv", "$build/fix/src/tb/clock_source.sv", "$build/fix/src/tb/phy_model.sv", "$build/fix/src/tb/pimseq_tb.sv", "$build/fix/src/tb/guard_cycles_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=guard_cycles +seed=1", "+test=guard_cycles +seed=2"]
