@@ -102,10 +102,6 @@ plusargs = [
   "+test=single_pc +seed=1",
 ]
 
-# TIMING writes in the exact cycles in which a slot is reserved and freed, timed from the design's slot
-# counters and the register port's access cycle
-[[extra_bench]]
-top = "guard_cycles_tb"
-files = ["$build/fix/src/model/pimseq_model.sv", "$build/fix/src/tb/clock_source.sv", "$build/fix/src/tb/phy_model.sv", "$build/fix/src/tb/pimseq_tb.sv", "$build/fix/src/tb/guard_cycles_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=guard_cycles +seed=1", "+test=guard_cycles +seed=2"]
+# The bench of TIMING writes in the exact reserve and free cycles (tb/guard_cycles_tb.sv) names the design's
+# slot counters, which the mutants' flattened designs do not hold, so it runs in make fix-sim-guard-cycles
+# and not here.
