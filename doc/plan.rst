@@ -1117,7 +1117,37 @@ The goal on nets rerouted was derived from the patch before the sign-off run: th
 Timing of the patch
 ~~~~~~~~~~~~~~~~~~~
 
-Every register that the patch reaches was timed on the real spare positions at both grades before the detailed route, and again from the sign-off's tables after it (``make fix-paths``), against the plan's hold margins. The long nets start at ``used_count``, cross five gates, the BUFx2 and 170 um of wire, and end at the field flops through the base's enable logic.
+Every register that the patch reaches was timed on the real spare positions at both grades before the detailed route, and again from the sign-off's tables after it (``make fix-paths``), against the plan's hold margins. The worst path of PC1's slot-in-use level at 1 GHz and the slow corner, from the sign-off's extraction (run r31):
+
+.. list-table:: ``u_result1.used_count[3]`` to ``u_csr.read_latency[2]`` at 1 GHz, slow corner
+   :header-rows: 1
+
+   * - Stage
+     - Load
+     - Transition
+     - Delay
+   * - ``used_count[3]`` clock to output
+     - 5.4 fF
+     - 81 ps
+     - 126 ps
+   * - AOI22 as NAND2, NOR2, NAND2 beside the result store
+     -
+     -
+     - 108 ps
+   * - spare BUFx2 into 170 um of wire
+     - 30.9 fF
+     - 254 ps
+     - 108 ps
+   * - NOR2 at the register port, at the far end
+     - 3.7 fF
+     - 83 ps
+     - 127 ps
+   * - NAND2, INV, then the base's enable logic to D
+     -
+     -
+     - 200 ps
+
+The path keeps 236 ps of setup slack. The long wire costs about 235 ps in the buffer and the NOR2 that it drives, less than the 470 ps that the plan allowed for it, because the BUFx2 drives the whole 170 um without a repeater. Over all changed registers, the worst setup slack is 209.8 ps at 1 GHz (a core reset path into ``read_latency[2]``) and the worst hold slack 31.9 ps at the fast corner, against the 6 ps margin. No hold buffer was needed.
 
 The masks
 ~~~~~~~~~
