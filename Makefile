@@ -410,6 +410,18 @@ $(FIX)/sim_guard_cycles/done: $(FIX_SRC)/done
 	done
 	touch $@
 
+# Hand mutants of every line that the fix adds to the RTL, each run on the guard-cycle bench, which wraps the
+# testbench, with every run of the 800 MHz list and both guard-cycle seeds. Every mutant must be caught.
+.PHONY: fix-hand-mutants
+fix-hand-mutants: $(FIX_SRC)/done
+	rm -rf $(FIX)/hand_mutants
+	python3 scripts/hand_mutants.py --mutants fix/hand_mutants.tsv --source $(FIX_SRC) --design $(FIX_SRC)/design.json \
+	  --extra-runs $(GUARD_CYCLES_RUNS) --top guard_cycles_tb --period $(call core_period,$(FIX_SRC)/design.json) \
+	  --models $(wildcard $(FIX_SRC)/tb/macros/*.v) $(BENCH_CELLS) \
+	  --bench $(call bench_files,$(FIX_SRC)/design.json) $(FIX_SRC)/tb/guard_cycles_tb.sv \
+	  --out $(FIX)/hand_mutants --threads 2 --parallel 2 > $(FIX)/hand_mutants.log 2>&1 || { cat $(FIX)/hand_mutants.log; exit 1; }
+	cat $(FIX)/hand_mutants.log
+
 # The fix's RTL synthesized as the base was, for the patch's cones and the equivalence reference
 fix-synth: $(FIX)/synth/done
 $(FIX)/synth/done: $(KEYS)/fix_synth.key $(FIX_SRC)/done
