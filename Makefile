@@ -299,10 +299,10 @@ model:
 
 # SIGN-OFF
 SIGNOFF_FLAGS ?=
-# Everything from a clean build folder: the 2.1 base and its views, the fix on it with its views, then the
-# sign-off command on the fixed layout at both grades and the project's own checks. The two sign-off runs
-# go one after the other, since two at once can run out of memory on a 48 GB machine. Every check runs
-# whatever an earlier one gave, and the target fails at the end if any failed.
+# Everything from a clean build folder: the 2.1 base and its views, the fix on it with its views, the fix's
+# benches and hand mutants, then the sign-off command on the fixed layout at both grades and the project's
+# own checks. The two sign-off runs go one after the other, since two at once can run out of memory on a
+# 48 GB machine. Every check runs whatever an earlier one gave, and the target fails at the end if any failed.
 signoff:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/early $(BUILD)/routed $(BUILD)/own \
 	  $(BUILD)/sim $(BUILD)/sim_1ghz $(BUILD)/sim_csr_ratio $(FIX) $(KEYS)
@@ -314,6 +314,7 @@ signoff:
 	  $(MAKE) BUILD=$(BUILD) fix-sim-1ghz || status=1; \
 	  $(MAKE) BUILD=$(BUILD) fix-sim-csr-ratio || status=1; \
 	  $(MAKE) BUILD=$(BUILD) fix-sim-guard-cycles || status=1; \
+	  $(MAKE) BUILD=$(BUILD) fix-hand-mutants || status=1; \
 	  signoff run signoff/pimseq-fix.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	  signoff run signoff/pimseq-fix-1ghz.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) BUILD=$(BUILD) fix-own-signoff || status=1; \
