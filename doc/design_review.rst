@@ -219,3 +219,18 @@ The test column names runs of the testbench (``test=NAME``), checks of the sign-
      - minor
      - The release report compares each used cell's connections with the mapped patch netlist, pin by pin, ties included.
      - ``make spare-report-release`` on the fixed layout (run r31: 22 cells as patched, with two AOI22s as NAND2), and shown failing on a copy with one AOI22 input left on its tie where the patch drives it.
+   * - DR-M5
+     - At ten core periods per ``clk_csr`` cycle the testbench asserted ``rst_lane0_n`` in the time step of a lane-0 edge and counted that edge, so seed 1 of ``resets_together`` held it for 15 lane cycles, one short of its minimum, and ``make sim-csr-ratio`` failed for the stimulus and stayed out of ``make signoff``.
+     - moderate
+     - The fix's testbench counts only clock edges after each assertion and releases at least 1 ps after the last counted edge.
+     - ``make fix-sim-csr-ratio`` in ``make signoff`` and CI: 28 of 28 runs, every reset at exactly its minimum (run r32).
+   * - DR-M6
+     - At 1 GHz the packer's tail-slot select held at 0 in ``u_packer1`` (mutant 30) passed every run of the main list, and only an extra bench caught it, while the release bar counts the main bench alone.
+     - moderate
+     - The fix's testbench adds ``open_at_close``, a train of one-row groups on each PC and one more at gaps stepping across the close timeouts, chained onto ``sram_worst``.
+     - The fix configurations' mutant check at 1 GHz (run r32: mutant 30 caught by the main bench).
+   * - DR-M7
+     - The read-path unit bench left the result store's ``scan_en`` input unconnected, which the simulator tied low with a warning.
+     - minor
+     - The fix's unit bench ties it to 0, and names the new ``slot_in_use`` output as open.
+     - The read-path bench in ``make targets`` on the fixed layout.
