@@ -285,6 +285,24 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - as r25
      - 0; drc and routing checks passed
      - as r29
+   * - `r31 <r31_metal_fix.rst>`_
+     - the first metal-only fix: 20 spares rewired on the rebuilt 2.1 base (commits 276fd71 to a341993)
+     - GDS of the fix in 64 s; both fix configurations without the bench; own checks, release spare report, mask list, fix equivalence
+     - +40.8 at both grades
+     - 0
+     - +11.4
+     - 44 nets touched, 45 rerouted
+     - 0 (router); drc and routing checks passed
+     - 10,909 um2, no cell added, removed, resized or moved
+   * - `r32 <r32_fix_bench.rst>`_
+     - the fix's bench, coverage, mutants and hand mutants
+     - bench, coverage 100% / 100%, mutants 93.3% / 95% at both grades, 13 of 13 hand mutants caught
+     - no layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 ``signoff.csv`` holds the figures that r29 recorded for release 2.1's two configurations, ``pimseq`` and ``pimseq-1ghz``, and the rows that r18 recorded for release 1.2's ECO configuration, ``pimseq-eco``, which stands at tag v1.2 (``signoff run --record``). The sign-off command writes it, and its ``record`` check compares later runs against it.
 
