@@ -22,3 +22,5 @@ define run_fix_start_equivalence
 	cd $$(realpath $(1)); status=0; eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
 	  tail -1 eqcheck.log | cut -c1-200; test $$status -eq $(5)
 endef
+
+FIX_EQUIV_INPUTS := tools/eqcheck_fix.yaml
