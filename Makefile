@@ -357,7 +357,7 @@ $(eval $(call content_key,fix_synth,$(KEYS)/fix_src.key constraints/func.sdc too
 $(eval $(call content_key,fix_patch,$(KEYS)/finish.key fix/patch.tsv scripts/fix_map.py scripts/base_record.py $(BASE_RECORD),))
 $(eval $(call content_key,fix_layout,$(KEYS)/fix_patch.key $(FIX_FLOW_FILES) flow/config.mk constraints/func.sdc,$(LAYOUT_VERSION)))
 $(eval $(call content_key,fix_views,$(KEYS)/fix_layout.key constraints/shift.sdc $(VIEW_FILES),))
-$(eval $(call content_key,fix_equiv,$(KEYS)/fix_layout.key tools/eqcheck_fix.yaml scripts/fix_cut.py fix/changed_registers.txt,$(EQUIV_VERSION)))
+$(eval $(call content_key,fix_equiv,$(KEYS)/fix_layout.key $(FIX_EQUIV_INPUTS) scripts/fix_cut.py fix/changed_registers.txt,$(EQUIV_VERSION)))
 
 .PHONY: fix-src fix-sim fix-sim-1ghz fix-sim-csr-ratio fix-sim-guard-cycles fix-synth fix-patch fix-layout fix-views fix-equiv
 fix-src: $(FIX_SRC)/done
