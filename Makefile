@@ -32,8 +32,8 @@ ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS)
 
 .PHONY: all synth floorplan place cts route finish views picture check-place equiv early sim model signoff ci clean tools-check FORCE
-all: views check-place equiv early early-1ghz sim sim-1ghz fix-views fix-equiv fix-sim fix-sim-1ghz fix-sim-csr-ratio \
-  fix-sim-guard-cycles
+all: views check-place equiv early early-1ghz sim sim-1ghz fix-views fix-synth fix-equiv fix-sim fix-sim-1ghz \
+  fix-sim-csr-ratio fix-sim-guard-cycles
 
 # CONTENT KEYS
 # A key file is rewritten only when the hash of its inputs changes, so a stage runs again
@@ -308,6 +308,7 @@ signoff:
 	  $(BUILD)/sim $(BUILD)/sim_1ghz $(BUILD)/sim_csr_ratio $(FIX) $(KEYS)
 	$(MAKE) BUILD=$(BUILD) views
 	$(MAKE) BUILD=$(BUILD) fix-views
+	$(MAKE) BUILD=$(BUILD) fix-synth
 	status=0; \
 	  $(MAKE) BUILD=$(BUILD) fix-equiv || status=1; \
 	  $(MAKE) BUILD=$(BUILD) fix-sim || status=1; \
