@@ -1153,3 +1153,50 @@ The masks
 ~~~~~~~~~
 
 ``scripts/mask_list.py`` compares the 2.1 and 2.2 GDS files layer by layer and lists every layer that differs, which is the set of masks that the fix makes again (``make mask-list``). It fails if a layer other than metal or via differs. The fix differs on M2, V1, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7, twelve masks. M1, V0 and every base layer are equal, since each spare pin is reached from M2.
+
+Figures against release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r33 judged the fixed layout at both grades, against run r29 for release 2.1.
+
+.. list-table:: Release 2.1 (r29) and 2.2 (r33)
+   :header-rows: 1
+
+   * - Figure
+     - 2.1
+     - 2.2
+   * - Setup at both grades (core reset synchronizer)
+     - +40.8 ps
+     - +40.8 ps
+   * - Worst changed register at 1 GHz, setup / hold
+     -
+     - +209.8 / +31.9 ps
+   * - Hold, worst
+     - +11.4 ps
+     - +11.4 ps
+   * - Spare cells used, left
+     - 0, 2,475
+     - 20, 2,455
+   * - Nets routed again (goal)
+     -
+     - 45 (6,041)
+   * - Cell area (goal 11,020 um2)
+     - 10,908.7 um2
+     - 10,908.7 um2
+   * - Logic power, 800 MHz / 1 GHz (goal 16.9 mW)
+     - 13.39 / 16.73 mW
+     - 13.39 / LOGIC1G mW
+   * - Drop at 800 MHz / 1 GHz, worst rail
+     - 0.85% / 1.06%
+     - 0.85% / IR1G
+   * - ``clk_core`` skew / insertion, slow corner
+     - 52.6 / 277.3 ps
+     - 52.6 / 277.3 ps
+   * - Mean fast arrival against release 1.0
+     - within 3.0 ps
+     - within 3.0 ps
+   * - Masks changed
+     -
+     - M2 to M7, V1 to V6
+
+The patch's own power is a few microwatts. The spare cells it takes were on the low tie and drew only leakage, and the flag and the slot-in-use levels change once a batch.

@@ -58,3 +58,42 @@ pimseq-eco,setup_slack_ns,0.160779
 pimseq-eco,synth_cells,42791
 pimseq-eco,timed_endpoints,99237
 pimseq-eco,wire_length_um,720135
+pimseq-fix,bench_cycles,12541
+pimseq-fix,bench_req_per_cycle,1
+pimseq-fix,bench_rsp_per_cycle,1
+pimseq-fix,bench_single_pc_req_per_cycle,0.5703
+pimseq-fix,bench_window_end_ns,12605
+pimseq-fix,bench_window_start_ns,2605
+pimseq-fix,cell_area_um2,10908.7
+pimseq-fix,core_area_um2,33533.7
+pimseq-fix,die_area_um2,34351.4
+pimseq-fix,excepted_endpoints,2540
+pimseq-fix,exceptions,45
+pimseq-fix,hold_slack_ns,0.011405
+pimseq-fix,max_delays_ns,0.8
+pimseq-fix,period_ns,1.25
+pimseq-fix,power_mw,68.4105
+pimseq-fix,setup_slack_ns,0.040758
+pimseq-fix,synth_cells,43678
+pimseq-fix,timed_endpoints,100229
+pimseq-fix,wire_length_um,726230
+pimseq-fix-1ghz,bench_cycles,12540
+pimseq-fix-1ghz,bench_req_per_cycle,1
+pimseq-fix-1ghz,bench_rsp_per_cycle,1
+pimseq-fix-1ghz,bench_single_pc_req_per_cycle,0.5703
+pimseq-fix-1ghz,bench_window_end_ns,10083
+pimseq-fix-1ghz,bench_window_start_ns,2083
+pimseq-fix-1ghz,cell_area_um2,10908.7
+pimseq-fix-1ghz,core_area_um2,33533.7
+pimseq-fix-1ghz,die_area_um2,34351.4
+pimseq-fix-1ghz,excepted_endpoints,2540
+pimseq-fix-1ghz,exceptions,45
+pimseq-fix-1ghz,hold_slack_ns,0.011405
+pimseq-fix-1ghz,logic_power_mw,16.7297
+pimseq-fix-1ghz,max_delays_ns,0.8
+pimseq-fix-1ghz,period_ns,1
+pimseq-fix-1ghz,power_mw,85.1205
+pimseq-fix-1ghz,setup_slack_ns,0.040758
+pimseq-fix-1ghz,synth_cells,43678
+pimseq-fix-1ghz,timed_endpoints,100229
+pimseq-fix-1ghz,wire_length_um,726230
