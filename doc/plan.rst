@@ -1185,10 +1185,10 @@ Run r33 judged the fixed layout at both grades, against run r29 for release 2.1.
      - 10,908.7 um2
    * - Logic power, 800 MHz / 1 GHz (goal 16.9 mW)
      - 13.39 / 16.73 mW
-     - 13.39 / LOGIC1G mW
+     - 13.39 / 16.73 mW
    * - Drop at 800 MHz / 1 GHz, worst rail
      - 0.85% / 1.06%
-     - 0.85% / IR1G
+     - 0.85% / 1.06%
    * - ``clk_core`` skew / insertion, slow corner
      - 52.6 / 277.3 ps
      - 52.6 / 277.3 ps

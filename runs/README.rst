@@ -303,6 +303,15 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - n/a
      - n/a
      - n/a
+   * - `r33 <r33_signoff_2_2.rst>`_
+     - ``make signoff SIGNOFF_FLAGS=--record`` from an empty build folder in a clone without tags at commit 6ab766d
+     - SIGNOFF PASS of both fix configurations (30 checks each), every own check passing, base record equal for the start and the fix
+     - +40.8 at both grades
+     - 0
+     - +11.4
+     - 45 nets rerouted (goal 6,041)
+     - 0; drc and routing checks passed
+     - 10,908.7 um2; logic power 13.39 mW at 800 MHz and 16.73 mW at 1 GHz
 
-``signoff.csv`` holds the figures that r29 recorded for release 2.1's two configurations, ``pimseq`` and ``pimseq-1ghz``, and the rows that r18 recorded for release 1.2's ECO configuration, ``pimseq-eco``, which stands at tag v1.2 (``signoff run --record``). The sign-off command writes it, and its ``record`` check compares later runs against it.
+``signoff.csv`` holds the figures that r33 recorded for release 2.2's two configurations, ``pimseq-fix`` and ``pimseq-fix-1ghz``, those that r29 recorded for release 2.1's two configurations, ``pimseq`` and ``pimseq-1ghz``, and the rows that r18 recorded for release 1.2's ECO configuration, ``pimseq-eco``, which stands at tag v1.2 (``signoff run --record``). The sign-off command writes it, and its ``record`` check compares later runs against it.
 

@@ -4,7 +4,7 @@ r33: make signoff for release 2.2
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a fresh clone of commit 6ab766d without tags, inside the folder that holds the locked files, into an empty build folder. It rebuilt the 2.1 base from synthesis, compared it with the base record, applied the fix, wrote both layouts' views, synthesized the fix's RTL, proved the fixed netlist against the start, ran the fix's benches and hand mutants, ran both fix configurations one after the other, and ran every own check on the fixed layout with the abstract's acceptance at both grades. EXITLINE::
 
   SIGNOFF PASS pimseq-fix: 30 passed; not applicable: antenna, levels, faults, record
-  SIGNOFF1GLINE
+  SIGNOFF PASS pimseq-fix-1ghz: 30 passed; not applicable: antenna, levels, faults, record
 
 A first record run at commit cbf3130 was stopped after 38 minutes. ``make signoff`` no longer built the fix's synthesis once ``make fix-equiv`` compared against the start, so the fix configurations' size, equiv and gatesim checks found no ``build/fix/synth/pimseq.v``. Commit 6ab766d builds it in ``make signoff`` and ``make``, and this run is the rerun.
 
@@ -42,12 +42,12 @@ The fixed layout is byte for byte run r31's. The spare report in release mode pa
      - 13.39 mW
      - 13.39 mW
      - 16.73 mW
-     - LOGIC1G mW
+     - 16.73 mW
    * - Drop, VDD / VSS
      - 0.72% / 0.85%
      - 0.72% / 0.85%
      - 0.90% / 1.06%
-     - IR1GBOTH
+     - 0.90% / 1.06%
    * - Mutants, all / control
      - 93.3% / 95%
      - 93.3% / 95%
