@@ -1,7 +1,7 @@
 r33: make signoff for release 2.2
 =================================
 
-``make signoff SIGNOFF_FLAGS=--record`` ran from a fresh clone of commit 6ab766d without tags, inside the folder that holds the locked files, into an empty build folder. It rebuilt the 2.1 base from synthesis, compared it with the base record, applied the fix, wrote both layouts' views, synthesized the fix's RTL, proved the fixed netlist against the start, ran the fix's benches and hand mutants, ran both fix configurations one after the other, and ran every own check on the fixed layout with the abstract's acceptance at both grades. EXITLINE::
+``make signoff SIGNOFF_FLAGS=--record`` ran from a fresh clone of commit 6ab766d without tags, inside the folder that holds the locked files, into an empty build folder. It rebuilt the 2.1 base from synthesis, compared it with the base record, applied the fix, wrote both layouts' views, synthesized the fix's RTL, proved the fixed netlist against the start, ran the fix's benches and hand mutants, ran both fix configurations one after the other, and ran every own check on the fixed layout with the abstract's acceptance at both grades. It exited 0 after 115 minutes (6,905 s)::
 
   SIGNOFF PASS pimseq-fix: 30 passed; not applicable: antenna, levels, faults, record
   SIGNOFF PASS pimseq-fix-1ghz: 30 passed; not applicable: antenna, levels, faults, record
