@@ -312,6 +312,15 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - 45 nets rerouted (goal 6,041)
      - 0; drc and routing checks passed
      - 10,908.7 um2; logic power 13.39 mW at 800 MHz and 16.73 mW at 1 GHz
+   * - `r34 <r34_release_2_2.rst>`_
+     - ``signoff run ... --release`` of both fix configurations on r33's build at commit a29b3ec
+     - SIGNOFF PASS at both grades (31 checks each, lock and record included)
+     - +40.8 at both grades
+     - 0
+     - +11.4
+     - as r33
+     - 0; drc and routing checks passed
+     - as r33
 
 ``signoff.csv`` holds the figures that r33 recorded for release 2.2's two configurations, ``pimseq-fix`` and ``pimseq-fix-1ghz``, those that r29 recorded for release 2.1's two configurations, ``pimseq`` and ``pimseq-1ghz``, and the rows that r18 recorded for release 1.2's ECO configuration, ``pimseq-eco``, which stands at tag v1.2 (``signoff run --record``). The sign-off command writes it, and its ``record`` check compares later runs against it.
 
