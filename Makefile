@@ -465,10 +465,40 @@ $(FIX)/layout/done: $(KEYS)/fix_layout.key $(FIX)/patch/done
 	$(FIX_ORFS) do-gds
 	touch $@
 
+# MASK RECORD
+# Release 2.2's masks hold every shape of the fixed layout, which the base record, a list of instances,
+# cannot see. The rebuilt fixed GDS must equal the committed digest of each of its layers before any view
+# is written from it.
+MASK_RECORD := base/pimseq_masks.tsv
+$(eval $(call content_key,fix_masks,$(KEYS)/fix_layout.key $(MASK_RECORD) scripts/mask_record.py,))
+
+.PHONY: fix-masks mask-record mask-record-trial
+fix-masks: $(FIX)/masks/done
+$(FIX)/masks/done: $(KEYS)/fix_masks.key $(FIX)/layout/done
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 scripts/mask_record.py compare --gds $(FIX_RESULTS)/6_final.gds --record $(MASK_RECORD) \
+	  > $(@D)/compare.log 2>&1 || { cat $(@D)/compare.log; exit 1; }
+	tail -1 $(@D)/compare.log
+	touch $@
+
+# Written once from the released layout and committed
+mask-record: $(FIX)/layout/done
+	python3 scripts/mask_record.py write --gds $(FIX_RESULTS)/6_final.gds --record $(MASK_RECORD)
+
+# The comparison must fail on a copy of the fixed GDS with one M8 strap moved by one track, naming M8 alone
+mask-record-trial: $(FIX)/masks/done
+	python3 scripts/mask_copies.py --gds $(FIX_RESULTS)/6_final.gds --strap $(FIX)/masks/strap_moved.gds
+	status=0; python3 scripts/mask_record.py compare --gds $(FIX)/masks/strap_moved.gds --record $(MASK_RECORD) \
+	  > $(FIX)/masks/strap_moved.log 2>&1 || status=$$?; cat $(FIX)/masks/strap_moved.log; test $$status -eq 1
+	grep -qx 'differs 80/0: .* digest differs' $(FIX)/masks/strap_moved.log
+	test $$(grep -c '^differs' $(FIX)/masks/strap_moved.log) -eq 1
+	rm $(FIX)/masks/strap_moved.gds
+	@echo "mask record trial: the moved strap fails as expected"
+
 # FIX VIEWS
 # Built into a folder of their own, so the base's views stay as they were
 fix-views: $(FIX)/views/done
-$(FIX)/views/done: $(KEYS)/fix_views.key $(FIX)/layout/done
+$(FIX)/views/done: $(KEYS)/fix_views.key $(FIX)/layout/done $(FIX)/masks/done
 	$(call build_views,$(FIX_RESULTS),$(@D))
 	touch $@
 
@@ -514,6 +544,7 @@ fix-own-signoff: $(FIX)/views/done
 	  $(MAKE) -k $(FIX_OWN) gray-buses clock-trees clock-arrival targets scan-shift xcheck hold-cells check-base \
 	    spare-report-release mask-list || status=1; \
 	  $(MAKE) BUILD=$(BUILD) fix-paths || status=1; \
+	  $(MAKE) BUILD=$(BUILD) mask-record-trial || status=1; \
 	  $(MAKE) $(FIX_OWN) ABSTRACT_GRADE=800 accept-abstract || status=1; \
 	  $(MAKE) $(FIX_OWN) ABSTRACT_GRADE=1000 accept-abstract || status=1; \
 	  python3 tests/check_floorplan.py --def $(FIX_RESULTS)/6_final.def --config flow/config.mk \
