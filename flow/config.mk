@@ -41,6 +41,9 @@ export CORE_UTILIZATION = 52
 export CORE_ASPECT_RATIO = 0.625
 # Outline frozen with the RTL: 52% starting utilization of the frozen netlist at 1.6:1
 export FLOORPLAN_CORE_SIZE = 231.714 144.720
+# Smallest ring band between the SRAM rows, and the aspect ratio that the floorplan's derived size reports
+export PIMSEQ_RING_BAND = 19.50
+export PIMSEQ_ASPECT = 1.6
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/floorplan_pre.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl

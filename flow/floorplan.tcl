@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 }
 
 set target_utilization 0.52
-set aspect_ratio 1.6
+set aspect_ratio $::env(PIMSEQ_ASPECT)
 set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_width [expr {round(sqrt($core_area * $aspect_ratio) * $dbu / $site_width) * $site_width}]
 set core_height [expr {round($core_area * $dbu * $dbu / $core_width / $row_height) * $row_height}]
@@ -80,7 +80,7 @@ if {[$core_box xMin] != $core_lx || [$core_box yMin] != $core_ly
 set macro_grid [um 2.16]
 set pair_channel [um 10.80]
 set centre_channel [um 51.84]
-set band_minimum [um 19.50]
+set band_minimum [um $::env(PIMSEQ_RING_BAND)]
 set halo [um 1.08]
 
 proc macros_of {master_name pattern} {

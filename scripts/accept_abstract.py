@@ -13,12 +13,17 @@ EPSILON = 0.0005
 
 # FLOORPLAN FIGURES
 # From the floorplan document, sections Outline, Rows and strips, Fences and Pins (um)
-DIE = (233.874, 146.880)
+# Each product has its own outline, ring band and lane fences
+PRODUCTS = {
+    "slice": {"die": (233.874, 146.880), "ring_band": (76.56, 97.20), "lane_fence_width": 26.19},
+    "narrow": {"die": (209.520, 163.890), "ring_band": (85.20, 114.48), "lane_fence_width": 25.11},
+}
+DIE = PRODUCTS["slice"]["die"]
 CORE_MARGIN = 1.08
-RING_BAND = (76.56, 97.20)
+RING_BAND = PRODUCTS["slice"]["ring_band"]
 RING_FENCE_INSET = 1.08
 RING_PIN_INSET = 0.2
-LANE_FENCE_WIDTH = 26.19
+LANE_FENCE_WIDTH = PRODUCTS["slice"]["lane_fence_width"]
 LANE_FENCE_GAP = 4.32
 DESKEW_WIDTH = 30.24
 SCAN_STRIPS = 11
@@ -611,9 +616,13 @@ def main():
     parser.add_argument("--tolerance-ps", type=float, default=2.0)
     parser.add_argument("--tolerance-pct", type=float, default=2.0)
     parser.add_argument("--channel-ps", type=float, default=50.0)
+    parser.add_argument("--product", choices=sorted(PRODUCTS), default="slice")
     parser.add_argument("--ring-setup-uncertainty", type=float, default=40.0)
     parser.add_argument("--ring-hold-uncertainty", type=float, default=8.0)
     arguments = parser.parse_args()
+    global DIE, RING_BAND, LANE_FENCE_WIDTH
+    product = PRODUCTS[arguments.product]
+    DIE, RING_BAND, LANE_FENCE_WIDTH = product["die"], product["ring_band"], product["lane_fence_width"]
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     verdict = Verdict()

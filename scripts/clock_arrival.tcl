@@ -41,8 +41,18 @@ if {![info exists ::env(CLOCK_ARRIVAL_CORNER)]} {
   # WINDOW AT THE FAST CORNER
   puts [format "%-9s %9s %9s %9s %9s  %s" clock "slow ps" "fast ps" "aim ps" "shift" verdict]
   foreach clock $clocks {
-    if {![dict exists $means $clock slow] || ![dict exists $means $clock fast] || ![dict exists $targets $clock]} {
+    if {![dict exists $means $clock slow] || ![dict exists $means $clock fast]} {
       puts "clock arrival: no figure for $clock"
+      incr failures
+      continue
+    }
+    # A product with no published arrival to keep, such as the narrow derivative, publishes its own
+    if {[llength $targets] == 0} {
+      puts [format "%-9s %9.1f %9.1f %9s %9s  %s" $clock [dict get $means $clock slow] [dict get $means $clock fast] - - published]
+      continue
+    }
+    if {![dict exists $targets $clock]} {
+      puts "clock arrival: no aim for $clock"
       incr failures
       continue
     }

@@ -185,6 +185,8 @@ ABSTRACT_SPEF_max ?= $(ABSTRACT_DIR)/pimseq_max.spef
 ABSTRACT_SPEF_min ?= $(ABSTRACT_DIR)/pimseq_min.spef
 ABSTRACT_DB ?= $(ORFS_RESULTS)/6_final.odb
 CHANNEL_WIRE_PS ?= 50
+ABSTRACT_CONFIG ?= flow/config.mk
+ABSTRACT_PRODUCT ?= slice
 VIEW_TOLERANCE_PS ?= 2
 VIEW_TOLERANCE_PCT ?= 2
 
@@ -199,7 +201,7 @@ accept-abstract: $(OWN_BUILD)/clock_trees.log $(filter $(OWN_BUILD)/reference/%,
 	$(call own_run,$(OWN_BUILD)/accept_abstract_$(ABSTRACT_GRADE).log,\
 	  python3 scripts/accept_abstract.py --grade $(ABSTRACT_GRADE) --lef $(ABSTRACT_LEF) \
 	  $(if $(ABSTRACT_REFERENCE_LEF),--reference-lef $(ABSTRACT_REFERENCE_LEF)) --tech-lef $(firstword $(LEF_FILES)) \
-	  --config flow/config.mk --top-layer $(VIEW_TOP_LAYER) \
+	  --config $(ABSTRACT_CONFIG) --product $(ABSTRACT_PRODUCT) --top-layer $(VIEW_TOP_LAYER) \
 	  --sdc-func $(ABSTRACT_SDC_func) --sdc-shift $(ABSTRACT_SDC_shift) \
 	  --lib-func-slow $(ABSTRACT_LIB_func_slow) --lib-func-fast $(ABSTRACT_LIB_func_fast) \
 	  --lib-shift-slow $(ABSTRACT_LIB_shift_slow) --lib-shift-fast $(ABSTRACT_LIB_shift_fast) \

@@ -105,6 +105,9 @@ def read_def(path):
 def read_settings(path):
     settings = {}
     for line in open(path):
+        included = re.match(r"\s*include\s+.*?([\w.-]+\.mk)\s*$", line)
+        if included:
+            settings.update(read_settings(os.path.join(os.path.dirname(path), included.group(1))))
         match = re.match(r"\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
@@ -207,8 +210,9 @@ def check_macros(design, lef, report):
 def check_outline(design, lef, macros, settings, outline, report):
     core = core_box(design)
     width, height = core[2] - core[0], core[3] - core[1]
-    report.expect(abs(width / height - TARGET_ASPECT) <= ASPECT_TOLERANCE,
-                  f"core {width:.2f} x {height:.2f} um has aspect {width / height:.3f}, not {TARGET_ASPECT}")
+    aspect = float(settings.get("PIMSEQ_ASPECT", TARGET_ASPECT))
+    report.expect(abs(width / height - aspect) <= ASPECT_TOLERANCE,
+                  f"core {width:.2f} x {height:.2f} um has aspect {width / height:.3f}, not {aspect}")
     record = {}
     for line in open(outline):
         key, *values = line.split()
