@@ -563,6 +563,152 @@ fix-map: $(FIX)/views/done
 fix-abstract: $(FIX)/views/done
 	cp $(addprefix $(FIX)/views/,$(ABSTRACT_FILES)) views/
 
+# RELEASE 3.0: THE NARROW DERIVATIVE
+# The same netlist as release 2.2 (the fix's synthesis) laid out again in a narrower outline, as a layout
+# variant of its own beside the 1.6:1 slice. Its settings are the slice's with the product's own outline,
+# ring band and trees (flow/narrow.mk).
+NARROW := $(BUILD)/narrow
+NARROW_CONFIG := flow/narrow.mk
+NARROW_RESULTS := $(ORFS_WORK)/results/asap7/pimseq/narrow
+NARROW_REPORTS := $(ORFS_WORK)/reports/asap7/pimseq/narrow
+NARROW_ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(NARROW_CONFIG)) FLOW_VARIANT=narrow WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS)
+
+$(eval $(call content_key,narrow_floorplan,$(KEYS)/fix_synth.key $(FLOW_FILES) $(NARROW_CONFIG),$(LAYOUT_VERSION)))
+$(eval $(call content_key,narrow_place,$(KEYS)/narrow_floorplan.key,))
+$(eval $(call content_key,narrow_cts,$(KEYS)/narrow_place.key,))
+$(eval $(call content_key,narrow_route,$(KEYS)/narrow_cts.key,))
+$(eval $(call content_key,narrow_finish,$(KEYS)/narrow_route.key,))
+
+.PHONY: narrow-floorplan narrow-place narrow-cts narrow-route narrow-finish
+$(NARROW)/flow/synth.done: $(KEYS)/narrow_floorplan.key $(FIX)/synth/done
+	mkdir -p $(@D) $(NARROW_RESULTS)
+	cp $(FIX)/synth/pimseq.v $(NARROW_RESULTS)/1_2_yosys.v
+	cp constraints/func.sdc $(NARROW_RESULTS)/1_2_yosys.sdc
+	$(NARROW_ORFS) do-1_synth
+	touch $@
+
+narrow-floorplan: $(NARROW)/flow/floorplan.done
+$(NARROW)/flow/floorplan.done: $(KEYS)/narrow_floorplan.key $(NARROW)/flow/synth.done
+	$(NARROW_ORFS) do-floorplan
+	touch $@
+
+narrow-place: $(NARROW)/flow/place.done
+$(NARROW)/flow/place.done: $(KEYS)/narrow_place.key $(NARROW)/flow/floorplan.done
+	$(NARROW_ORFS) do-place
+	touch $@
+
+narrow-cts: $(NARROW)/flow/cts.done
+$(NARROW)/flow/cts.done: $(KEYS)/narrow_cts.key $(NARROW)/flow/place.done
+	$(NARROW_ORFS) do-cts
+	touch $@
+
+narrow-route: $(NARROW)/flow/route.done
+$(NARROW)/flow/route.done: $(KEYS)/narrow_route.key $(NARROW)/flow/cts.done
+	$(NARROW_ORFS) do-route
+	touch $@
+
+narrow-finish: $(NARROW)/flow/finish.done
+$(NARROW)/flow/finish.done: $(KEYS)/narrow_finish.key $(NARROW)/flow/route.done
+	$(NARROW_ORFS) do-finish
+	$(NARROW_ORFS) do-gds
+	touch $@
+
+# NARROW PLACEMENT CHECKS
+# The placed derivative against the constraints of both modes, the RTL and the early sign-off at both grades
+$(eval $(call content_key,narrow_early,$(KEYS)/narrow_place.key signoff/pimseq-narrow.toml signoff/pimseq.common.toml signoff/pimseq-narrow.limits.toml constraints/shift.sdc,))
+$(eval $(call content_key,narrow_early_1ghz,$(KEYS)/narrow_place.key signoff/pimseq-narrow-1ghz.toml signoff/pimseq.common.toml signoff/pimseq-narrow-1ghz.limits.toml constraints/shift.sdc,))
+$(eval $(call content_key,narrow_equiv_placed,$(KEYS)/narrow_place.key $(EQUIV_INPUTS),$(EQUIV_VERSION)))
+$(eval $(call content_key,narrow_equiv,$(KEYS)/narrow_finish.key $(EQUIV_INPUTS),$(EQUIV_VERSION)))
+
+.PHONY: narrow-check-place narrow-early narrow-early-1ghz narrow-equiv-placed narrow-equiv narrow-floorplan-check
+narrow-check-place: $(NARROW)/flow/place.done
+	rm -rf $(NARROW)/check && mkdir -p $(NARROW)/check
+	$(call check_placed,$(NARROW_RESULTS)/3_place.odb,constraints/func.sdc,$(NARROW)/check/func.log,$(NARROW)/check/func_timing.rpt)
+	$(call check_placed,$(NARROW_RESULTS)/3_place.odb,constraints/shift.sdc,$(NARROW)/check/shift.log,$(NARROW)/check/shift_timing.rpt)
+	head -3 $(NARROW)/check/func_timing.rpt
+
+narrow-early: $(NARROW)/early/done
+$(NARROW)/early/done: $(KEYS)/narrow_early.key $(NARROW)/flow/place.done
+	mkdir -p $(@D)
+	$(call write_layout_def,$(NARROW_RESULTS)/3_place.odb,$(NARROW)/early/pimseq.def)
+	signoff run signoff/pimseq-narrow.toml -D build=$(BUILD) --early $(NARROW)/early/pimseq.def
+	touch $@
+
+narrow-early-1ghz: $(NARROW)/early/done_1ghz
+$(NARROW)/early/done_1ghz: $(KEYS)/narrow_early_1ghz.key $(NARROW)/early/done
+	signoff run signoff/pimseq-narrow-1ghz.toml -D build=$(BUILD) --early $(NARROW)/early/pimseq.def
+	touch $@
+
+narrow-floorplan-check: $(NARROW)/early/done
+	python3 tests/check_floorplan.py --def $(NARROW)/early/pimseq.def --config $(NARROW_CONFIG) \
+	  --outline $(NARROW_REPORTS)/floorplan_outline.txt --chains $(NARROW_RESULTS)/scan_chains_placed.tsv --self-test
+
+# The placed netlist, with its chains stitched, and the routed one, each against the fix's RTL
+narrow-equiv-placed: $(NARROW)/equiv_placed/done
+$(NARROW)/equiv_placed/done: $(KEYS)/narrow_equiv_placed.key $(NARROW)/flow/place.done $(FIX)/synth/done
+	mkdir -p $(NARROW)/placed
+	$(call write_layout_netlist,$(NARROW_RESULTS)/3_place.odb,$(NARROW)/placed/pimseq.v)
+	$(call run_equivalence,$(@D),$(NARROW)/placed/pimseq.v,$(FIX)/synth)
+	touch $@
+
+narrow-equiv: $(NARROW)/equiv/done
+$(NARROW)/equiv/done: $(KEYS)/narrow_equiv.key $(NARROW)/flow/finish.done $(FIX)/synth/done
+	mkdir -p $(NARROW)/routed
+	$(call write_layout_netlist,$(NARROW_RESULTS)/6_final.odb,$(NARROW)/routed/pimseq.v)
+	$(call run_equivalence,$(@D),$(NARROW)/routed/pimseq.v,$(FIX)/synth)
+	touch $@
+
+# NARROW VIEWS, RECORDS AND ABSTRACT
+$(eval $(call content_key,narrow_views,$(KEYS)/narrow_finish.key constraints/shift.sdc $(VIEW_FILES),))
+
+.PHONY: narrow-views narrow-abstract narrow-base-record narrow-mask-record narrow-masks narrow-picture
+narrow-views: $(NARROW)/views/done
+$(NARROW)/views/done: $(KEYS)/narrow_views.key $(NARROW)/flow/finish.done
+	$(call build_views,$(NARROW_RESULTS),$(@D))
+	touch $@
+
+narrow-abstract: $(NARROW)/views/done
+	cp $(addprefix $(NARROW)/views/,$(ABSTRACT_FILES)) narrow/
+
+NARROW_BASE_RECORD := narrow/pimseq_base.txt.gz
+NARROW_MASK_RECORD := narrow/pimseq_masks.tsv
+narrow-base-record: $(NARROW)/flow/finish.done
+	$(MAKE) --no-print-directory ORFS_RESULTS=$(NARROW_RESULTS) OWN_BUILD=$(NARROW)/own BASE_RECORD=$(NARROW_BASE_RECORD) base-record
+
+narrow-mask-record: $(NARROW)/flow/finish.done
+	python3 scripts/mask_record.py write --gds $(NARROW_RESULTS)/6_final.gds --record $(NARROW_MASK_RECORD)
+
+narrow-masks: $(NARROW)/flow/finish.done
+	python3 scripts/mask_record.py compare --gds $(NARROW_RESULTS)/6_final.gds --record $(NARROW_MASK_RECORD)
+
+narrow-picture: $(NARROW)/views/done
+	env PICTURE_LEFS="$(LEF_FILES)" PICTURE_DEF=$(NARROW_RESULTS)/6_final.def PICTURE_OUT=doc/narrow.png PICTURE_WIDTH=700 \
+	  QT_QPA_PLATFORM=offscreen python3 flow/placement_picture.py \
+	  > $(NARROW)/views/picture_doc.log 2>&1 || { tail -20 $(NARROW)/views/picture_doc.log; exit 1; }
+
+# NARROW OWN CHECKS
+# Every own check of the slice on the derivative, with release 2.2's RTL and bench where a check simulates. The
+# derivative publishes its clock arrivals rather than holding them to release 1.0's, and its abstract is judged
+# against its own floorplan, with no earlier LEF to match.
+NARROW_OWN = BUILD=$(BUILD) ORFS_RESULTS=$(NARROW_RESULTS) OWN_BUILD=$(NARROW)/own ABSTRACT_DIR=$(NARROW)/views \
+  XCHECK_RTL=$(FIX_SRC)/rtl/files.f READPATH_ROOT=$(FIX_SRC) READPATH_LOG=$(NARROW)/unit/readpath.log \
+  ARRIVAL_SPEF_SLOW=$(BUILD)/signoff/pimseq-narrow/parasitics/SS.spef ARRIVAL_SPEF_FAST=$(BUILD)/signoff/pimseq-narrow/parasitics/FF.spef \
+  CLOCK_ARRIVAL_TARGETS= SPARE_REVISION=0x0003 BASE_RECORD=$(NARROW_BASE_RECORD) \
+  ABSTRACT_REFERENCE_LEF= ABSTRACT_CONFIG=$(NARROW_CONFIG) ABSTRACT_PRODUCT=narrow
+
+.PHONY: narrow-own-signoff
+narrow-own-signoff: $(NARROW)/views/done
+	status=0; \
+	  $(MAKE) -k $(NARROW_OWN) gray-buses clock-trees clock-arrival targets scan-shift xcheck hold-cells spare-report \
+	    check-base || status=1; \
+	  $(MAKE) BUILD=$(BUILD) narrow-masks || status=1; \
+	  $(MAKE) $(NARROW_OWN) ABSTRACT_GRADE=800 accept-abstract || status=1; \
+	  $(MAKE) $(NARROW_OWN) ABSTRACT_GRADE=1000 accept-abstract || status=1; \
+	  python3 tests/check_floorplan.py --def $(NARROW_RESULTS)/6_final.def --config $(NARROW_CONFIG) \
+	    --outline $(NARROW_REPORTS)/floorplan_outline.txt --chains $(NARROW_RESULTS)/scan_chains.tsv || status=1; \
+	  exit $$status
+
 ci:
 	.ci/run
 

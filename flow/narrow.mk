@@ -1,0 +1,21 @@
+# The narrow derivative: the slice's flow and settings, with its own outline, ring band and netlist
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# NETLIST
+# The derivative is built from release 2.2's RTL, the base's sources with the fix's patches
+export SYNTH_NETLIST_FILES = $(abspath $(WORK_HOME)/../fix/synth/pimseq.v)
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# FLOORPLAN
+# At most 210 um wide, with the slice's core area within one row: 3,840 sites by 599 rows
+export CORE_ASPECT_RATIO = 0.780
+export FLOORPLAN_CORE_SIZE = 207.360 161.730
+export PIMSEQ_ASPECT = 1.28
+# The 17 um of extra height goes to the ring band and the south band in proportion to the free area
+# that the narrower rows lose above and below the band (the plan, section Release 3.0)
+export PIMSEQ_RING_BAND = 28.50
+
+# CLOCK TREE
+# The trees are built afresh, and the top balances the derivative against its own abstract, so no
+# clock is brought to the 1.6:1 slice's published arrival
+export PIMSEQ_ARRIVAL_TARGETS =
