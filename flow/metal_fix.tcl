@@ -161,7 +161,7 @@ foreach grade {800 1000} {
   report_worst_slack -min
   foreach name $endpoints {
     set pin [get_pins -quiet $name]
-    if {[llength $pin] == 0} { continue }
+    if {[llength $pin] == 0} { error "endpoint $name of a new net is not in the timing graph" }
     puts "FIX: grade $grade $name"
     report_checks -through $pin -path_delay min_max -format end
   }
