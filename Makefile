@@ -13,7 +13,9 @@ BENCH := $(wildcard tb/*.sv tb/macros/*.v)
 VIEW_FILES := flow/views.tcl flow/layout_picture.tcl
 # The fix's stage runs on the finished base, so it is no input to the base either
 FIX_FLOW_FILES := flow/metal_fix.tcl
-FLOW_FILES := flow/config.mk flow/spare_sites.py $(filter-out $(VIEW_FILES) $(FIX_FLOW_FILES),$(wildcard flow/*.tcl))
+# The derivative's own stages, which the 1.6:1 slice does not run
+NARROW_FLOW_FILES := flow/hold_eco.tcl
+FLOW_FILES := flow/config.mk flow/spare_sites.py $(filter-out $(VIEW_FILES) $(FIX_FLOW_FILES) $(NARROW_FLOW_FILES),$(wildcard flow/*.tcl))
 
 .DEFAULT_GOAL := all
 
@@ -569,6 +571,10 @@ fix-abstract: $(FIX)/views/done
 # ring band and trees (flow/narrow.mk).
 NARROW := $(BUILD)/narrow
 NARROW_CONFIG := flow/narrow.mk
+# Hold margin of the ECO on the layout's own extraction, in ps: the plan's 6 ps inside the block and 3 ps for the
+# extraction, which read the worst SRAM input 2.6 ps earlier than sign-off in run r35. The constraints add the
+# port paths' own margin.
+NARROW_ECO_HOLD_MARGIN := 9
 NARROW_RESULTS := $(ORFS_WORK)/results/asap7/pimseq/narrow
 NARROW_REPORTS := $(ORFS_WORK)/reports/asap7/pimseq/narrow
 NARROW_ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -578,7 +584,8 @@ $(eval $(call content_key,narrow_floorplan,$(KEYS)/fix_synth.key $(FLOW_FILES) $
 $(eval $(call content_key,narrow_place,$(KEYS)/narrow_floorplan.key,))
 $(eval $(call content_key,narrow_cts,$(KEYS)/narrow_place.key,))
 $(eval $(call content_key,narrow_route,$(KEYS)/narrow_cts.key,))
-$(eval $(call content_key,narrow_finish,$(KEYS)/narrow_route.key,))
+$(eval $(call content_key,narrow_eco,$(KEYS)/narrow_route.key $(NARROW_FLOW_FILES),$(NARROW_ECO_HOLD_MARGIN)))
+$(eval $(call content_key,narrow_finish,$(KEYS)/narrow_eco.key,))
 
 .PHONY: narrow-floorplan narrow-place narrow-cts narrow-route narrow-finish
 $(NARROW)/flow/synth.done: $(KEYS)/narrow_floorplan.key $(FIX)/synth/done
@@ -606,10 +613,25 @@ $(NARROW)/flow/cts.done: $(KEYS)/narrow_cts.key $(NARROW)/flow/place.done
 narrow-route: $(NARROW)/flow/route.done
 $(NARROW)/flow/route.done: $(KEYS)/narrow_route.key $(NARROW)/flow/cts.done
 	$(NARROW_ORFS) do-route
+	cp $(NARROW_RESULTS)/5_route.odb $(NARROW_RESULTS)/5_4_routed.odb
+	touch $@
+
+# HOLD ECO
+# The routed derivative is timed on its own extraction, and the last hold misses against the plan's margins
+# are mended by hold cells in place, with only their nets routed again
+.PHONY: narrow-eco
+narrow-eco: $(NARROW)/flow/eco.done
+$(NARROW)/flow/eco.done: $(KEYS)/narrow_eco.key $(NARROW)/flow/route.done
+	rm -rf $(NARROW)/eco && mkdir -p $(NARROW)/eco
+	env PIMSEQ_ECO_START=$(NARROW_RESULTS)/5_4_routed.odb PIMSEQ_ECO_OUT=$(NARROW_RESULTS)/5_route.odb \
+	  PIMSEQ_ECO_REPORTS=$(abspath $(NARROW)/eco) PIMSEQ_ECO_HOLD_MARGIN=$(NARROW_ECO_HOLD_MARGIN) \
+	  PIMSEQ_SDC=$(abspath constraints/func.sdc) \
+	  $(NARROW_ORFS) run RUN_SCRIPT=$(abspath flow/hold_eco.tcl) > $(NARROW)/eco/eco.log 2>&1 || { tail -30 $(NARROW)/eco/eco.log; exit 1; }
+	grep '^ECO:' $(NARROW)/eco/eco.log
 	touch $@
 
 narrow-finish: $(NARROW)/flow/finish.done
-$(NARROW)/flow/finish.done: $(KEYS)/narrow_finish.key $(NARROW)/flow/route.done
+$(NARROW)/flow/finish.done: $(KEYS)/narrow_finish.key $(NARROW)/flow/eco.done
 	$(NARROW_ORFS) do-finish
 	$(NARROW_ORFS) do-gds
 	touch $@
@@ -643,6 +665,26 @@ $(NARROW)/early/done_1ghz: $(KEYS)/narrow_early_1ghz.key $(NARROW)/early/done
 narrow-floorplan-check: $(NARROW)/early/done
 	python3 tests/check_floorplan.py --def $(NARROW)/early/pimseq.def --config $(NARROW_CONFIG) \
 	  --outline $(NARROW_REPORTS)/floorplan_outline.txt --chains $(NARROW_RESULTS)/scan_chains_placed.tsv --self-test
+
+# Placed cell area of each unit in each band of release 2.2's fixed layout and of the placed derivative, from which
+# the plan derives the derivative's band heights and names the units that moved into the ring band
+.PHONY: narrow-bands narrow-unit-paths
+narrow-bands: $(NARROW)/early/done $(FIX)/layout/done
+	python3 scripts/band_areas.py --def $(FIX_RESULTS)/6_final.def --outline $(ORFS_REPORTS)/floorplan_outline.txt \
+	  --platform $(ASAP7_DIR) > $(NARROW)/bands_2_2.txt
+	python3 scripts/band_areas.py --def $(NARROW)/early/pimseq.def --outline $(NARROW_REPORTS)/floorplan_outline.txt \
+	  --platform $(ASAP7_DIR) > $(NARROW)/bands_placed.txt
+	tail -5 $(NARROW)/bands_2_2.txt $(NARROW)/bands_placed.txt
+
+# The units that the narrower rows move into the ring band, each with its worst path in and out at 1 GHz at the
+# slow corner on the placed design, which must not miss
+NARROW_MOVED_UNITS := u_ingress u_packer0 u_packer1 u_grpstore0 u_batch0
+narrow-unit-paths: $(NARROW)/flow/place.done
+	mkdir -p $(NARROW)/check
+	env PIMSEQ_GRADE=1000 LIBERTY_SLOW="$(LIBERTY_SLOW)" PLACED_DB=$(NARROW_RESULTS)/3_place.odb UNIT_SDC=constraints/func.sdc \
+	  UNIT_NAMES="$(NARROW_MOVED_UNITS)" $(LAYOUT_EXE) -no_splash -threads $(THREADS) -exit scripts/unit_paths.tcl \
+	  > $(NARROW)/check/unit_paths.log 2>&1 || { grep -e '^u_' -e '^unit paths' -e '^FAIL' $(NARROW)/check/unit_paths.log; exit 1; }
+	grep -e '^u_' -e '^PASS' $(NARROW)/check/unit_paths.log
 
 # The placed netlist, with its chains stitched, and the routed one, each against the fix's RTL
 narrow-equiv-placed: $(NARROW)/equiv_placed/done

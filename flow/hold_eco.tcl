@@ -1,0 +1,99 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# START
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(PIMSEQ_ECO_START)
+set block [ord::get_db_block]
+set reports $::env(PIMSEQ_ECO_REPORTS)
+file mkdir $reports
+source $::env(FASTROUTE_TCL)
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} { source $::env(PLATFORM_DIR)/derate.tcl }
+source [file join [file dirname [info script]] hold_repair.tcl]
+
+set ::clock_tree_built 1
+source $::env(PIMSEQ_SDC)
+set_propagated_clock [all_clocks]
+
+# EXTRACTED TIMING
+# The routed layout is timed on its own extraction, since the estimate on the global routes read
+# some SRAM inputs several ps later than the extracted wires give
+proc extract_and_report {label} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(PIMSEQ_ECO_REPORTS)/$label.spef
+  read_spef $::env(PIMSEQ_ECO_REPORTS)/$label.spef
+  puts "ECO: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_checks -path_delay min -group_path_count 5 -format end
+}
+extract_and_report before
+
+# HOLD REPAIR
+# Only the ends under the margin are repaired, with hold cells alone. The extraction read the worst SRAM
+# input about 3 ps earlier than sign-off does, so the margin is the plan's 6 ps inside the block plus that;
+# the constraints add the port margin.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+pin_access
+global_route -start_incremental
+
+unset_dont_use $::hold_cells
+set_dont_use $::hold_barred
+repair_timing -hold -hold_margin $::env(PIMSEQ_ECO_HOLD_MARGIN) -hold_missed_only -skip_size_down -verbose
+unset_dont_use $::hold_barred
+set_dont_use $::hold_cells
+
+# New and resized cells are legalized around every other cell, which is locked
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+
+# Only the nets of new, resized or moved cells lose their wires, and the router draws them again
+set changed {}
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  lappend changed "$name [[$inst getMaster] getName]"
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO: [llength $changed] cells added, resized or moved, [dict size $touched] nets rerouted"
+set channel [open $reports/changed_cells.txt w]
+puts $channel [join [lsort $changed] \n]
+close $channel
+global_route -end_incremental
+
+# DETAILED ROUTING AND FILL
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+check_antennas -report_file $reports/eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+extract_and_report after
+
+write_db $::env(PIMSEQ_ECO_OUT)
