@@ -50,6 +50,8 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(PROJECT_ROOT)/flow/pins.tcl
 export TAPCELL_TCL = $(FLOW_HOME)/scripts/noop.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
+# Pitch of the M8 and M9 strap pairs, which are the block's supply pins
+export PIMSEQ_GRID_TOP_PITCH = 21.6
 
 # PLACEMENT
 # Every pin is placed with the floorplan, so the flow skips its first placement without pins.

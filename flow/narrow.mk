@@ -13,7 +13,12 @@ export FLOORPLAN_CORE_SIZE = 207.360 161.730
 export PIMSEQ_ASPECT = 1.28
 # The 17 um of extra height goes to the ring band and the south band in proportion to the free area
 # that the narrower rows lose above and below the band (the plan, section Release 3.0)
-export PIMSEQ_RING_BAND = 28.50
+export PIMSEQ_RING_BAND = 28.57
+
+# POWER GRID
+# At 21.6 um the east group SRAM fell between two M9 pairs and its VSS dropped 1.49% at 1 GHz (run r35), so the
+# derivative's M8 and M9 pairs stand twice as close
+export PIMSEQ_GRID_TOP_PITCH = 10.8
 
 # CLOCK TREE
 # The trees are built afresh, and the top balances the derivative against its own abstract, so no
