@@ -35,7 +35,7 @@ ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place cts route finish views picture check-place equiv early sim model signoff ci clean tools-check FORCE
 all: views check-place equiv early early-1ghz sim sim-1ghz fix-views fix-synth fix-equiv fix-sim fix-sim-1ghz \
-  fix-sim-csr-ratio fix-sim-guard-cycles
+  fix-sim-csr-ratio fix-sim-guard-cycles narrow-views narrow-equiv
 
 # CONTENT KEYS
 # A key file is rewritten only when the hash of its inputs changes, so a stage runs again
@@ -301,26 +301,38 @@ model:
 
 # SIGN-OFF
 SIGNOFF_FLAGS ?=
-# Everything from a clean build folder: the 2.1 base and its views, the fix on it with its views, the fix's
-# benches and hand mutants, then the sign-off command on the fixed layout at both grades and the project's
-# own checks. The two sign-off runs go one after the other, since two at once can run out of memory on a
-# 48 GB machine. Every check runs whatever an earlier one gave, and the target fails at the end if any failed.
+# Everything from a clean build folder, for both products: the 2.1 base and its views, the fix on it with its
+# views, the narrow derivative and its views, the fix's benches and hand mutants, then the sign-off command on the
+# fixed layout and on the derivative at both grades and the project's own checks of each. The layouts build side
+# by side. Two sign-off runs go at a time with four cores each, the 800 MHz pair and then the 1 GHz pair, since
+# two at full width can run out of memory on a 48 GB machine. Every check runs whatever an earlier one gave, and
+# the target fails at the end if any failed.
+SIGNOFF_PAIR_CORES := 4
 signoff:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/early $(BUILD)/routed $(BUILD)/own \
-	  $(BUILD)/sim $(BUILD)/sim_1ghz $(BUILD)/sim_csr_ratio $(FIX) $(KEYS)
-	$(MAKE) BUILD=$(BUILD) views
+	  $(BUILD)/sim $(BUILD)/sim_1ghz $(BUILD)/sim_csr_ratio $(FIX) $(NARROW) $(KEYS)
+	$(MAKE) -j 2 BUILD=$(BUILD) THREADS=7 views narrow-views
 	$(MAKE) BUILD=$(BUILD) fix-views
 	$(MAKE) BUILD=$(BUILD) fix-synth
 	status=0; \
 	  $(MAKE) BUILD=$(BUILD) fix-equiv || status=1; \
+	  $(MAKE) BUILD=$(BUILD) narrow-equiv || status=1; \
 	  $(MAKE) BUILD=$(BUILD) fix-sim || status=1; \
 	  $(MAKE) BUILD=$(BUILD) fix-sim-1ghz || status=1; \
 	  $(MAKE) BUILD=$(BUILD) fix-sim-csr-ratio || status=1; \
 	  $(MAKE) BUILD=$(BUILD) fix-sim-guard-cycles || status=1; \
 	  $(MAKE) BUILD=$(BUILD) fix-hand-mutants || status=1; \
-	  signoff run signoff/pimseq-fix.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
-	  signoff run signoff/pimseq-fix-1ghz.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
+	  for grade in "" -1ghz; do \
+	    signoff run signoff/pimseq-fix$$grade.toml -D build=$(BUILD) -j $(SIGNOFF_PAIR_CORES) $(SIGNOFF_FLAGS) \
+	      > $(BUILD)/signoff_fix$$grade.log 2>&1 & fix=$$!; \
+	    signoff run signoff/pimseq-narrow$$grade.toml -D build=$(BUILD) -j $(SIGNOFF_PAIR_CORES) $(SIGNOFF_FLAGS) \
+	      > $(BUILD)/signoff_narrow$$grade.log 2>&1 & narrow=$$!; \
+	    wait $$fix || status=1; \
+	    wait $$narrow || status=1; \
+	    grep -h -e "^SIGNOFF" -e "^FAIL" $(BUILD)/signoff_fix$$grade.log $(BUILD)/signoff_narrow$$grade.log || true; \
+	  done; \
 	  $(MAKE) BUILD=$(BUILD) fix-own-signoff || status=1; \
+	  $(MAKE) BUILD=$(BUILD) narrow-own-signoff || status=1; \
 	  exit $$status
 
 # The base's sign-off, the 2.1 configurations on the base layout
