@@ -43,11 +43,22 @@ remove_fillers
 pin_access
 global_route -start_incremental
 
-unset_dont_use $::hold_cells
-set_dont_use $::hold_barred
-repair_timing -hold -hold_margin $::env(PIMSEQ_ECO_HOLD_MARGIN) -hold_missed_only -skip_size_down -verbose
-unset_dont_use $::hold_barred
-set_dont_use $::hold_cells
+proc eco_hold {} {
+  unset_dont_use $::hold_cells
+  set_dont_use $::hold_barred
+  repair_timing -hold -hold_margin $::env(PIMSEQ_ECO_HOLD_MARGIN) -hold_missed_only -skip_size_down -verbose
+  unset_dont_use $::hold_barred
+  set_dont_use $::hold_cells
+}
+eco_hold
+
+# POWER RECOVERY
+# Cells on paths with setup slack to spare are made smaller or slower down to the given setup margin at the
+# grade that the layout closes at, which keeps the logic power under its goal. Hold is then repaired again.
+if {[info exists ::env(PIMSEQ_ECO_POWER_MARGIN)] && $::env(PIMSEQ_ECO_POWER_MARGIN) ne ""} {
+  repair_timing -recover_power 100 -setup_margin $::env(PIMSEQ_ECO_POWER_MARGIN) -verbose
+  eco_hold
+}
 
 # New and resized cells are legalized around every other cell, which is locked
 set kept {}
