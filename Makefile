@@ -691,7 +691,7 @@ narrow-bands: $(NARROW)/early/done $(FIX)/layout/done
 	  --platform $(ASAP7_DIR) > $(NARROW)/bands_2_2.txt
 	python3 scripts/band_areas.py --def $(NARROW)/early/pimseq.def --outline $(NARROW_REPORTS)/floorplan_outline.txt \
 	  --platform $(ASAP7_DIR) > $(NARROW)/bands_placed.txt
-	tail -5 $(NARROW)/bands_2_2.txt $(NARROW)/bands_placed.txt
+	tail -n 5 $(NARROW)/bands_2_2.txt $(NARROW)/bands_placed.txt
 
 # The units that the narrower rows move into the ring band, each with its worst path in and out at 1 GHz at the
 # slow corner on the placed design, which must not miss

@@ -120,3 +120,34 @@ Results
 The SRAMs arrive up to 19 ps (slow) and 5 ps (fast) before the earliest register, and the core tree's skew of 57 ps includes them. Repair after the tree added 4,618 hold buffers and repair on the global routes 1,730, 6,348 in all, against 11,003 after the tree alone in the first run. The sign-off command's port skew at the port registers was at most 16.1 ps against 62.5 ps.
 
 Until run r07 our clock tree script read the parasitics under a name of their own, which it counted but never timed with, so the figures that it gave for run r03 (49 ps of skew and 196 ps of insertion at SS) were without wire delay.
+
+Narrow derivative
+-----------------
+
+Release 3.0's derivative builds its trees with the same settings on its own outline, and keeps no published arrival of the slice, so the root step on the global routes changes nothing. Its trees on the routed layout of run r35, with the sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion, slow (ps)
+     - Skew, slow (ps)
+     - Insertion, fast (ps)
+     - Skew, fast (ps)
+   * - ``clk_core``
+     - 274
+     - 49
+     - 164
+     - 31
+   * - ``clk_lane0`` .. ``clk_lane3``
+     - 165 to 177
+     - 20 to 23
+     - 92 to 100
+     - 8 to 15
+   * - ``clk_csr``
+     - 98
+     - 2
+     - 57
+     - 5
+
+The derivative's hold repair places about 1,360 more hold cells than release 2.2's, most on the ring's port paths, and its stage on the extraction then trades setup slack for power (the plan, section Release 3.0).

@@ -1,7 +1,7 @@
 PIMSEQ design review
 ====================
 
-The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary traffic, limits, errors and mode changes, and the budgets recomputed. Each row below is a fault shown by its failing case, with the fix now in the plan and what covers it. No requirement was eased. Rows DR-17 to DR-20 came from the same kind of reading while the specification was written, and changed it. DR-21 came from the review of the closure margins after the RTL freeze. DR-E1 to DR-E5 came from a reading of the release 1.2 ECO plan before the ECO was built, and the ECO configuration and CI steps that they name stand at tag v1.2. DR-G1 to DR-G4 came from a reading of the release 2.0 plan for the 1 GHz grade. DR-S1 to DR-S5 came from a reading of the release 2.1 plan for the production base, and DR-S6 and DR-S7 are the two items that release 2.0 left open. DR-M1 to DR-M4 came from a reading of the release 2.2 plan for the first metal-only fix, and DR-M5 to DR-M7 are the three weaknesses of the testbench that release 2.1 listed.
+The plan was reviewed against the requirements before design work began, by working concrete cases through it: ordinary traffic, limits, errors and mode changes, and the budgets recomputed. Each row below is a fault shown by its failing case, with the fix now in the plan and what covers it. No requirement was eased. Rows DR-17 to DR-20 came from the same kind of reading while the specification was written, and changed it. DR-21 came from the review of the closure margins after the RTL freeze. DR-E1 to DR-E5 came from a reading of the release 1.2 ECO plan before the ECO was built, and the ECO configuration and CI steps that they name stand at tag v1.2. DR-G1 to DR-G4 came from a reading of the release 2.0 plan for the 1 GHz grade. DR-S1 to DR-S5 came from a reading of the release 2.1 plan for the production base, and DR-S6 and DR-S7 are the two items that release 2.0 left open. DR-M1 to DR-M4 came from a reading of the release 2.2 plan for the first metal-only fix, and DR-M5 to DR-M7 are the three weaknesses of the testbench that release 2.1 listed. DR-D1 to DR-D4 came from a reading of the release 3.0 plan for the narrow derivative.
 
 The test column names runs of the testbench (``test=NAME``), checks of the sign-off command by name, and the project's checks.
 
@@ -234,3 +234,23 @@ The test column names runs of the testbench (``test=NAME``), checks of the sign-
      - minor
      - The fix's unit bench ties it to 0, and names the new ``slot_in_use`` output as open.
      - The read-path bench in ``make targets`` on the fixed layout.
+   * - DR-D1
+     - The only test of a change to a shared script was the 2.1 base record, which holds instances and no metal. A grid setting that moves the first M8 strap of the 1.6:1 slice by one track, or a change that reroutes one net, leaves every instance in place. The record compares equal, the frozen check and the mask list compare two rebuilds that both carry the change, and the slice's views no longer match its masks.
+     - serious
+     - A committed mask record of release 2.2: a digest of the shapes on every GDS layer and datatype of the fixed layout, with its generator. Every rebuild of the fixed GDS is compared with it before its views are written, and the build stops on any difference. The derivative gets its own record at its release.
+     - ``make fix-masks`` in ``make``, CI and ``make signoff``, and ``make mask-record-trial``, which fails a copy with one M8 strap moved by one track on M8 alone. Each shared change of release 3.0 rebuilt the slice equal to both records (run r35).
+   * - DR-D2
+     - CI ran for the derivative only its placement, early sign-off and floorplan check. A derivative setting that drops the dont_touch on the revision ties lets tie repair fold the ``ID`` bits, and the placed netlist no longer equals the RTL, which only equivalence would see.
+     - moderate
+     - CI runs two jobs side by side: the sources' checks once (lock, design, bench, coverage, mutants) with the 1.6:1 slice's rebuild against both records and the fix, and the derivative through placement with the equivalence of its placed netlist with the RTL, the early sign-off at both grades, the floorplan check and the timing of the units that move.
+     - ``.ci/run``, the narrow job's ``narrow-equivalence`` step.
+   * - DR-D3
+     - The extra 17 um of height was spent twice: keeping each packer's area at 36 um width needs about 16 um more in row B, and regaining row A's middle and the south band about 9 um more, 25 um in all.
+     - moderate
+     - Each band's height is derived from the cells that release 2.2 placed in it, at that band's own density: the ring band 28.57 um and the south band 39.92 um, 68.5 um of the 71.4 um free. The units that move into the ring band are named, and their paths are timed at 1 GHz at placement.
+     - ``make narrow-bands`` and ``make narrow-unit-paths`` (run r35), in the plan's section on release 3.0.
+   * - DR-D4
+     - The south pins were called 12% denser, where 5.5 against 4.9 pins per um is 11%, and the west side of row B also holds the register port.
+     - minor
+     - Corrected in the plan.
+     - None needed.

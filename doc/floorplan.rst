@@ -410,7 +410,7 @@ Checks
 
 ``tests/check_floorplan.py`` reads the placed DEF, the flow settings, the outline record and the chain order, and fails on any of these:
 
-- floorplan utilization outside 52 +- 1.5%, or a core aspect ratio outside 1.6 +- 0.05;
+- floorplan utilization outside 52 +- 1.5%, or a core aspect ratio more than 0.05 off the product's (``PIMSEQ_ASPECT``, 1.6 for the slice and 1.28 for the derivative);
 - an SRAM not upright, with its pin edge away from its channel, facing a channel narrower than 10 (pair), 20 (group) or 40 (result), or a pair whose members do not face each other;
 - no macro-free band of 16 or more between the rows, or a standard cell within 1.0 of a macro;
 - a fence missing, a member outside its fence, a ring fence outside the band, an elastic buffer fence off the south edge or not under its lane's pins;
@@ -428,3 +428,58 @@ The scripts were first developed on a netlist of our own with every port, all tw
 A global route of the placed design, before the clock tree and with the flow's layer adjustment of 0.25, finishes with 674 tracks over the adjusted capacity on 499 gcell edges, all with free tracks left. The most crowded edges lie in the ring band at the stage 2 fence, where the 577 wires from stage 1 and the 577 wires to the west pins cross the same cut, and at the mouths of the pair channels. With an adjustment of 0.5 the router refuses the stage 2 fence (1,707 nets against 1,250 tracks), so the band at the fences is the first place to widen if routing fails there. The fences were widened instead (run r07): with the ring fences at 40% the routed block's global route ends 387 tracks over the adjusted capacity, all with free tracks left, and detailed routing ends with no violations (run r08).
 
 The sign-off IR check on the routed block (run r08) reads 1.45% on VDD and 1.33% on VSS, worst over ``u_opstore0.g_sram[1]``, above the estimate of about 1% but within the 2% limit. It also rests on the stated SRAM powers.
+
+Narrow derivative
+-----------------
+
+Release 3.0's derivative has the same structure on a die 209.52 wide and 163.89 high: row B under the north edge, the ring band, row A, and the south band with the lane fences. The same scripts place it, with the product settings of ``flow/narrow.mk``, and the plan's section on release 3.0 derives its band heights.
+
+.. image:: narrow.png
+   :alt: Placement of the narrow derivative, cells coloured by unit
+
+.. list-table:: Strips of the derivative
+   :header-rows: 1
+
+   * - Strip
+     - y range
+     - Height
+     - Contents
+   * - South
+     - 1.08 to 43.20
+     - 42.12
+     - PHY output registers, four elastic buffer write sides, deskew units, issue sequencers
+   * - Row A
+     - 43.20 to 85.20
+     - 42.00
+     - Eight operand SRAMs, the beat bits north through a 30.40 wide middle
+   * - Ring band
+     - 85.20 to 114.48
+     - 29.28
+     - Ring stages 1 and 2, the ingress, packer 1 and the lower part of packer 0
+   * - Row B
+     - 114.48 to 162.81
+     - 48.33
+     - Result and group SRAMs, packers, response units, egress, register port
+
+.. list-table:: SRAMs of the derivative (x of the lower-left corner)
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - x
+   * - ``u_opstore0`` SRAM 0, 1, 2, 3
+     - MY, R0, MY, R0
+     - 1.08, 28.60, 45.32, 72.84
+   * - ``u_opstore1`` SRAM 0, 1, 2, 3
+     - MY, R0, MY, R0
+     - 119.96, 147.48, 164.20, 191.72
+   * - ``u_grpstore0``, ``u_result0``
+     - R0, MY
+     - 37.23, 45.59
+   * - ``u_result1``, ``u_grpstore1``
+     - R0, MY
+     - 130.68, 163.93
+
+The pair and centre channels are the slice's (10.80 and 51.84), and the packers and the register port get 36.15 on each side of row B. The ring fences are 19.44 (stage 1) and 21.76 (stage 2) wide over 86.28 to 113.40, and the lane fences 25.11 x 35.64, with the deskew area of 30.24 at the centre. The ring pins span 86.48 to 113.20 on M4 and M6 on both edges. The M8 and M9 supply pairs stand at a pitch of 10.8.
+
+The floorplan check passes on the derivative's placed and routed DEF with its own settings, and its self-test fails the flipped SRAM (run r35).

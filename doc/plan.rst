@@ -1200,3 +1200,155 @@ Run r33 judged the fixed layout at both grades, against run r29 for release 2.1.
      - M2 to M7, V1 to V6
 
 The patch's own power is a few microwatts. The spare cells it takes were on the low tie and drew only leakage, and the flag and the slot-in-use levels change once a batch.
+
+Release 3.0: the narrow derivative
+----------------------------------
+
+Release 3.0 is a second product of the same design, for a top whose PHY places channels at a narrower pitch. Its die is at most 210 um wide. Function, RTL, registers, ports, pin sides, clocks, modes, budgets, both grades and every limit are release 2.2's. Only the outline is new, and with it the floorplan, pins, power grid, trees, spares and routing. Release 2.2's 1.6:1 slice is on masks and keeps shipping, so the repository builds and signs off both products.
+
+The derivative is built from release 2.2's RTL, the base's sources with the fix's patches (``make fix-src``), synthesized as the fix is (``make fix-synth``). There is no RTL change, and ``ID`` reads 0x5053_0003 from the patched RTL's revision constant, on tie pairs as release 2.1 built them.
+
+Outline
+~~~~~~~
+
+The core keeps the 1.6:1 slice's area within one row, so that the starting utilization stays at 52%. At 3,840 sites by 599 rows it is 207.36 x 161.73 um (33,536 um2, 2.7 um2 more than the slice's 231.714 x 144.72). With the 1.08 um margin the die is 209.52 x 163.89 um (34,338 um2), within both goals of the derivative's limits (width at most 210 um, area at most 34,352 um2). The aspect is 1.28.
+
+.. list-table:: Outlines
+   :header-rows: 1
+
+   * - Item
+     - 1.6:1 slice
+     - Narrow derivative
+   * - Core
+     - 231.714 x 144.720 um
+     - 207.360 x 161.730 um
+   * - Die
+     - 233.874 x 146.880 um (34,351 um2)
+     - 209.520 x 163.890 um (34,338 um2)
+   * - Row B (SRAM row under the north edge)
+     - 97.20 to 145.80
+     - 114.48 to 162.81
+   * - Ring band
+     - 76.56 to 97.20 (20.64)
+     - 85.20 to 114.48 (29.28)
+   * - Row A (operand SRAMs)
+     - 34.56 to 76.56
+     - 43.20 to 85.20
+   * - South band
+     - 1.08 to 34.56 (33.48)
+     - 1.08 to 43.20 (42.12)
+
+Band heights
+~~~~~~~~~~~~
+
+The floorplan is designed again from the data flow, not scaled. The SRAM rows keep their structure: four operand pairs at the 10.8 um pair channel in row A (176.96 um), and the result and group SRAMs around the 51.84 um centre channel in row B (135.06 um). The narrower core therefore takes 24.35 um from the middle of row A (30.4 um left, against 54.75) and 12.2 um from each side of row B (36.15 um left, against 48.33). Row B stays bottom-aligned on the 2.16 um grid under the north edge, and row A stays 42 um tall, so the two bands that are free to grow are the ring band and the south band.
+
+Each band's height is derived from the cells that release 2.2 placed in it (``make narrow-bands``, ``scripts/band_areas.py`` on the fixed layout of run r33's build), at that band's own density in release 2.2:
+
+.. list-table:: Bands of release 2.2's fixed layout
+   :header-rows: 1
+
+   * - Band
+     - Height
+     - Free area
+     - Cells placed
+     - Density
+   * - South
+     - 33.48
+     - 7,757.8 um2
+     - 3,644.4 um2
+     - 47.0%
+   * - Row A
+     - 42.00
+     - 4,114.1 um2
+     - 1,298.4 um2
+     - 31.6%
+   * - Ring band
+     - 20.64
+     - 4,782.6 um2
+     - 2,643.7 um2
+     - 55.3%
+   * - Row B
+     - 48.60
+     - 7,446.9 um2
+     - 3,322.1 um2
+     - 44.6%
+
+- Row B keeps 6,207.3 um2 free at 48.33 um, so at 44.6% it holds 2,769 um2 and 553 um2 move south into the ring band. These are the packers' and the egress' cells.
+- Row A keeps 3,091.2 um2 free, so at 31.6% it holds 976 um2 and 323 um2 move out. A quarter of row A's cells in release 2.2 belong to units that lie north of the band (the ingress, the packers and the egress), so 78 um2 go to the ring band and 245 um2 to the south band.
+- The ring band then holds 3,275 um2, which at 55.3% needs 28.57 um (``PIMSEQ_RING_BAND``). Row A's lower edge on the 2.16 um grid makes it 29.28 um.
+- The south band holds 3,889 um2, which at 47.0% needs 39.92 um. It gets the remaining 42.12 um. The 2.2 um over its need serve the 1,124 south pins, which come 11% denser than on the slice.
+
+The two bands need 68.5 um of the 71.4 um that the taller core leaves outside the SRAM rows, so the extra height is spent once (DR-D3).
+
+Units that move into the ring band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No unit crosses from one side of the ring band to the other (``make narrow-bands``, on the placed derivative of run r35). The narrower rows push the ingress out of row A's middle and up into the ring band: 63% of its cells stood in row A and 33% in the band in release 2.2, and 30% and 64% in the derivative. Packer 1, which already had 58% of its cells in the band, now has 71% there, and group store 0 and batch 0 move into the band whole or nearly so. Their paths in and out are timed at 1 GHz at the slow corner on the placed design, with scan flops, clock gates, OCV and uncertainty in and ideal clocks (``make narrow-unit-paths``, in CI). A miss fails the check.
+
+Pins
+~~~~
+
+The pin plan is the slice's, run by the same script on the new outline, so every span is found from the core and the fences:
+
+- The fabric links stay on M5 within 60 um of the north edge's centre, with ``clk_core``, ``rst_core_n``, ``scan_en`` and ``test_mode`` at the middle on M7, and the eleven core chains' pins each at the middle of one eleventh of the width.
+- Each lane's 133 pins span its elastic buffer fence on the south edge, and the PHY pins of each PC take the rest of its half. The 1,124 south pins lie over about 205 um, 5.5 pins per um against 4.9, on M5 and M7.
+- The 577 ring pins stay on one span of the east and west edges, the same tracks on both, in the ring band (86.48 to 113.20), so derivative slices abut bit for bit.
+- The register port stays on the west edge above the ring band.
+
+Fences
+~~~~~~
+
+The ring and elastic buffer fences are sized as on the slice. The ring fences span the taller band (86.28 to 113.40), so they are narrower: 19.44 um for stage 1 at the east edge and 21.76 um for stage 2 at the west edge. The lane fences are 35.64 um tall, from the south edge to 6.48 um under row A, and as wide as their 133 pins need (25.11 um at the 0.192 um pin pitch), since the taller fence leaves their area over.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the slice's, with M8 and M9 pairs at 10.8 um rather than 21.6 um (``PIMSEQ_GRID_TOP_PITCH``). At 21.6 um the east group SRAM stood between two M9 pairs, and its VSS rail dropped 1.49% at 1 GHz against the 1.3% limit (run r35). The group SRAMs are the weakest point of both products' grids, since they are 8.36 um wide and draw 1.2 mW. The M8 and M9 straps remain the block's supply pins.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built afresh with the slice's settings. The top balances the derivative against its own abstract, so no clock is brought to release 1.0's published arrival. The derivative publishes insertion and mean arrival of each clock at both corners instead (integration notes).
+
+Hold and power on the extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow repairs hold on the global routes with 3 ps for its own estimate over the plan's 6 ps inside margin. On the first derivative layout that estimate read one SRAM data input 5 ps later than sign-off, which gave it 4.1 ps (run r35). The derivative therefore has one more stage before finishing (``flow/hold_eco.tcl``, ``make narrow-eco``). It extracts the routed layout and repairs with hold cells only the ends under 9 ps on that extraction, the inside margin and 3 ps for the extraction, which read that end 2.6 ps later than sign-off. On the first layout it changed one cell.
+
+The same stage keeps the logic power under its goal. The derivative's hold repair placed 4,071 hold cells against release 2.2's 2,711, most of the difference on the ring's port paths, and its logic power at 1 GHz came to 16.93 mW against the 16.9 mW goal (run r36). The stage therefore trades setup slack for power on the extraction down to a margin of 40 ps at 1 GHz (``NARROW_ECO_POWER_MARGIN``), by smaller cells and higher thresholds, and repairs hold once more. Every kept cell is locked while the changed ones are legalized, and only the changed cells' nets are routed again. On the layout of this release it resized 6,183 cells and rerouted 13,202 nets, and the logic power fell to 16.62 mW while sign-off setup stayed at +53 ps, since the worst path is the reset synchronizer's under its 800 ps bound.
+
+One repository, two products
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both products run the same scripts, with product settings where the step is the same. The derivative's floorplan has the slice's structure (two SRAM rows, the ring band, fences found by query), so it needs no floorplan script of its own.
+
+.. list-table:: Product settings
+   :header-rows: 1
+
+   * - Setting
+     - 1.6:1 slice (``flow/config.mk``)
+     - Narrow derivative (``flow/narrow.mk``)
+   * - ``FLOORPLAN_CORE_SIZE``
+     - 231.714 144.720
+     - 207.360 161.730
+   * - ``PIMSEQ_RING_BAND`` (least ring band)
+     - 19.50
+     - 28.57
+   * - ``PIMSEQ_ASPECT``
+     - 1.6
+     - 1.28
+   * - ``PIMSEQ_GRID_TOP_PITCH``
+     - 21.6
+     - 10.8
+   * - ``PIMSEQ_ARRIVAL_TARGETS``
+     - release 1.0's mean arrivals
+     - none
+   * - Netlist
+     - the 2.1 base's, then the fix's metal
+     - the fix's synthesis
+   * - Own stage
+     - the metal-only fix (``flow/metal_fix.tcl``)
+     - hold and power on the extraction (``flow/hold_eco.tcl``)
+
+Every change to a script that the slice runs must rebuild the slice equal to its base record and to release 2.2's mask record (DR-D1). ``make fix-patch`` compares the rebuilt base with the base record before the fix is mapped, and ``make fix-masks`` compares the fixed GDS with the mask record before any view is written. The first comparison caught nothing in this release: each shared change (the ring band, the aspect and the top grid pitch as settings, and the fix stage's stop on an untimed endpoint) rebuilt the slice equal to both records.

@@ -321,6 +321,24 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - as r33
      - 0; drc and routing checks passed
      - as r33
+   * - `r35 <r35_narrow_layout.rst>`_
+     - the slice's mask record and rebuilds after each shared change; the narrow derivative's first two layouts (ring band 29.28 um, then M8 and M9 at 10.8 um) and its hold stage on the extraction
+     - GDS, sign-off's slack, electrical and ir checks at 1 GHz; every own check
+     - +72.5, then +53.9 at 1 GHz
+     - 0
+     - +4.1, then +10.8
+     - 0
+     - 0; VSS drop 1.49%, then 0.68% at 1 GHz
+     - 144,500 instances
+   * - `r36 <r36_narrow_signoff.rst>`_
+     - both derivative configurations whole on r35's second layout, then power recovery on the extraction
+     - SIGNOFF FAIL: logic power 16.93 mW at 1 GHz (goal 16.9), and record; 16.62 mW after the recovery
+     - +53.9 at both grades; +53.1 after the recovery
+     - 0
+     - +10.8
+     - 0
+     - 0; drc and routing checks passed
+     - 10,979 um2; 148,113 instances after the recovery
 
 ``signoff.csv`` holds the figures that r33 recorded for release 2.2's two configurations, ``pimseq-fix`` and ``pimseq-fix-1ghz``, those that r29 recorded for release 2.1's two configurations, ``pimseq`` and ``pimseq-1ghz``, and the rows that r18 recorded for release 1.2's ECO configuration, ``pimseq-eco``, which stands at tag v1.2 (``signoff run --record``). The sign-off command writes it, and its ``record`` check compares later runs against it.
 
