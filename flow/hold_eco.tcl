@@ -43,6 +43,16 @@ remove_fillers
 pin_access
 global_route -start_incremental
 
+# Spare gates and ties keep the base's dont_touch. The spare flops are left free for the tree builder, so
+# they are held here too, or power recovery resizes them and leaves their cluster incomplete (run r37).
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare*_flop_* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend spare_flops $inst
+  }
+}
+
 proc eco_hold {} {
   unset_dont_use $::hold_cells
   set_dont_use $::hold_barred
@@ -52,12 +62,59 @@ proc eco_hold {} {
 }
 eco_hold
 
+# RING PORT PATHS
+# The ring path between two abutted slices is timed by the abstract's acceptance, not by these constraints,
+# so its cells keep their sizes: the ring flops and every buffer or hold cell between them and the ring pins
+proc ring_path_cells {} {
+  set cells [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![regexp {^ring_(in|out)_} [$bterm getName]]} { continue }
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $cells [$inst getName]]} { continue }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+          dict set cells [$inst getName] $inst
+          continue
+        }
+        if {![regexp {^(BUF|HB)} $master]} { continue }
+        dict set cells [$inst getName] $inst
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [[$other getNet] getSigType] eq "SIGNAL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $cells]
+}
+
 # POWER RECOVERY
 # Cells on paths with setup slack to spare are made smaller or slower down to the given setup margin at the
 # grade that the layout closes at, which keeps the logic power under its goal. Hold is then repaired again.
 if {[info exists ::env(PIMSEQ_ECO_POWER_MARGIN)] && $::env(PIMSEQ_ECO_POWER_MARGIN) ne ""} {
+  set held {}
+  foreach inst [ring_path_cells] {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  puts "ECO: [llength $held] ring path cells held"
   repair_timing -recover_power 100 -setup_margin $::env(PIMSEQ_ECO_POWER_MARGIN) -verbose
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
   eco_hold
+}
+
+foreach inst $spare_flops {
+  $inst setDoNotTouch 0
 }
 
 # New and resized cells are legalized around every other cell, which is locked
