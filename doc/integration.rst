@@ -298,6 +298,85 @@ The acceptance runs for one grade at a time (``ABSTRACT_GRADE=800`` or ``1000``)
 
 The LEF is also compared with the LEF of release 1.2, which the check takes from that release's commit 76363c7 (tag v1.2), since a clone does not always hold tags. The outline, the origin, the set of signal pins and every signal pin's direction, layers and shapes must be exactly those of release 1.2. Obstructions and supply pins are not compared.
 
+The narrow derivative (release 3.0)
+-----------------------------------
+
+Release 3.0 is a second product of the slice for tops whose channel pitch leaves at most 210 um east-west. Its function, registers, ports, pin edges and layers, clocks, modes, port budgets, both grades, hand-off constraints and ``ID`` (0x5053_0003) are release 2.2's, so software and the top's constraints see no difference. What differs is the outline, the pin positions, the supply pins and the clock insertion. Its views are under ``build/narrow/views`` (``make narrow-views``), and its LEF and timing views are committed under ``narrow/``.
+
+.. list-table:: What differs for the top
+   :header-rows: 1
+
+   * - Item
+     - 1.6:1 slice (release 2.2)
+     - Narrow derivative (release 3.0)
+   * - Die
+     - 233.874 x 146.880 um
+     - 209.520 x 163.890 um
+   * - Ring pins, east and west, M4 and M6
+     - 77.84 to 95.92 um from the south edge
+     - 86.48 to 113.20 um
+   * - Register port, west
+     - from 100.12 um (4 um above the ring fence) to 4 um under the north edge
+     - the same rule, from 117.40 um
+   * - South pins
+     - 1,124 over about 228 um
+     - 1,124 over about 205 um, the lanes each on its own fence's span
+   * - Supply pins
+     - VDD and VSS pairs on M8 and M9 at 21.6 um
+     - pairs at 10.8 um (19 shapes a rail on M9)
+   * - ``clk_core`` insertion, slow / fast
+     - 277.3 / 169.7 ps
+     - 273.4 / 163.5 ps
+   * - Ring path between two abutted slices at 1 GHz
+     - 385.9 ps after the neighbour's clock (budget 480)
+     - 469.6 ps (budget 480)
+
+The derivative's pins follow the slice's plan on the new outline: the fabric links within 60 um of the north edge's centre, ``clk_core`` and the test pins at its middle, the core chains at the middle of each eleventh, each lane's pins over its elastic buffer fence, and the ring pins on the same tracks east and west, so two derivatives abut bit for bit. A top that holds both products places each by its own LEF.
+
+Clock insertion and mean arrival
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's trees were built afresh, and its port budgets count from its own mean arrival, so the top balances it against its own abstract, not against release 1.0's figures. Measured on the routed layout with the sign-off's extraction (run r38), from each clock pin driven by ``BUFx2_ASAP7_75t_R``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion, slow / fast
+     - Skew, slow / fast
+     - Mean arrival at the registers, slow / fast
+   * - ``clk_core``
+     - 273.4 / 163.5 ps
+     - 48.8 / 31.2 ps
+     - 258.1 / 152.4 ps
+   * - ``clk_lane0``
+     - 176.7 / 99.0 ps
+     - 20.3 / 8.5 ps
+     - 177.9 / 98.9 ps
+   * - ``clk_lane1``
+     - 173.8 / 95.3 ps
+     - 22.6 / 14.9 ps
+     - 174.3 / 93.9 ps
+   * - ``clk_lane2``
+     - 171.8 / 99.8 ps
+     - 22.7 / 13.9 ps
+     - 171.1 / 96.4 ps
+   * - ``clk_lane3``
+     - 165.3 / 91.5 ps
+     - 22.3 / 9.3 ps
+     - 174.5 / 94.8 ps
+   * - ``clk_csr``
+     - 97.8 / 57.2 ps
+     - 1.9 / 5.5 ps
+     - 103.3 / 57.3 ps
+
+The timing views carry the same insertion in their arcs, within 2.5 ps of the layout at every clock (the abstract's acceptance).
+
+Power
+~~~~~
+
+The derivative's grid is the slice's with the M8 and M9 pairs at 10.8 um instead of 21.6 um, so it has twice the supply pins on each layer (19 shapes a rail on M9). The top joins its grid to them from above, at that pitch or a multiple of it, or feeds them from its bumps. With the supply at those pins and the SRAMs at the stated powers, the sign-off measured 0.68% on VDD and 0.54% on VSS at 800 MHz and 0.85% and 0.68% at 1 GHz (run r38). The top's share of the drop is the difference to the chip's budget, as for the slice.
+
 Changes in release 2.2
 ----------------------
 

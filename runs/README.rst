@@ -339,6 +339,24 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - 0
      - 0; drc and routing checks passed
      - 10,979 um2; 148,113 instances after the recovery
+   * - `r37 <r37_record_both_products.rst>`_
+     - ``make signoff SIGNOFF_FLAGS=--record`` of both products from an empty build folder at commit d7916d1
+     - SIGNOFF PASS of all four configurations; make failed on the derivative's spare report (a spare flop resized by power recovery)
+     - +40.8 (slice); +214.5 and +53.1 (derivative)
+     - 0
+     - +11.4 (slice); +10.8 (derivative)
+     - 0
+     - 0; drc and routing checks passed
+     - 10,909 um2 (slice); 10,778 um2 (derivative)
+   * - `r38 <r38_narrow_signoff_2.rst>`_
+     - both derivative configurations whole on the fixed stage's layout at commit cfa6a07, and every own check
+     - every check passed but record, which needs a record run; every own check passed
+     - +218.9 and +52.5
+     - 0
+     - +10.8
+     - 0
+     - 0; drc and routing checks passed
+     - 10,797 um2; logic power 16.77 mW at 1 GHz
 
 ``signoff.csv`` holds the figures that r33 recorded for release 2.2's two configurations, ``pimseq-fix`` and ``pimseq-fix-1ghz``, those that r29 recorded for release 2.1's two configurations, ``pimseq`` and ``pimseq-1ghz``, and the rows that r18 recorded for release 1.2's ECO configuration, ``pimseq-eco``, which stands at tag v1.2 (``signoff run --record``). The sign-off command writes it, and its ``record`` check compares later runs against it.
 
