@@ -1316,7 +1316,7 @@ Hold and power on the extraction
 
 The flow repairs hold on the global routes with 3 ps for its own estimate over the plan's 6 ps inside margin. On the first derivative layout that estimate read one SRAM data input 5 ps later than sign-off, which gave it 4.1 ps (run r35). The derivative therefore has one more stage before finishing (``flow/hold_eco.tcl``, ``make narrow-eco``). It extracts the routed layout and repairs with hold cells only the ends under 9 ps on that extraction, the inside margin and 3 ps for the extraction, which read that end 2.6 ps later than sign-off. On the first layout it changed one cell.
 
-The same stage keeps the logic power under its goal. The derivative's hold repair placed 4,071 hold cells against release 2.2's 2,711, most of the difference on the ring's port paths, and its logic power at 1 GHz came to 16.93 mW against the 16.9 mW goal (run r36). The stage therefore trades setup slack for power on the extraction down to a margin of 40 ps at 1 GHz (``NARROW_ECO_POWER_MARGIN``), by smaller cells and higher thresholds, and repairs hold once more. Every kept cell is locked while the changed ones are legalized, and only the changed cells' nets are routed again. On the layout of this release it resized 6,183 cells and rerouted 13,202 nets, and the logic power fell to 16.62 mW while sign-off setup stayed at +53 ps, since the worst path is the reset synchronizer's under its 800 ps bound.
+The same stage keeps the logic power under its goal. The derivative's hold repair placed 4,071 hold cells against release 2.2's 2,711, most of the difference on the ring's port paths, and its logic power at 1 GHz came to 16.93 mW against the 16.9 mW goal (run r36). The stage therefore trades setup slack for power on the extraction down to a margin of 40 ps at 1 GHz (``NARROW_ECO_POWER_MARGIN``), by smaller cells and higher thresholds, and repairs hold once more. Every kept cell is locked while the changed ones are legalized, and only the changed cells' nets are routed again. The spare flops, which carry no dont_touch so that the tree builder can take them, are held through the stage, or the recovery resizes them and breaks their clusters (run r37). The ring flops and every buffer and hold cell between them and the ring pins are held through the recovery, since the ring path between two abutted slices is judged by the abstract's acceptance and not by the block's constraints. On the layout of this release the stage changed 5,248 cells and rerouted 11,333 nets, and the logic power at 1 GHz fell to 16.77 mW while sign-off setup stayed at +52.5 ps, since the worst path is the reset synchronizer's under its 800 ps bound (run r38).
 
 One repository, two products
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
