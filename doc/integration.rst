@@ -18,12 +18,12 @@ Clocks
      - Balance the slice with the channel row. The slice's insertion target (the plan, section Clocks, resets and modes) is what the top budgets for the block, and its Liberty views carry the measured figure.
    * - ``clk_lane0`` .. ``clk_lane3``
      - The PHY's divided read strobes. Each pin sits beside its lane's data pins at the south edge.
-     - Route each from its PHY lane to its pin with the lane data, as the PHY's capture window assumes. Keep it running whenever the slice is out of reset, and also throughout any assertion of ``rst_core_n`` and of that lane's own reset.
+     - Route each from its PHY lane to its pin with the lane data, as the PHY's capture window assumes. A lane clock may stop (for example while the PHY retrains its strobes) only if that lane's reset is asserted before the clock returns and held 16 lane cycles after it.
    * - ``clk_csr``
      - Control fabric. Pin with the register port at the west edge.
      - Keep it running whenever the register port is out of reset and throughout ``rst_csr_n``.
 
-Resets are synchronous inside the slice. Each reset is sampled by two flip-flops in each domain that it clears, so it takes effect only while the clocks of those domains run. A reset applied while a lane clock is stopped (for example while the PHY retrains its strobes) has not reached that lane until the clock returns, and the minimum length counts from then.
+Resets are synchronous inside the slice. Each reset is sampled by two flip-flops in each domain that it clears, so it takes effect only while the clocks of those domains run. A lane reset applied while its clock is stopped has not reached the lane until the clock returns, and its minimum length counts from then.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -92,7 +92,7 @@ Port budgets count from the mean clock arrival at each clock's registers. Releas
 Resets
 ------
 
-- A reset may be asserted and released at any time relative to any clock. Each must be held for its minimum length, which the interface page derives in section Clocks and resets: ``rst_core_n`` 32 core cycles (40 ns), ``rst_laneN_n`` 16 cycles of its lane clock, ``rst_csr_n`` 8 ``clk_csr`` cycles and ``rst_ring_n`` 4 core cycles. Every clock that a reset reaches must run while it is asserted.
+- A reset may be asserted and released at any time relative to any clock. Each must be held for its minimum length, which the interface page derives in section Clocks and resets: ``rst_core_n`` 32 core cycles (40 ns), ``rst_laneN_n`` 16 cycles of its lane clock, ``rst_csr_n`` 8 ``clk_csr`` cycles and ``rst_ring_n`` 4 core cycles. Every clock that a reset reaches must run while it is asserted, except that a lane clock may stop as section Clocks allows.
 - The fabric resets its ends of both fabric links with ``rst_core_n``, so a core reset empties both links on both sides.
 - The two ends of each link must leave reset within the release skew that the interface page allows (sections Fabric request link and Fabric response link). The receiver at the fabric end of the response link waits after its own release before it returns its first credit, as that page states.
 - ``rst_ring_n`` belongs to the owner of the ring. Its pin is at the east edge beside ``ring_in``, and the top reaches it through the routing channel.

@@ -17,7 +17,7 @@ Clocks and resets
      - Core clock, 800 MHz (1.25 ns) or 1 GHz (1.0 ns) by grade. Every port below without another clock is sampled and launched on its rising edge.
    * - ``clk_lane0`` .. ``clk_lane3``
      - in
-     - Read-lane clocks, each at the core clock's rate of the grade, from the PHY's divided read strobes. Mesochronous to the core with an unknown phase that may drift; asynchronous to the core and to each other. They run continuously, during every reset as well.
+     - Read-lane clocks, each at the core clock's rate of the grade, from the PHY's divided read strobes. Mesochronous to the core with an unknown phase that may drift; asynchronous to the core and to each other. A lane clock may stop (for example while the PHY retrains its strobes) only if that lane's reset is asserted before the clock returns and held 16 lane cycles after it.
    * - ``clk_csr``
      - in
      - Register-port clock, 100 MHz (10 ns), asynchronous to all others. The 1 GHz grade is signed off with it at 8 ns, which covers 10 ns.
@@ -34,7 +34,7 @@ Clocks and resets
      - in
      - Ring reset, active low. The ring belongs to the fabric and has its own reset on the core clock.
 
-Every reset may be asserted and released at any time relative to any clock. Each is sampled by two flip-flops in each domain that it clears, so assertion and release both take effect on one clock edge of that domain, two to three cycles after the pin changes. Every clock that a reset reaches must run while it is asserted.
+Every reset may be asserted and released at any time relative to any clock. Each is sampled by two flip-flops in each domain that it clears, so assertion and release both take effect on one clock edge of that domain, two to three cycles after the pin changes. Every clock that a reset reaches must run while it is asserted, except that a lane clock may stop as its row above allows.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -60,8 +60,8 @@ On a 1 GHz part with ``clk_csr`` at 10 ns, four ``clk_csr`` cycles are 40 core c
 A reset of one domain alone does the following.
 
 - ``rst_core_n`` clears all core state except the ring: the request buffer, open groups, operand queues, group stores, batch descriptors, result slots, responses in progress and both credit counters. It also clears the write pointers of the four elastic buffers in their lane domains. Requests that were accepted and not answered are lost; the fabric resets its ends of both links with the slice (see `Fabric request link`_). The PHY drops every return that is still outstanding. The ring keeps running.
-- ``rst_laneN_n`` alone holds lane N's write enable low and keeps its write pointer. The pseudo-channel (PC) of the lane discards every word that is in or still reaches both of its lane buffers. Each batch of that PC whose command had been sent is answered, bank by bank, with status 1 ("executed, old value lost"). The core sees the lane reset two to three core cycles after the lane does; a command already decided by then (at most one, within four cycles) still goes out and its batch is also answered with status 1. Every other batch waits. The PC sends no operand-load beat and no command until both of its lanes have been out of reset, as seen by the core, for 32 core cycles (the settle time). The other PC is not affected.
-- ``rst_csr_n`` alone clears the ``clk_csr`` side of the register port. ``csr_ack`` falls. An access that was in progress completes inside the core at most once; its acknowledge is lost, and the host starts again.
+- ``rst_laneN_n`` alone holds lane N's write enable low and keeps its write pointer. The pseudo-channel (PC) of the lane discards every word that is in or still reaches both of its lane buffers. Each batch of that PC whose command had been sent and whose return had not been stored whole when the core saw the lane reset is answered, bank by bank, with status 1 ("executed, old value lost"). A batch whose return was stored is answered normally. The core sees the lane reset two to three core cycles after the lane does; a command already decided by then (at most one, within four cycles) still goes out and its batch is also answered with status 1. Every other batch waits. The PC sends no operand-load beat and no command until both of its lanes have been out of reset, as seen by the core, for 32 core cycles (the settle time). The other PC's batches and responses are not affected; its requests share the request buffer, so they also wait once the PC in reset has filled a queue.
+- ``rst_csr_n`` alone clears the ``clk_csr`` side of the register port. ``csr_ack`` falls. An access that was in progress completes inside the core at most once; its acknowledge is lost, and the host starts again. An access may start in any ``clk_csr`` cycle after ``rst_csr_n`` rises; one held high across the reset is not started again.
 - ``rst_ring_n`` alone clears the two ring valid bits. Flits in the ring are lost, and flits that arrive during the reset are dropped.
 
 While its logic is in reset no port accepts a transfer: ``req_credit``, ``rsp_valid``, ``phy0_*_valid``, ``phy1_*_valid`` and ``csr_ack`` are low, and a lane in reset writes nothing into its buffer.
@@ -85,7 +85,7 @@ Fabric request link
      - out
      - One credit returned in this cycle (a one-cycle pulse per credit).
 
-The slice is the receiver of a credit link with an 8-entry request buffer. The sender leaves reset with zero credits and may send one request for each credit that it holds, at most one a cycle. After ``rst_core_n`` is released, the slice waits 16 cycles and then returns its 8 credits as pulses on 8 consecutive cycles; after that it returns one credit for each request that leaves its buffer. The two ends of the link must leave reset within 8 cycles of each other, counted between the rising edges of their reset pins. A request sent without a credit is a protocol error with undefined outcome.
+The slice is the receiver of a credit link with an 8-entry request buffer. The sender leaves reset with zero credits and may send one request for each credit that it holds, at most one a cycle. After ``rst_core_n`` is released, the slice waits 16 cycles and then returns its 8 credits as pulses on 8 consecutive cycles. The first of the 8 pulses is sampled on the 19th or 20th rising edge of ``clk_core`` after ``rst_core_n`` rises. After that the slice returns one credit for each request that leaves its buffer. The two ends of the link must leave reset within 8 cycles of each other, counted between the rising edges of their reset pins. A request sent without a credit is a protocol error with undefined outcome.
 
 .. list-table:: Request fields (``req_data``)
    :header-rows: 1
@@ -104,7 +104,7 @@ The slice is the receiver of a credit link with an 8-entry request buffer. The s
      - 0 fetch-add, 1 minimum, 2 maximum, 3 swap.
    * - ``[51:50]``
      - type
-     - 0 INT32, 1 FP32, 2 BF16. The slice passes opcode and type to the banks unchanged.
+     - 0 INT32, 1 FP32, 2 BF16. 3 is reserved and must not be sent. The slice passes opcode and type to the banks unchanged.
    * - ``[63:52]``
      - column
      - Column address.
@@ -206,7 +206,7 @@ The PHY has no back-pressure. A PC's operand-load beats and its returned beats s
 
 Two commands of one PC are at least three cycles apart.
 
-With traffic spread over both PCs and batches of eight banks or more, the slice accepts one request a cycle. A stream to one PC alone is limited by that PC's data bus and the sequencer's per-batch overhead; the plan derives that rate.
+With traffic spread over both PCs and batches that average eight banks or more, the slice accepts one request a cycle. A stream to one PC alone stays below the bus bound that the plan derives in section Single-PC rate (it reaches about 0.9 requests a cycle at the reset timing), and no single-PC rate is promised.
 
 Read lanes
 ----------
@@ -226,7 +226,7 @@ Read lanes
 
 Lanes 0 and 1 belong to PC0, lanes 2 and 3 to PC1. For each command of PC ``p`` the PHY returns two beats, in command order. Beat ``k`` (0 or 1) holds the old values of banks ``8k`` to ``8k+7``: banks ``8k`` to ``8k+3`` as words 0 to 3 on the even lane ``2p``, banks ``8k+4`` to ``8k+7`` as words 0 to 3 on the odd lane ``2p+1``. Words of banks that are not members carry undefined data. Each lane word is valid for one cycle of its lane clock. The PHY presents the words of one return on both lanes of the PC in the same bus cycle; their arrival at the two lane pins may differ by up to one core cycle plus the lanes' phase difference.
 
-From the lane pins to the aligned 256-bit beat inside the slice takes at most 8 core cycles.
+The delay from the bus cycle to the lane pins is the PHY's and is not bounded by the slice. From the lane pins to the aligned 256-bit beat inside the slice takes at most 8 core cycles. At the ports, the first response of a batch leaves at most 16 cycles after its last lane word reaches the pins, with a response credit held and no other response waiting.
 
 Drop rules of the PHY: on ``rst_core_n`` it drops every outstanding return. When ``rst_laneN_n`` is asserted it drops the outstanding returns of that lane's PC on both lanes, and returns nothing for a command of that PC while either of its lanes is in reset.
 
@@ -276,7 +276,7 @@ Register port
      - out
      - Read data, valid while ``csr_ack`` is high after a read.
 
-All are sampled and launched on ``clk_csr``. The host raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable, and holds them until ``csr_ack`` rises. The slice performs the access once and raises ``csr_ack``, which stays high until ``csr_req`` falls; ``csr_ack`` then falls, and the host may start the next access once it is low. An acknowledge takes at most 12 ``clk_csr`` cycles with the core running and out of reset. The host may hold ``csr_req`` high for as long as it likes after ``csr_ack``; no access is repeated.
+All are sampled and launched on ``clk_csr``. The host raises ``csr_req`` with ``csr_write``, ``csr_addr`` and ``csr_wdata`` stable, and holds them until ``csr_ack`` rises. The slice performs the access once and raises ``csr_ack``, which stays high until ``csr_req`` falls; ``csr_ack`` then falls, and the host may start the next access once it is low. An acknowledge takes at most 12 ``clk_csr`` cycles from the later of the rise of ``csr_req`` and the release of ``rst_core_n``. The host may hold ``csr_req`` high for as long as it likes after ``csr_ack``; no access is repeated.
 
 A core reset during an access never gives a second acknowledge. A write acknowledged before the core reset is undone by it, since the reset clears the registers. A write that overlaps the reset may land before it (and be cleared) or after it. A read that overlaps the reset returns either the value from before the reset or the value after it, never a mixture.
 
@@ -298,11 +298,11 @@ A core reset during an access never gives a second acknowledge. A write acknowle
    * - ``0x008``
      - ``PACK``
      - read, write
-     - ``[9:0]`` close_timeout (256), cycles that a group may stay open, 0 means never; ``[23:16]`` idle_close (32), cycles without a request after which open groups close, 0 means never. Other bits read 0.
+     - ``[9:0]`` close_timeout (256), cycles that a group may stay open, 0 means never; ``[23:16]`` idle_close (32), cycles without a request to its PC after which that PC's open groups close, 0 means never. Other bits read 0.
    * - ``0x00C``
      - ``STATUS``
      - read; write 1 to clear
-     - ``[3:0]`` lane_ready: lane N is out of reset as seen by the core (read only). ``[11:8]`` lane_overflow: lane N wrote into a full buffer and the word was dropped (sticky; write 1 to clear). ``[16]`` timing_rejected (0): a ``TIMING`` write was refused (sticky; write 1 to clear).
+     - ``[3:0]`` lane_ready: lane N is out of reset as seen by the core (read only). ``[11:8]`` lane_overflow: lane N wrote into a full buffer and the word was dropped (sticky; write 1 to clear). ``[16]`` timing_rejected (0): a ``TIMING`` write was refused (sticky; write 1 to clear). Other bits read 0.
    * - others
      -
      - read
@@ -323,7 +323,7 @@ A core reset during an access never gives a second acknowledge. A write acknowle
 
 A read_latency written below 6 is set to 6, and one written above 24 is set to 24. The field reads back the value set, and the data bus follows it.
 
-``TIMING`` takes a write only while no batch is outstanding on either PC. A batch is outstanding while its result slot is in use, which is from the cycle after the one in which the slot is reserved through the cycle in which it is freed. A slot is freed in the cycle after the batch's last response enters the response stage, which may be before that response leaves on the link. A write is applied in one core cycle between the rise of ``csr_req`` and that of ``csr_ack``, and that cycle decides its outcome. A refused write is still acknowledged.
+``TIMING`` takes a write only while no batch is outstanding on either PC. A batch is outstanding while its result slot is in use, which is from the cycle after the one in which the slot is reserved through the cycle in which it is freed. A slot is freed in the cycle after the batch's last response enters the response stage (one response per PC), which may be before that response leaves on the link. A write is applied in one core cycle between the rise of ``csr_req`` and that of ``csr_ack``, and that cycle decides its outcome. A refused write is still acknowledged.
 
 .. list-table:: ``TIMING`` write
    :header-rows: 1
@@ -412,7 +412,7 @@ Where requests meet
    * - Requests to different addresses, in general
      - Order free, except as above: per bank, execution and responses follow arrival order.
    * - Operand memory
-     - A full bank queue (64 entries), a full write holding queue or a full group store stalls the packer; credits stop until it drains. No request is lost.
+     - A full bank queue (64 entries), a full write holding queue or a full group store (256 closed groups) stalls the packer; credits stop until it drains. No request is lost.
    * - Result memory
      - 21 batches per PC may be outstanding, each in a result slot of its own (see `Register port`_ for when a slot is in use). With no free slot the PC issues nothing more.
    * - Response link

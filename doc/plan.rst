@@ -112,7 +112,7 @@ Reset structure
 
 Every reset pin passes through a ``reset_sync`` (two plain flip-flops) in each domain that it clears. Assertion and release are therefore both synchronous, and no register in the block has an asynchronous reset pin. Registers that hold control state (valid, state, pointer and counter bits) reset synchronously from the synchronized reset. Data registers have no reset.
 
-We chose synchronous assertion because an asynchronously asserted reset that feeds synchronous reset logic can tear a transfer that outlives it. A register write can capture some data bits while others clear, a command row can be partly cleared, and a pointer can be caught half updated. The price is that every clock that a reset reaches must run while the reset is asserted, and the minimum lengths count these cycles. In ``test_mode`` the reset pin bypasses the synchronizer, so test controls every reset directly.
+We chose synchronous assertion because an asynchronously asserted reset that feeds synchronous reset logic can tear a transfer that outlives it. A register write can capture some data bits while others clear, a command row can be partly cleared, and a pointer can be caught half updated. The price is that every clock that a reset reaches must run while the reset is asserted, and the minimum lengths count these cycles. A lane clock is the one exception. It may stop under the condition that the interface page gives in section Clocks and resets, since its lane reset then takes effect when the clock returns. In ``test_mode`` the reset pin bypasses the synchronizer, so test controls every reset directly.
 
 .. list-table:: Reset synchronizers
    :header-rows: 1
@@ -152,7 +152,7 @@ Lane reset
    - The deskew unit discards the words of both of the PC's lanes by stepping each read pointer one count at a time towards its synchronized write pointer, for as long as the lane is in reset and through the settle time.
    - The sequencer sends nothing more. A batch that has not been commanded, even one whose operand-load beats have started, keeps its remaining beats and its command until both lanes of the PC have been seen ready for the settle time in consecutive core cycles.
 
-   The settle time outlasts the lane-pins-to-beat latency and a pointer round trip, so all words written before the PHY's drop has reached the core side and been discarded, and the lane side's synchronized read pointer has caught up, before the first new command. The other PC is not touched.
+   The settle time outlasts the lane-pins-to-beat latency and a pointer round trip, so all words written before the PHY's drop has reached the core side and been discarded, and the lane side's synchronized read pointer has caught up, before the first new command. The other PC's slots, batches and responses are not touched. Its requests share the request buffer, so they also wait once the PC in reset has filled a queue.
 
 Register-port reset
    The ``clk_csr`` handshake state clears and ``csr_ack`` falls. The internal request falls, the core sees it and drops its acknowledge. After release a new access starts only once ``csr_req`` has been seen low, so an access that the host still holds across the reset is not started twice.
@@ -193,7 +193,7 @@ Packing
 Packing rule
 ~~~~~~~~~~~~
 
-An address is (PC, bank, row, column). Open groups are kept in age order. A request joins an open group of its row only if that group is younger than every open group that already holds the request's bank. Among the eligible groups it takes the oldest. If none is eligible it opens a new group at the tail. The head group closes when a new group is needed and the table is full, when it has been open for ``PACK.close_timeout`` cycles, or after ``PACK.idle_close`` cycles without a request. A closed group is written to the group store as ``{row[15:0], bank_mask[15:0]}``, and groups issue in closing order.
+An address is (PC, bank, row, column). Open groups are kept in age order. A request joins an open group of its row only if that group is younger than every open group that already holds the request's bank. Among the eligible groups it takes the oldest. If none is eligible it opens a new group at the tail. The head group closes when a new group is needed and the table is full, when it has been open for ``PACK.close_timeout`` cycles, or after ``PACK.idle_close`` cycles without a request to its PC. A closed group is written to the group store as ``{row[15:0], bank_mask[15:0]}``, and groups issue in closing order.
 
 The rule keeps per-address order. Let request A arrive before request B, both to one bank. If A's group is still open when B arrives, it holds the bank, so B may join only a younger group. If it has closed, all open groups are younger. Either way B lands in a group younger than A's. Groups close oldest first and issue in closing order, and the PHY executes one PC's commands in order, so B's batch executes after A's. A group never holds a bank twice, so two atomics to one address never share a batch.
 
@@ -349,7 +349,7 @@ Result slots
 
 Each PC's 64x256 result SRAM holds 21 slots of three words: the tag context (sixteen 16-bit tags, tag of bank ``b`` in bits ``[16b+15:16b]``), beat 0 and beat 1. The member mask and the slot state live in a slot table of flops (DR-16). Slots are reserved in issue order and complete in command order, so both the deskew unit and the response unit work on the oldest slot of their own kind.
 
-A slot is free, reserved (the sequencer has it), commanded (waiting for beats), complete or lost. It returns to free when its last response has left, so the count of outstanding batches equals the count of slots.
+A slot is free, reserved (the sequencer has it), commanded (waiting for beats), complete or lost. It returns to free in the cycle after its last response enters the response stage, so the count of outstanding batches equals the count of slots.
 
 The SRAM has a single port, shared by three agents in fixed priority.
 
@@ -362,9 +362,9 @@ A beat whose half of the mask (banks 0 to 7 for beat 0, 8 to 15 for beat 1) has 
 Responses
 ---------
 
-Each PC has two response register sets, each holding a slot's context, its beats, its mask and its state. While one set emits, the next complete slot is read into the other (DR-8). An emitting set sends one response a cycle, its members in bank order, with status 0 and the bank's old value, or with status 1 and zero if the slot is lost. After the last member the slot is freed and the sets swap roles by a pointer. Responses to one address therefore leave in execution order.
+Each PC has two response register sets, each holding a slot's context, its beats, its mask and its state. While one set emits, the next complete slot is read into the other (DR-8). An emitting set sends one response a cycle, its members in bank order, with status 0 and the bank's old value, or with status 1 and zero if the slot is lost. The slot is freed in the cycle after its last member enters the PC's response stage, and the sets swap roles by a pointer. Responses to one address therefore leave in execution order.
 
-The egress merges the two PCs round robin into one registered response a cycle, when it holds a credit. The unchosen PC keeps its response for the next cycle.
+The egress merges the two PCs' response stages, each holding one response, round robin into one registered response a cycle, when it holds a credit. The unchosen PC keeps its response in its stage for the next cycle.
 
 Credits
 -------
@@ -728,7 +728,7 @@ The ECO stage (``flow/eco.tcl``) reads the routed database, applies the patch an
 
 The ECO's own targets were derived from the patch before the run and stand as goals of its sign-off configuration. It adds 24 cells (12 gates and 12 branch buffers), removes the 8 swept gates, and resizes and moves none. The 66 nets whose pins change are routed again, and the router may move any net that shares a global routing cell with them, 7,471 more on the ECO's global routes (``scripts/eco_neighbours.py``), so at most 7,537 nets are rerouted. Fillers are not counted by the frozen check.
 
-With idle_close at 32, the last request of a partly filled group is answered within 76 + n cycles of its arrival at the pins, where n is the number of responses still owed. The input, request buffer and PC registers take 3 cycles, idle_close and the closing register 33, the group store and descriptor to the first beat at the pins 8, up to four beats and the command 4, the read latency and the second beat 13, the lane pins to the aligned beat 8 (the interface limit), and the slot, response set and egress 8, which is measured rather than derived. The remaining responses leave one a cycle. The bench checks 77 + n from the cycle in which it drives the last request. This holds while issue keeps ahead of the response link, as it does for the guard test's traffic of 8 to 16 banks on both PCs, so it is not a general bound.
+With idle_close at 32, the last request of a partly filled group is answered within 76 + n cycles of its arrival at the pins, where n counts the responses owed when the last request arrives, its own included, with each lane word at the pins in the cycle after its bus cycle and a response credit ready for each response. The input, request buffer and PC registers take 3 cycles, idle_close and the closing register 33, the group store and descriptor to the first beat at the pins 8, up to four beats and the command 4, the read latency and the second beat 13, the lane pins to the aligned beat 8 (the interface limit), and the slot, response set and egress 8, which is measured rather than derived. The remaining responses leave one a cycle. The bench checks 77 + n from the cycle in which it drives the last request. This holds while issue keeps ahead of the response link, as it does for the guard test's traffic of 8 to 16 banks on both PCs, so it is not a general bound.
 
 The clock tree keeps its cells, but the router can still move clock trunks near the patch, and the frozen check does not see wires. The mean arrival of every clock is therefore measured on the ECO's sign-off extraction at both corners (``make clock-arrival``), and must stay within 4 ps of release 1.0's at the fast corner (section Hold margins). A clock beyond that window raises the ECO's port hold margin by its shift.
 
