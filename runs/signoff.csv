@@ -97,3 +97,22 @@ pimseq-fix-1ghz,setup_slack_ns,0.040758
 pimseq-fix-1ghz,synth_cells,43678
 pimseq-fix-1ghz,timed_endpoints,100229
 pimseq-fix-1ghz,wire_length_um,726230
+pimseq-narrow,bench_cycles,12541
+pimseq-narrow,bench_req_per_cycle,1
+pimseq-narrow,bench_rsp_per_cycle,1
+pimseq-narrow,bench_single_pc_req_per_cycle,0.5703
+pimseq-narrow,bench_window_end_ns,12605
+pimseq-narrow,bench_window_start_ns,2605
+pimseq-narrow,cell_area_um2,10797.1
+pimseq-narrow,core_area_um2,33536.3
+pimseq-narrow,die_area_um2,34338.2
+pimseq-narrow,excepted_endpoints,2540
+pimseq-narrow,exceptions,45
+pimseq-narrow,hold_slack_ns,0.010832
+pimseq-narrow,max_delays_ns,0.8
+pimseq-narrow,period_ns,1.25
+pimseq-narrow,power_mw,68.4451
+pimseq-narrow,setup_slack_ns,0.218874
+pimseq-narrow,synth_cells,43678
+pimseq-narrow,timed_endpoints,100196
+pimseq-narrow,wire_length_um,667088
