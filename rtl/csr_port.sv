@@ -22,7 +22,8 @@ module csr_port (
   output logic [7:0]  idle_close,
   output logic [3:0]  lane_overflow_clear,
   input  logic [3:0]  lane_ready,
-  input  logic [3:0]  lane_overflow
+  input  logic [3:0]  lane_overflow,
+  input  logic [1:0]  slot_in_use          // one bit for each result store
 );
 
   localparam logic [9:0] ADDR_ID     = 10'h000;
@@ -31,7 +32,7 @@ module csr_port (
   localparam logic [9:0] ADDR_STATUS = 10'h003;
 
   localparam logic [15:0] ID_DESIGN   = 16'h5053;
-  localparam logic [15:0] ID_REVISION = 16'h0002;
+  localparam logic [15:0] ID_REVISION = 16'h0003;
 
   // clk_csr side
   logic        port_req;
@@ -182,17 +183,25 @@ module csr_port (
   // REGISTER FILE
   // A read latency written outside 6 to 24 saturates at the nearer limit
   logic [4:0] latency_written;
+  logic       timing_write;
+  logic       timing_accepted;
+  logic       timing_rejected;
 
   assign latency_written = core_wdata[4:0] < 5'd6  ? 5'd6
                          : core_wdata[4:0] > 5'd24 ? 5'd24
                          : core_wdata[4:0];
+
+  // A TIMING write while a result slot of either PC is in use would move the read capture window
+  // under commands already issued, so it is refused and flagged
+  assign timing_write    = write_access && core_addr == ADDR_TIMING;
+  assign timing_accepted = timing_write && slot_in_use == 2'b00;
 
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       read_latency <= 5'd12;
       t_rtw        <= 2'd1;
       t_wtr        <= 2'd1;
-    end else if (write_access && core_addr == ADDR_TIMING) begin
+    end else if (timing_accepted) begin
       read_latency <= latency_written;
       t_rtw        <= core_wdata[9:8];
       t_wtr        <= core_wdata[13:12];
@@ -213,6 +222,17 @@ module csr_port (
     end else if (write_access && core_addr == ADDR_PACK) begin
       close_timeout <= core_wdata[9:0];
       idle_close    <= idle_written;
+    end
+  end
+
+  // The flag has a synchronous clear only, since the flop that holds it on the base has no reset pin
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      timing_rejected <= 1'b0;
+    end else if (timing_write && !timing_accepted) begin
+      timing_rejected <= 1'b1;
+    end else if (write_access && core_addr == ADDR_STATUS && core_wdata[16]) begin
+      timing_rejected <= 1'b0;
     end
   end
 
@@ -242,7 +262,7 @@ module csr_port (
       ADDR_ID:     read_value = {ID_DESIGN, revision};
       ADDR_TIMING: read_value = {18'd0, t_wtr, 2'd0, t_rtw, 3'd0, read_latency};
       ADDR_PACK:   read_value = {8'd0, idle_close, 6'd0, close_timeout};
-      ADDR_STATUS: read_value = {20'd0, lane_overflow, 4'd0, lane_ready};
+      ADDR_STATUS: read_value = {15'd0, timing_rejected, 4'd0, lane_overflow, 4'd0, lane_ready};
       default:     read_value = 32'd0;
     endcase
   end

@@ -99,7 +99,6 @@ module pimseq #(
   logic             pc0_req_ready;
   logic             pc0_opw_valid;
   logic [3:0]       pc0_opw_bank;
-  logic [5:0]       pc0_opw_index;
   logic [63:0]      pc0_opw_entry;
   logic [3:0]       pc0_opw_full;
   logic [15:0][6:0] pc0_bank_head;
@@ -147,7 +146,6 @@ module pimseq #(
   logic             pc1_req_ready;
   logic             pc1_opw_valid;
   logic [3:0]       pc1_opw_bank;
-  logic [5:0]       pc1_opw_index;
   logic [63:0]      pc1_opw_entry;
   logic [3:0]       pc1_opw_full;
   logic [15:0][6:0] pc1_bank_head;
@@ -186,6 +184,9 @@ module pimseq #(
   logic [255:0]     pc1_word_data;
   logic [15:0]      pc1_word_mask;
   logic             pc1_word_lost;
+
+  // A TIMING write is refused while either result store holds a slot
+  logic [1:0]       slot_in_use;
 
   // RESET SYNCHRONIZERS
   reset_sync u_rst_core (
@@ -307,7 +308,6 @@ module pimseq #(
 
     .opw_valid     (pc0_opw_valid),
     .opw_bank      (pc0_opw_bank),
-    .opw_index     (pc0_opw_index),
     .opw_entry     (pc0_opw_entry),
     .opw_full      (pc0_opw_full),
     .bank_head     (pc0_bank_head),
@@ -324,7 +324,6 @@ module pimseq #(
 
     .opw_valid      (pc0_opw_valid),
     .opw_bank       (pc0_opw_bank),
-    .opw_index      (pc0_opw_index),
     .opw_entry      (pc0_opw_entry),
     .opw_full       (pc0_opw_full),
 
@@ -390,7 +389,6 @@ module pimseq #(
 
     .opw_valid     (pc1_opw_valid),
     .opw_bank      (pc1_opw_bank),
-    .opw_index     (pc1_opw_index),
     .opw_entry     (pc1_opw_entry),
     .opw_full      (pc1_opw_full),
     .bank_head     (pc1_bank_head),
@@ -407,7 +405,6 @@ module pimseq #(
 
     .opw_valid      (pc1_opw_valid),
     .opw_bank       (pc1_opw_bank),
-    .opw_index      (pc1_opw_index),
     .opw_entry      (pc1_opw_entry),
     .opw_full       (pc1_opw_full),
 
@@ -539,7 +536,9 @@ module pimseq #(
     .word_index        (pc0_word_index),
     .word_data         (pc0_word_data),
     .word_mask         (pc0_word_mask),
-    .word_lost         (pc0_word_lost)
+    .word_lost         (pc0_word_lost),
+
+    .slot_in_use       (slot_in_use[0])
   );
 
   // PSEUDO-CHANNEL 1 BACK
@@ -627,7 +626,9 @@ module pimseq #(
     .word_index        (pc1_word_index),
     .word_data         (pc1_word_data),
     .word_mask         (pc1_word_mask),
-    .word_lost         (pc1_word_lost)
+    .word_lost         (pc1_word_lost),
+
+    .slot_in_use       (slot_in_use[1])
   );
 
   // READ LANE BUFFERS
@@ -767,7 +768,8 @@ module pimseq #(
     .idle_close          (idle_close),
     .lane_overflow_clear (lane_overflow_clear),
     .lane_ready          (lane_ready),
-    .lane_overflow       (lane_overflow)
+    .lane_overflow       (lane_overflow),
+    .slot_in_use         (slot_in_use)
   );
 
   // SCAN

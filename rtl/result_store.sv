@@ -30,7 +30,10 @@ module result_store (
   output logic [1:0]   word_index,
   output logic [255:0] word_data,
   output logic [15:0]  word_mask,
-  output logic         word_lost
+  output logic         word_lost,
+
+  // REGISTER PORT
+  output logic         slot_in_use
 );
 
   localparam int Slots = 21;
@@ -93,6 +96,7 @@ module result_store (
   assign member_mask_wide = 512'(member_mask);
 
   assign slot_avail = (used_count != 5'(Slots));
+  assign slot_in_use = (used_count != 5'd0);
   assign ctx_ack = ctx_valid & ~beat_valid;
   assign return_done = beat_valid & beat_index & pending_wide[return_slot];
   assign fetch_start = ~fetch_active & returned_wide[fetch_slot] & has_ctx_wide[fetch_slot] & slot_room;

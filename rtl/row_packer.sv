@@ -14,7 +14,6 @@ module row_packer #(
   input  logic [7:0]       idle_close,
   output logic             opw_valid,
   output logic [3:0]       opw_bank,
-  output logic [5:0]       opw_index,
   output logic [63:0]      opw_entry,
   input  logic [3:0]       opw_full,
   input  logic [15:0][6:0] bank_head,
@@ -33,6 +32,7 @@ module row_packer #(
   logic [15:0]      slot_row   [SLOTS];
   logic [15:0]      slot_mask  [SLOTS];
   logic [9:0]       slot_stamp [SLOTS];
+  logic [1:0]       slot_wraps [SLOTS];     // wraps of now since the stamp, up to 2
   logic             closing;                // slot 0 leaves for the group store
   logic [9:0]       now;
   logic [7:0]       idle_count;
@@ -43,8 +43,12 @@ module row_packer #(
   // STALL
   logic fire;
   logic shift;
+  logic opw_stall;
 
-  assign req_ready = !grp_full && !opw_full[req_bank[1:0]] && !queue_full[req_bank];
+  // A write that its holding queue refuses stays in the write register, and the
+  // next request waits for the register.
+  assign opw_stall = opw_valid && opw_full[opw_bank[1:0]];
+  assign req_ready = !grp_full && !queue_full[req_bank] && !opw_stall;
   assign fire = req_valid && req_ready;
   assign shift = closing && !grp_full;
 
@@ -182,23 +186,60 @@ module row_packer #(
     assign slot_stamp[i] = stamp;
   end
 
+  // WRAP COUNTS
+  logic [1:0] wraps_next [SLOTS];
+  logic       wraps_clk;
+
+  function automatic logic [1:0] count_wrap(logic [1:0] wraps, logic step);
+    return wraps == 2'd2 ? 2'd2 : wraps + {1'b0, step};
+  endfunction
+
+  always_comb begin
+    for (int i = 0; i < SLOTS - 1; i++) begin
+      wraps_next[i] = load_new[i] ? {1'b0, wrap} : count_wrap(shift ? slot_wraps[i+1] : slot_wraps[i], wrap);
+    end
+    wraps_next[SLOTS-1] = load_new[SLOTS-1] ? {1'b0, wrap} : count_wrap(slot_wraps[SLOTS-1], wrap);
+  end
+
+  clock_gate u_wraps_gate (
+    .clk       (clk),
+    .enable    (fire || shift || wrap),
+    .scan_en   (scan_en),
+    .gated_clk (wraps_clk)
+  );
+
+  always_ff @(posedge wraps_clk) begin
+    slot_wraps <= wraps_next;
+  end
+
   // CLOSE POLICY
   logic [9:0] now_next;
   logic [7:0] idle_next;
   logic       table_full;
   logic       head_valid_next;
   logic [1:0] expired;
+  logic       wrap;
   logic       idle_expired;
   logic       closing_next;
 
   assign now_next = now + 10'd1;
+  assign wrap = now == 10'h3ff;
   assign idle_next = req_valid ? 8'd0 : idle_count + {7'd0, idle_count != 8'hff};
   assign table_full = closing ? slot_valid[SLOTS-1] : slot_valid[SLOTS-2];
   assign head_valid_next = shift ? slot_valid[1] : slot_valid[0];
-  // Ages are taken modulo 1024. A group that becomes the head after more than
-  // 1023 cycles behind a full group store is seen younger and closes late.
-  assign expired[0] = close_timeout != 10'd0 && now_next - slot_stamp[0] >= close_timeout;
-  assign expired[1] = close_timeout != 10'd0 && now_next - slot_stamp[1] >= close_timeout;
+  // The stamp gives a group's age modulo 1024. A group that has seen two wraps of
+  // now, or one wrap and a stamp at or below now_next, is at least 1024 cycles
+  // old, beyond any close_timeout.
+  for (genvar k = 0; k < 2; k++) begin : g_expired
+    logic [10:0] age;
+    logic [2:0]  wraps;
+    logic        aged;
+
+    assign age = {1'b0, now_next} - {1'b0, slot_stamp[k]};
+    assign wraps = {1'b0, slot_wraps[k]} + {2'd0, wrap};
+    assign aged = wraps >= 3'd2 || (wraps == 3'd1 && !age[10]);
+    assign expired[k] = close_timeout != 10'd0 && (aged || age[9:0] >= close_timeout);
+  end
   assign idle_expired = idle_close != 8'd0 && idle_next >= idle_close;
   assign closing_next = (closing && !shift)
                      || (open_group && table_full)
@@ -253,7 +294,6 @@ module row_packer #(
 
   always_ff @(posedge opw_clk) begin
     opw_bank <= req_bank;
-    opw_index <= tail[req_bank][5:0];
     opw_entry <= req_entry;
   end
 
@@ -261,7 +301,7 @@ module row_packer #(
     if (!rst_n) begin
       opw_valid <= 1'b0;
     end else begin
-      opw_valid <= fire;
+      opw_valid <= fire || opw_stall;
     end
   end
 
