@@ -11,7 +11,7 @@ RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 BENCH := $(wildcard tb/*.sv tb/macros/*.v)
 # The views and picture scripts read the finished layout and are no input to it
 VIEW_FILES := flow/views.tcl flow/layout_picture.tcl
-# The fix's stage runs on the finished base, so it is no input to the base either
+# Release 2.2's metal-only fix stage, which runs at tag v3.0 and is no input to any layout here
 FIX_FLOW_FILES := flow/metal_fix.tcl
 # The derivative's own stages, which the 1.6:1 slice does not run
 NARROW_FLOW_FILES := flow/hold_eco.tcl
@@ -23,7 +23,6 @@ FLOW_FILES := flow/config.mk flow/spare_sites.py $(filter-out $(VIEW_FILES) $(FI
 export PIMSEQ_GRADE := $(shell sed -n 's/^export PIMSEQ_GRADE *= *//p' flow/config.mk)
 
 include tools/tools.mk
-include tools/fix.mk
 
 # ORFS
 ORFS_WORK := $(abspath $(BUILD)/flow)
@@ -33,9 +32,9 @@ ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/pimseq/base
 ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS)
 
-.PHONY: all synth floorplan place cts route finish views picture check-place equiv early sim model signoff ci clean tools-check FORCE
-all: views check-place equiv early early-1ghz sim sim-1ghz fix-views fix-synth fix-equiv fix-sim fix-sim-1ghz \
-  fix-sim-csr-ratio fix-sim-guard-cycles narrow-views narrow-equiv
+.PHONY: all synth floorplan place cts route finish views picture check-place equiv equiv-placed early model signoff ci clean tools-check FORCE
+all: views check-place equiv early early-1ghz fix-sim fix-sim-1ghz fix-sim-csr-ratio fix-sim-guard-cycles \
+  narrow-views narrow-equiv
 
 # CONTENT KEYS
 # A key file is rewritten only when the hash of its inputs changes, so a stage runs again
@@ -58,7 +57,6 @@ $(eval $(call content_key,views,$(KEYS)/finish.key constraints/shift.sdc $(VIEW_
 $(eval $(call content_key,equiv,$(KEYS)/finish.key $(EQUIV_INPUTS),$(EQUIV_VERSION)))
 $(eval $(call content_key,early,$(KEYS)/place.key signoff/pimseq.toml signoff/pimseq.common.toml signoff/pimseq.limits.toml constraints/shift.sdc,))
 $(eval $(call content_key,early_1ghz,$(KEYS)/place.key signoff/pimseq-1ghz.toml signoff/pimseq.common.toml signoff/pimseq-1ghz.limits.toml constraints/shift.sdc,))
-$(eval $(call content_key,sim,$(RTL) $(BENCH) design.json design-1ghz.json,))
 
 # SYNTHESIS
 synth: $(BUILD)/synth/done
@@ -160,10 +158,6 @@ define build_views
 	  > $(2)/work/picture.log 2>&1 || { tail -20 $(2)/work/picture.log; exit 1; }
 endef
 
-# The committed abstract under views/ is the fixed layout's
-.PHONY: abstract
-abstract: fix-abstract
-
 # The README's picture: placement without wires, cells coloured by unit, fences, macros and pin groups
 picture: $(BUILD)/views/done
 	env PICTURE_LEFS="$(LEF_FILES)" PICTURE_DEF=$(ORFS_RESULTS)/6_final.def PICTURE_OUT=doc/layout.png PICTURE_WIDTH=800 \
@@ -194,6 +188,16 @@ $(BUILD)/equiv/done: $(KEYS)/equiv.key $(BUILD)/flow/finish.done
 	mkdir -p $(BUILD)/routed
 	$(call write_layout_netlist,$(ORFS_RESULTS)/6_final.odb,$(BUILD)/routed/pimseq.v)
 	$(call run_equivalence,$(BUILD)/equiv,$(BUILD)/routed/pimseq.v,$(BUILD)/synth)
+	touch $@
+
+# The placed netlist, with its chains stitched, against the RTL, as CI runs it
+$(eval $(call content_key,equiv_placed,$(KEYS)/place.key $(EQUIV_INPUTS),$(EQUIV_VERSION)))
+
+equiv-placed: $(BUILD)/equiv_placed/done
+$(BUILD)/equiv_placed/done: $(KEYS)/equiv_placed.key $(BUILD)/flow/place.done
+	mkdir -p $(BUILD)/placed
+	$(call write_layout_netlist,$(ORFS_RESULTS)/3_place.odb,$(BUILD)/placed/pimseq.v)
+	$(call run_equivalence,$(@D),$(BUILD)/placed/pimseq.v,$(BUILD)/synth)
 	touch $@
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
@@ -236,18 +240,6 @@ BENCH_CELLS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7
 bench_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
 core_period = $(shell python3 -c 'import json, sys; print([clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk_core"][0])' $(1))
 
-# The bench at each grade, with the design description of that grade's sign-off
-sim: $(BUILD)/sim/done
-$(BUILD)/sim/done: $(KEYS)/sim.key
-	$(call run_bench,$(@D),design.json,$(RTL),tb/macros/*.v)
-	touch $@
-
-.PHONY: sim-1ghz
-sim-1ghz: $(BUILD)/sim_1ghz/done
-$(BUILD)/sim_1ghz/done: $(KEYS)/sim.key
-	$(call run_bench,$(@D),design-1ghz.json,$(RTL),tb/macros/*.v)
-	touch $@
-
 # The bench again with clk_csr at ten core periods, from one build at both grades, with one more run
 # that makes an access in the first clk_csr cycle after each reset release, and a second seed of
 # resets_together, whose first seed gives rst_lane0_n one lane cycle less than its minimum. Every run
@@ -289,33 +281,25 @@ define run_csr_ratio
 	if [ -s $(1)/800/failed ] || [ -s $(1)/1000/failed ]; then cat $(1)/800/failed $(1)/1000/failed; exit 1; fi
 endef
 
-.PHONY: sim-csr-ratio
-sim-csr-ratio: $(BUILD)/sim_csr_ratio/done
-$(BUILD)/sim_csr_ratio/done: $(KEYS)/sim.key
-	$(call run_csr_ratio,$(@D),$(RTL),tb/macros/*.v,tb,design.json,design-1ghz.json)
-	touch $@
-
 # MODEL
 model:
 	$(MAKE) -C model/murphi
 
 # SIGN-OFF
 SIGNOFF_FLAGS ?=
-# Everything from a clean build folder, for both products: the 2.1 base and its views, the fix on it with its
-# views, the narrow derivative and its views, the fix's benches and hand mutants, then the sign-off command on the
-# fixed layout and on the derivative at both grades and the project's own checks of each. The layouts build side
-# by side. Two sign-off runs go at a time with four cores each, the 800 MHz pair and then the 1 GHz pair, since
-# two at full width can run out of memory on a 48 GB machine. Every check runs whatever an earlier one gave, and
-# the target fails at the end if any failed.
+# Everything from a clean build folder, for both products: the slice and its views, the narrow derivative and
+# its views, the bench's copy with its runs and hand mutants, then the sign-off command on both products at both
+# grades and the project's own checks of each. The layouts build side by side. Two sign-off runs go at a time
+# with four cores each, the 800 MHz pair and then the 1 GHz pair, since two at full width can run out of memory
+# on a 48 GB machine. Every check runs whatever an earlier one gave, and the target fails at the end if any
+# failed.
 SIGNOFF_PAIR_CORES := 4
 signoff:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/early $(BUILD)/routed $(BUILD)/own \
-	  $(BUILD)/sim $(BUILD)/sim_1ghz $(BUILD)/sim_csr_ratio $(FIX) $(NARROW) $(KEYS)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/equiv_placed $(BUILD)/early $(BUILD)/routed \
+	  $(BUILD)/placed $(BUILD)/own $(FIX) $(NARROW) $(KEYS)
 	$(MAKE) -j 2 BUILD=$(BUILD) THREADS=7 views narrow-views
-	$(MAKE) BUILD=$(BUILD) fix-views
-	$(MAKE) BUILD=$(BUILD) fix-synth
 	status=0; \
-	  $(MAKE) BUILD=$(BUILD) fix-equiv || status=1; \
+	  $(MAKE) BUILD=$(BUILD) equiv || status=1; \
 	  $(MAKE) BUILD=$(BUILD) narrow-equiv || status=1; \
 	  $(MAKE) BUILD=$(BUILD) fix-sim || status=1; \
 	  $(MAKE) BUILD=$(BUILD) fix-sim-1ghz || status=1; \
@@ -323,58 +307,77 @@ signoff:
 	  $(MAKE) BUILD=$(BUILD) fix-sim-guard-cycles || status=1; \
 	  $(MAKE) BUILD=$(BUILD) fix-hand-mutants || status=1; \
 	  for grade in "" -1ghz; do \
-	    signoff run signoff/pimseq-fix$$grade.toml -D build=$(BUILD) -j $(SIGNOFF_PAIR_CORES) $(SIGNOFF_FLAGS) \
-	      > $(BUILD)/signoff_fix$$grade.log 2>&1 & fix=$$!; \
+	    signoff run signoff/pimseq$$grade.toml -D build=$(BUILD) -j $(SIGNOFF_PAIR_CORES) $(SIGNOFF_FLAGS) \
+	      > $(BUILD)/signoff_slice$$grade.log 2>&1 & slice=$$!; \
 	    signoff run signoff/pimseq-narrow$$grade.toml -D build=$(BUILD) -j $(SIGNOFF_PAIR_CORES) $(SIGNOFF_FLAGS) \
 	      > $(BUILD)/signoff_narrow$$grade.log 2>&1 & narrow=$$!; \
-	    wait $$fix || status=1; \
+	    wait $$slice || status=1; \
 	    wait $$narrow || status=1; \
-	    grep -h -e "^SIGNOFF" -e "^FAIL" $(BUILD)/signoff_fix$$grade.log $(BUILD)/signoff_narrow$$grade.log || true; \
+	    grep -h -e "^SIGNOFF" -e "^FAIL" $(BUILD)/signoff_slice$$grade.log $(BUILD)/signoff_narrow$$grade.log || true; \
 	  done; \
-	  $(MAKE) BUILD=$(BUILD) fix-own-signoff || status=1; \
+	  $(MAKE) BUILD=$(BUILD) own-signoff || status=1; \
 	  $(MAKE) BUILD=$(BUILD) narrow-own-signoff || status=1; \
 	  exit $$status
 
-# The base's sign-off, the 2.1 configurations on the base layout
-.PHONY: base-signoff
-base-signoff: $(BUILD)/views/done
-	status=0; \
-	  signoff run signoff/pimseq.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
-	  signoff run signoff/pimseq-1ghz.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || status=1; \
-	  exit $$status
+# OWN CHECKS
+# Every own check of the slice on its layout and views, with the bench's copy where a check simulates, the
+# layout against its base and mask records, and the abstract's acceptance at both grades
+SLICE_OWN = BUILD=$(BUILD) READPATH_ROOT=$(FIX_SRC)
 
-# Every own check on the base layout and views, the abstract's acceptance at both grades
-.PHONY: own-signoff
+.PHONY: own-signoff slice-masks
 own-signoff: $(BUILD)/views/done
 	status=0; \
-	  $(MAKE) -k BUILD=$(BUILD) own-checks || status=1; \
-	  $(MAKE) BUILD=$(BUILD) ABSTRACT_GRADE=800 accept-abstract || status=1; \
-	  $(MAKE) BUILD=$(BUILD) ABSTRACT_GRADE=1000 accept-abstract || status=1; \
+	  $(MAKE) -k $(SLICE_OWN) own-checks || status=1; \
+	  $(MAKE) BUILD=$(BUILD) slice-masks || status=1; \
+	  $(MAKE) $(SLICE_OWN) ABSTRACT_GRADE=800 accept-abstract || status=1; \
+	  $(MAKE) $(SLICE_OWN) ABSTRACT_GRADE=1000 accept-abstract || status=1; \
 	  python3 tests/check_floorplan.py --def $(ORFS_RESULTS)/6_final.def --config flow/config.mk \
 	    --outline $(ORFS_REPORTS)/floorplan_outline.txt --chains $(ORFS_RESULTS)/scan_chains.tsv || status=1; \
 	  exit $$status
 
 include scripts/own_checks.mk
 
-# RELEASE 2.2: METAL-ONLY FIX ON THE 2.1 BASE
-# The base's sources stay as they are, so the steps above still rebuild the 2.1 layout equal to the base
-# record. The fix's RTL, bench and model are patches under fix/, applied to a copy in the build folder.
+# RECORDS
+# The base record lists every instance of the routed slice and the mask record digests every layer of its
+# GDS, so that a later metal-only change can be held to the masks that it keeps. Both are written once from
+# the released layout and committed, and the rebuilt layout must equal them.
+MASK_RECORD := base/pimseq_masks.tsv
+
+.PHONY: mask-record mask-record-trial
+mask-record: $(BUILD)/flow/finish.done
+	python3 scripts/mask_record.py write --gds $(ORFS_RESULTS)/6_final.gds --record $(MASK_RECORD)
+
+slice-masks: $(BUILD)/flow/finish.done
+	python3 scripts/mask_record.py compare --gds $(ORFS_RESULTS)/6_final.gds --record $(MASK_RECORD)
+
+# The comparison must fail on a copy of the slice's GDS with one M8 strap moved by one track, naming M8 alone
+mask-record-trial: $(BUILD)/flow/finish.done
+	mkdir -p $(BUILD)/masks
+	python3 scripts/mask_copies.py --gds $(ORFS_RESULTS)/6_final.gds --strap $(BUILD)/masks/strap_moved.gds
+	status=0; python3 scripts/mask_record.py compare --gds $(BUILD)/masks/strap_moved.gds --record $(MASK_RECORD) \
+	  > $(BUILD)/masks/strap_moved.log 2>&1 || status=$$?; cat $(BUILD)/masks/strap_moved.log; test $$status -eq 1
+	grep -qx 'differs 80/0: .* digest differs' $(BUILD)/masks/strap_moved.log
+	test $$(grep -c '^differs' $(BUILD)/masks/strap_moved.log) -eq 1
+	rm $(BUILD)/masks/strap_moved.gds
+	@echo "mask record trial: the moved strap fails as expected"
+
+# The committed abstract under views/ is the slice's LEF and timing views
+.PHONY: abstract
+abstract: $(BUILD)/views/done
+	cp $(addprefix $(BUILD)/views/,$(ABSTRACT_FILES)) views/
+
+# BENCH SOURCES
+# The model is a locked file, so release 2.2's changes to the model and the bench stay a patch (fix/bench.patch),
+# applied with the RTL to a copy in the build folder. Every simulation runs that copy.
 FIX := $(BUILD)/fix
 FIX_SRC := $(FIX)/src
-FIX_PATCHES := $(sort $(wildcard fix/*.patch))
+FIX_PATCHES := fix/bench.patch
 FIX_COPIED := rtl tb model
 FIX_RTL = $(shell grep -v '^\s*\(#\|//\|$$\)' $(FIX_SRC)/rtl/files.f)
-FIX_RESULTS := $(ORFS_WORK)/results/asap7/pimseq/fix
-FIX_ORFS = $(ORFS) FLOW_VARIANT=fix
 
 $(eval $(call content_key,fix_src,$(FIX_PATCHES) $(RTL) rtl/files.f $(BENCH) $(wildcard tb/unit/*.sv) $(wildcard model/*.sv) design.json design-1ghz.json scripts/fix_design.py,))
-$(eval $(call content_key,fix_synth,$(KEYS)/fix_src.key constraints/func.sdc tools/synth.tcl tools/tools.mk tools/fix.mk,$(OPEN_GROUPS) $(SYNTH_VERSION) $(PIMSEQ_GRADE)))
-$(eval $(call content_key,fix_patch,$(KEYS)/finish.key fix/patch.tsv scripts/fix_map.py scripts/base_record.py $(BASE_RECORD),))
-$(eval $(call content_key,fix_layout,$(KEYS)/fix_patch.key $(FIX_FLOW_FILES) flow/config.mk constraints/func.sdc,$(LAYOUT_VERSION)))
-$(eval $(call content_key,fix_views,$(KEYS)/fix_layout.key constraints/shift.sdc $(VIEW_FILES),))
-$(eval $(call content_key,fix_equiv,$(KEYS)/fix_layout.key $(FIX_EQUIV_INPUTS) scripts/fix_cut.py fix/changed_registers.txt,$(EQUIV_VERSION)))
 
-.PHONY: fix-src fix-sim fix-sim-1ghz fix-sim-csr-ratio fix-sim-guard-cycles fix-synth fix-patch fix-layout fix-views fix-equiv
+.PHONY: fix-src fix-sim fix-sim-1ghz fix-sim-csr-ratio fix-sim-guard-cycles
 fix-src: $(FIX_SRC)/done
 $(FIX_SRC)/done: $(KEYS)/fix_src.key
 	rm -rf $(@D) && mkdir -p $(@D)
@@ -387,7 +390,7 @@ $(FIX_SRC)/done: $(KEYS)/fix_src.key
 	done
 	touch $@
 
-# The fix's bench on the fix's RTL, with the runs that the copy's design descriptions list
+# The bench on the RTL, with the runs that the copy's design descriptions list
 fix-sim: $(FIX)/sim/done
 $(FIX)/sim/done: $(FIX_SRC)/done
 	$(call run_bench,$(@D),$(FIX_SRC)/design.json,$(FIX_RTL),$(FIX_SRC)/tb/macros/*.v)
@@ -426,8 +429,8 @@ $(FIX)/sim_guard_cycles/done: $(FIX_SRC)/done
 	done
 	touch $@
 
-# Hand mutants of every line that the fix adds to the RTL, each run on the guard-cycle bench, which wraps the
-# testbench, with every run of the 800 MHz list and both guard-cycle seeds. Every mutant must be caught.
+# Hand mutants of every line that release 2.2 added to the RTL, each run on the guard-cycle bench, which wraps
+# the testbench, with every run of the 800 MHz list and both guard-cycle seeds. Every mutant must be caught.
 .PHONY: fix-hand-mutants
 fix-hand-mutants: $(FIX_SRC)/done
 	rm -rf $(FIX)/hand_mutants
@@ -438,149 +441,9 @@ fix-hand-mutants: $(FIX_SRC)/done
 	  --out $(FIX)/hand_mutants --threads 2 --parallel 2 > $(FIX)/hand_mutants.log 2>&1 || { cat $(FIX)/hand_mutants.log; exit 1; }
 	cat $(FIX)/hand_mutants.log
 
-# The fix's RTL synthesized as the base was, for the patch's cones and the equivalence reference
-fix-synth: $(FIX)/synth/done
-$(FIX)/synth/done: $(KEYS)/fix_synth.key $(FIX_SRC)/done
-	mkdir -p $(@D)
-	$(call run_synthesis,$(@D),$(FIX_SRC)/rtl/files.f,constraints/func.sdc,$(OPEN_GROUPS))
-	$(call write_fix_reference,$(@D),$(OPEN_GROUPS),$(FIX_SRC)/rtl/files.f)
-	touch $@
-
-# PATCH
-# The rebuilt base must equal the base record before anything is mapped onto it. The patch is then
-# mapped onto the nearest free spares of each type.
-fix-patch: $(FIX)/patch/done
-$(FIX)/patch/done: $(KEYS)/fix_patch.key $(BUILD)/flow/finish.done
-	rm -rf $(@D) && mkdir -p $(@D)
-	python3 scripts/base_record.py compare --def $(ORFS_RESULTS)/6_final.def --record $(BASE_RECORD) \
-	  --versions '$(BASE_TOOL_VERSIONS)' > $(@D)/check_base.log 2>&1 || { tail -20 $(@D)/check_base.log; exit 1; }
-	tail -1 $(@D)/check_base.log
-	python3 scripts/fix_map.py --patch fix/patch.tsv --def $(ORFS_RESULTS)/6_final.def --netlist $(ORFS_RESULTS)/6_final.v \
-	  --plan $(ORFS_RESULTS)/spare_plan.tsv --out $(@D) > $(@D)/map.log 2>&1 || { tail -20 $(@D)/map.log; exit 1; }
-	head -1 $(@D)/map_report.txt
-	touch $@
-
-# FIX LAYOUT
-# The patch goes into the routed base as a layout variant of its own. No cell is added, removed, resized
-# or moved, and only the nets whose pins change are routed again.
-fix-layout: $(FIX)/layout/done
-$(FIX)/layout/done: $(KEYS)/fix_layout.key $(FIX)/patch/done
-	rm -rf $(@D) $(FIX_RESULTS) $(ORFS_WORK)/logs/asap7/pimseq/fix $(ORFS_WORK)/reports/asap7/pimseq/fix \
-	  $(ORFS_WORK)/objects/asap7/pimseq/fix
-	mkdir -p $(@D) $(FIX_RESULTS)
-	cp $(ORFS_RESULTS)/6_final.sdc $(FIX_RESULTS)/5_route.sdc
-	cp $(ORFS_RESULTS)/scan_chains.tsv $(ORFS_RESULTS)/spare_plan.tsv $(FIX_RESULTS)/
-	env PIMSEQ_FIX_START=$(ORFS_RESULTS)/6_final.odb PIMSEQ_FIX_EDITS=$(abspath $(FIX)/patch/edits.tcl) \
-	  PIMSEQ_FIX_USED=$(abspath $(FIX)/patch/used_cells.txt) PIMSEQ_SDC=$(abspath constraints/func.sdc) \
-	  PIMSEQ_FIX_REPORTS=$(abspath $(@D)) PIMSEQ_FIX_OUT=$(FIX_RESULTS)/5_route.odb \
-	  $(FIX_ORFS) run RUN_SCRIPT=$(abspath flow/metal_fix.tcl) > $(@D)/fix.log 2>&1 || { tail -30 $(@D)/fix.log; exit 1; }
-	grep '^FIX:' $(@D)/fix.log
-	$(FIX_ORFS) do-finish
-	$(FIX_ORFS) do-gds
-	touch $@
-
-# MASK RECORD
-# Release 2.2's masks hold every shape of the fixed layout, which the base record, a list of instances,
-# cannot see. The rebuilt fixed GDS must equal the committed digest of each of its layers before any view
-# is written from it.
-MASK_RECORD := base/pimseq_masks.tsv
-$(eval $(call content_key,fix_masks,$(KEYS)/fix_layout.key $(MASK_RECORD) scripts/mask_record.py,))
-
-.PHONY: fix-masks mask-record mask-record-trial
-fix-masks: $(FIX)/masks/done
-$(FIX)/masks/done: $(KEYS)/fix_masks.key $(FIX)/layout/done
-	rm -rf $(@D) && mkdir -p $(@D)
-	python3 scripts/mask_record.py compare --gds $(FIX_RESULTS)/6_final.gds --record $(MASK_RECORD) \
-	  > $(@D)/compare.log 2>&1 || { cat $(@D)/compare.log; exit 1; }
-	tail -1 $(@D)/compare.log
-	touch $@
-
-# Written once from the released layout and committed
-mask-record: $(FIX)/layout/done
-	python3 scripts/mask_record.py write --gds $(FIX_RESULTS)/6_final.gds --record $(MASK_RECORD)
-
-# The comparison must fail on a copy of the fixed GDS with one M8 strap moved by one track, naming M8 alone
-mask-record-trial: $(FIX)/masks/done
-	python3 scripts/mask_copies.py --gds $(FIX_RESULTS)/6_final.gds --strap $(FIX)/masks/strap_moved.gds
-	status=0; python3 scripts/mask_record.py compare --gds $(FIX)/masks/strap_moved.gds --record $(MASK_RECORD) \
-	  > $(FIX)/masks/strap_moved.log 2>&1 || status=$$?; cat $(FIX)/masks/strap_moved.log; test $$status -eq 1
-	grep -qx 'differs 80/0: .* digest differs' $(FIX)/masks/strap_moved.log
-	test $$(grep -c '^differs' $(FIX)/masks/strap_moved.log) -eq 1
-	rm $(FIX)/masks/strap_moved.gds
-	@echo "mask record trial: the moved strap fails as expected"
-
-# FIX VIEWS
-# Built into a folder of their own, so the base's views stay as they were
-fix-views: $(FIX)/views/done
-$(FIX)/views/done: $(KEYS)/fix_views.key $(FIX)/layout/done $(FIX)/masks/done
-	$(call build_views,$(FIX_RESULTS),$(@D))
-	touch $@
-
-# FIX EQUIVALENCE
-# The fixed netlist against the start's, with the data input of every changed register and of each used
-# spare flop cut in both, so that nothing else may differ. The proof runs once more with the ID read
-# register left out of the cut, and must then find the difference. Equivalence with the fix's resynthesized
-# RTL is the sign-off's own check.
-fix-equiv: $(FIX)/equiv/done
-$(FIX)/equiv/done: $(KEYS)/fix_equiv.key $(FIX)/layout/done
-	rm -rf $(@D) && mkdir -p $(@D)
-	grep '_flop_' $(FIX)/patch/used_cells.txt > $(@D)/used_flops.txt
-	grep -v 'read_hold\[0\]' fix/changed_registers.txt > $(@D)/one_short.txt
-	$(call run_fix_start_equivalence,$(@D)/start,$(ORFS_RESULTS)/6_final.v,$(FIX_RESULTS)/6_final.v,fix/changed_registers.txt $(@D)/used_flops.txt,0)
-	$(call run_fix_start_equivalence,$(@D)/one_short,$(ORFS_RESULTS)/6_final.v,$(FIX_RESULTS)/6_final.v,$(@D)/one_short.txt $(@D)/used_flops.txt,1)
-	touch $@
-
-# FIX OWN CHECKS
-# Every own check of the base on the fixed layout and the fix's views, with the fix's RTL and bench where a
-# check simulates, the spare report in its release mode against the mapped patch, the base record against
-# the fixed layout's cells, and the mask list of the 2.1 and 2.2 GDS files
-FIX_OWN = BUILD=$(BUILD) ORFS_RESULTS=$(FIX_RESULTS) OWN_BUILD=$(FIX)/own ABSTRACT_DIR=$(FIX)/views \
-  XCHECK_RTL=$(FIX_SRC)/rtl/files.f READPATH_ROOT=$(FIX_SRC) READPATH_LOG=$(FIX)/unit/readpath.log \
-  ARRIVAL_SPEF_SLOW=$(BUILD)/signoff/pimseq-fix/parasitics/SS.spef ARRIVAL_SPEF_FAST=$(BUILD)/signoff/pimseq-fix/parasitics/FF.spef \
-  SPARE_CHANGED=fix/changed_registers.txt RELEASE_DEF=$(FIX_RESULTS)/6_final.def RELEASE_PATCH=$(FIX)/patch/mapped.tsv \
-  RELEASE_DONT_TOUCH=$(FIX)/layout/dont_touch.tsv MASK_OLD=$(ORFS_RESULTS)/6_final.gds MASK_NEW=$(FIX_RESULTS)/6_final.gds
-
-# Setup and hold of each register that the fix changes, at both grades from the sign-off's own tables, against
-# the plan's inside hold margin
-FIX_TIMING_800 ?= $(BUILD)/signoff/pimseq-fix/timing
-FIX_TIMING_1000 ?= $(BUILD)/signoff/pimseq-fix-1ghz/timing
-.PHONY: fix-paths
-fix-paths: $(FIX)/patch/done
-	mkdir -p $(FIX)/own
-	python3 scripts/fix_paths.py --changed fix/changed_registers.txt --mapped $(FIX)/patch/mapped.tsv \
-	  --timing 800=$(FIX_TIMING_800) 1000=$(FIX_TIMING_1000) > $(FIX)/own/fix_paths.log 2>&1 \
-	  || { tail -20 $(FIX)/own/fix_paths.log; exit 1; }
-	tail -3 $(FIX)/own/fix_paths.log
-
-.PHONY: fix-own-signoff
-fix-own-signoff: $(FIX)/views/done
-	status=0; \
-	  $(MAKE) -k $(FIX_OWN) gray-buses clock-trees clock-arrival targets scan-shift xcheck hold-cells check-base \
-	    spare-report-release mask-list || status=1; \
-	  $(MAKE) BUILD=$(BUILD) fix-paths || status=1; \
-	  $(MAKE) BUILD=$(BUILD) mask-record-trial || status=1; \
-	  $(MAKE) $(FIX_OWN) ABSTRACT_GRADE=800 accept-abstract || status=1; \
-	  $(MAKE) $(FIX_OWN) ABSTRACT_GRADE=1000 accept-abstract || status=1; \
-	  python3 tests/check_floorplan.py --def $(FIX_RESULTS)/6_final.def --config flow/config.mk \
-	    --outline $(ORFS_REPORTS)/floorplan_outline.txt --chains $(FIX_RESULTS)/scan_chains.tsv || status=1; \
-	  exit $$status
-
-# The plan's map of the spare cells that the fix uses, over the dimmed units and the unused clusters
-.PHONY: fix-map
-fix-map: $(FIX)/views/done
-	env PICTURE_LEFS="$(LEF_FILES)" PICTURE_DEF=$(FIX_RESULTS)/6_final.def PICTURE_OUT=doc/fix.png PICTURE_WIDTH=1000 \
-	  PICTURE_SPARES=1 PICTURE_USED=$(FIX)/patch/used_cells.txt QT_QPA_PLATFORM=offscreen python3 flow/placement_picture.py \
-	  > $(FIX)/views/fix_map.log 2>&1 || { tail -20 $(FIX)/views/fix_map.log; exit 1; }
-
-# The committed abstract under views/ is the fixed layout's LEF and timing views
-.PHONY: fix-abstract
-fix-abstract: $(FIX)/views/done
-	cp $(addprefix $(FIX)/views/,$(ABSTRACT_FILES)) views/
-
-# RELEASE 3.0: THE NARROW DERIVATIVE
-# The same netlist as release 2.2 (the fix's synthesis) laid out again in a narrower outline, as a layout
-# variant of its own beside the 1.6:1 slice. Its settings are the slice's with the product's own outline,
-# ring band and trees (flow/narrow.mk).
+# THE NARROW DERIVATIVE
+# The slice's netlist laid out again in a narrower outline, as a layout variant of its own beside the 1.6:1
+# slice. Its settings are the slice's with the product's own outline, ring band and trees (flow/narrow.mk).
 NARROW := $(BUILD)/narrow
 NARROW_CONFIG := flow/narrow.mk
 # Hold margin of the ECO on the layout's own extraction, in ps: the plan's 6 ps inside the block and 3 ps for the
@@ -595,7 +458,7 @@ NARROW_REPORTS := $(ORFS_WORK)/reports/asap7/pimseq/narrow
 NARROW_ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(NARROW_CONFIG)) FLOW_VARIANT=narrow WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS)
 
-$(eval $(call content_key,narrow_floorplan,$(KEYS)/fix_synth.key $(FLOW_FILES) $(NARROW_CONFIG),$(LAYOUT_VERSION)))
+$(eval $(call content_key,narrow_floorplan,$(KEYS)/synth.key $(FLOW_FILES) $(NARROW_CONFIG),$(LAYOUT_VERSION)))
 $(eval $(call content_key,narrow_place,$(KEYS)/narrow_floorplan.key,))
 $(eval $(call content_key,narrow_cts,$(KEYS)/narrow_place.key,))
 $(eval $(call content_key,narrow_route,$(KEYS)/narrow_cts.key,))
@@ -603,9 +466,9 @@ $(eval $(call content_key,narrow_eco,$(KEYS)/narrow_route.key $(NARROW_FLOW_FILE
 $(eval $(call content_key,narrow_finish,$(KEYS)/narrow_eco.key,))
 
 .PHONY: narrow-floorplan narrow-place narrow-cts narrow-route narrow-finish
-$(NARROW)/flow/synth.done: $(KEYS)/narrow_floorplan.key $(FIX)/synth/done
+$(NARROW)/flow/synth.done: $(KEYS)/narrow_floorplan.key $(BUILD)/synth/done
 	mkdir -p $(@D) $(NARROW_RESULTS)
-	cp $(FIX)/synth/pimseq.v $(NARROW_RESULTS)/1_2_yosys.v
+	cp $(BUILD)/synth/pimseq.v $(NARROW_RESULTS)/1_2_yosys.v
 	cp constraints/func.sdc $(NARROW_RESULTS)/1_2_yosys.sdc
 	$(NARROW_ORFS) do-1_synth
 	touch $@
@@ -683,15 +546,15 @@ narrow-floorplan-check: $(NARROW)/early/done
 	python3 tests/check_floorplan.py --def $(NARROW)/early/pimseq.def --config $(NARROW_CONFIG) \
 	  --outline $(NARROW_REPORTS)/floorplan_outline.txt --chains $(NARROW_RESULTS)/scan_chains_placed.tsv --self-test
 
-# Placed cell area of each unit in each band of release 2.2's fixed layout and of the placed derivative, from which
-# the plan derives the derivative's band heights and names the units that moved into the ring band
+# Placed cell area of each unit in each band of the routed slice and of the placed derivative, from which the
+# plan derives the derivative's band heights and names the units that moved into the ring band
 .PHONY: narrow-bands narrow-unit-paths
-narrow-bands: $(NARROW)/early/done $(FIX)/layout/done
-	python3 scripts/band_areas.py --def $(FIX_RESULTS)/6_final.def --outline $(ORFS_REPORTS)/floorplan_outline.txt \
-	  --platform $(ASAP7_DIR) > $(NARROW)/bands_2_2.txt
+narrow-bands: $(NARROW)/early/done $(BUILD)/flow/finish.done
+	python3 scripts/band_areas.py --def $(ORFS_RESULTS)/6_final.def --outline $(ORFS_REPORTS)/floorplan_outline.txt \
+	  --platform $(ASAP7_DIR) > $(NARROW)/bands_slice.txt
 	python3 scripts/band_areas.py --def $(NARROW)/early/pimseq.def --outline $(NARROW_REPORTS)/floorplan_outline.txt \
 	  --platform $(ASAP7_DIR) > $(NARROW)/bands_placed.txt
-	tail -n 5 $(NARROW)/bands_2_2.txt $(NARROW)/bands_placed.txt
+	tail -n 5 $(NARROW)/bands_slice.txt $(NARROW)/bands_placed.txt
 
 # The units that the narrower rows move into the ring band, each with its worst path in and out at 1 GHz at the
 # slow corner on the placed design, which must not miss
@@ -703,19 +566,19 @@ narrow-unit-paths: $(NARROW)/flow/place.done
 	  > $(NARROW)/check/unit_paths.log 2>&1 || { grep -e '^u_' -e '^unit paths' -e '^FAIL' $(NARROW)/check/unit_paths.log; exit 1; }
 	grep -e '^u_' -e '^PASS' $(NARROW)/check/unit_paths.log
 
-# The placed netlist, with its chains stitched, and the routed one, each against the fix's RTL
+# The placed netlist, with its chains stitched, and the routed one, each against the RTL
 narrow-equiv-placed: $(NARROW)/equiv_placed/done
-$(NARROW)/equiv_placed/done: $(KEYS)/narrow_equiv_placed.key $(NARROW)/flow/place.done $(FIX)/synth/done
+$(NARROW)/equiv_placed/done: $(KEYS)/narrow_equiv_placed.key $(NARROW)/flow/place.done $(BUILD)/synth/done
 	mkdir -p $(NARROW)/placed
 	$(call write_layout_netlist,$(NARROW_RESULTS)/3_place.odb,$(NARROW)/placed/pimseq.v)
-	$(call run_equivalence,$(@D),$(NARROW)/placed/pimseq.v,$(FIX)/synth)
+	$(call run_equivalence,$(@D),$(NARROW)/placed/pimseq.v,$(BUILD)/synth)
 	touch $@
 
 narrow-equiv: $(NARROW)/equiv/done
-$(NARROW)/equiv/done: $(KEYS)/narrow_equiv.key $(NARROW)/flow/finish.done $(FIX)/synth/done
+$(NARROW)/equiv/done: $(KEYS)/narrow_equiv.key $(NARROW)/flow/finish.done $(BUILD)/synth/done
 	mkdir -p $(NARROW)/routed
 	$(call write_layout_netlist,$(NARROW_RESULTS)/6_final.odb,$(NARROW)/routed/pimseq.v)
-	$(call run_equivalence,$(@D),$(NARROW)/routed/pimseq.v,$(FIX)/synth)
+	$(call run_equivalence,$(@D),$(NARROW)/routed/pimseq.v,$(BUILD)/synth)
 	touch $@
 
 # NARROW VIEWS, RECORDS AND ABSTRACT
@@ -747,7 +610,7 @@ narrow-picture: $(NARROW)/views/done
 	  > $(NARROW)/views/picture_doc.log 2>&1 || { tail -20 $(NARROW)/views/picture_doc.log; exit 1; }
 
 # NARROW OWN CHECKS
-# Every own check of the slice on the derivative, with release 2.2's RTL and bench where a check simulates. The
+# Every own check of the slice on the derivative, with the bench's copy where a check simulates. The
 # derivative publishes its clock arrivals rather than holding them to release 1.0's, and its abstract is judged
 # against its own floorplan, with no earlier LEF to match.
 NARROW_OWN = BUILD=$(BUILD) ORFS_RESULTS=$(NARROW_RESULTS) OWN_BUILD=$(NARROW)/own ABSTRACT_DIR=$(NARROW)/views \
@@ -772,5 +635,5 @@ ci:
 	.ci/run
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/early $(BUILD)/routed $(BUILD)/sim \
-	  $(BUILD)/sim_1ghz $(BUILD)/sim_csr_ratio $(BUILD)/own $(KEYS)
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/views $(BUILD)/equiv $(BUILD)/equiv_placed $(BUILD)/early \
+	  $(BUILD)/routed $(BUILD)/placed $(BUILD)/own $(BUILD)/masks $(FIX) $(NARROW) $(KEYS)

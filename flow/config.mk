@@ -57,7 +57,9 @@ export PIMSEQ_GRID_TOP_PITCH = 21.6
 # Every pin is placed with the floorplan, so the flow skips its first placement without pins.
 # Spare clusters take free sites of the legal placement, so that no later legalization moves them
 # away from the registers they serve, and the chains are stitched after them to take the spare flops.
+# A port that the flow's port buffering passes over gets its buffer after global placement.
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/spare_cells.tcl
 
 # CLOCK TREE

@@ -2,8 +2,8 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # NETLIST
-# The derivative is built from release 2.2's RTL, the base's sources with the fix's patches
-export SYNTH_NETLIST_FILES = $(abspath $(WORK_HOME)/../fix/synth/pimseq.v)
+# The derivative is built from the slice's synthesis
+export SYNTH_NETLIST_FILES = $(abspath $(WORK_HOME)/../synth/pimseq.v)
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 
 # FLOORPLAN

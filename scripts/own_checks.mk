@@ -223,7 +223,7 @@ $(OWN_BUILD)/reference/pimseq_%.lef:
 # SPARE CELLS AND REVISION FIELD
 # SPARE_REVISION is the ID that the layout's revision ties must read. For a metal-only release,
 # SPARE_CHANGED names a file of changed registers, and the report lists the free spare cells near each.
-SPARE_REVISION ?= 0x0002
+SPARE_REVISION ?= 0x0003
 SPARE_CHANGED ?=
 PLACED_DB ?= $(ORFS_RESULTS)/3_place.odb
 spare_report = python3 scripts/spare_report.py --def $(1) --lef $(LEF_FILES) --revision $(SPARE_REVISION) \

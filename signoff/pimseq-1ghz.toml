@@ -1,6 +1,6 @@
 include = ["signoff/pimseq-1ghz.limits.toml", "signoff/pimseq.common.toml"]
 name = "pimseq-1ghz"
-design = "design-1ghz.json"
+design = "$build/fix/src/design-1ghz.json"
 
 # The shift-mode timing audit at the slow corner writes about 172,000 rows and ran for 60.3 minutes in
 # a clean rebuild of release 1.2 on another machine, at the edge of the plain time-out (run r23 lists
@@ -26,27 +26,45 @@ vars = { PIMSEQ_GRADE = "1000" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# HAND-OFF VIEWS
+# The committed abstract, copied by make abstract from the slice's own views
+[[rebuilt]]
+committed = "views/pimseq.lef"
+built = "$build/views/pimseq.lef"
+
+[[rebuilt]]
+committed = "views/pimseq_func_slow.lib"
+built = "$build/views/pimseq_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/pimseq_func_fast.lib"
+built = "$build/views/pimseq_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/pimseq_shift_slow.lib"
+built = "$build/views/pimseq_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/pimseq_shift_fast.lib"
+built = "$build/views/pimseq_shift_fast.lib"
+
 # BENCHES
-# The base keeps the bench that it was signed off with. The committed views are the fix's, so this
-# configuration compares none.
-# The bench with clk_csr at ten core periods, as a 1 GHz part has it on the top's 100 MHz register clock,
-# and an access in the first clk_csr cycle after each reset release, placed in the drift run. Seed 1 of
-# resets_together is left to make sim-csr-ratio, because there the bench asserts rst_lane0_n in the time
-# step of a lane 0 edge and holds it for 15 lane cycles, one short of the minimum.
+# The bench at ten core periods per clk_csr cycle, as a 1 GHz part has it on the top's 100 MHz
+# register clock, with an access in the first clk_csr cycle after each reset release in the drift run
 [[extra_bench]]
 top = "csr_ratio_tb"
-files = ["model/pimseq_model.sv", "tb/clock_source.sv", "tb/phy_model.sv", "tb/pimseq_tb.sv", "tb/csr_ratio_tb.sv"]
+files = ["$build/fix/src/model/pimseq_model.sv", "$build/fix/src/tb/clock_source.sv", "$build/fix/src/tb/phy_model.sv", "$build/fix/src/tb/pimseq_tb.sv", "$build/fix/src/tb/csr_ratio_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = [
   "+test=workload +seed=1",
   "+test=drift +release_access +seed=1",
   "+test=resets_alone +seed=1",
-  "+test=resets_together +seed=2",
+  "+test=resets_together +seed=1",
   "+test=ordering +seed=1",
-  "+test=sram_worst +seed=1",
+  "+test=sram_worst +then=open_at_close +seed=1",
   "+test=full +seed=1",
   "+test=credit_skew +seed=1",
-  "+test=ring +seed=1",
+  "+test=ring +then=timing_guard +seed=1",
   "+test=csr +then=timing_range +seed=1",
   "+test=gray +seed=1",
   "+test=single_pc +seed=1",
@@ -57,6 +75,10 @@ plusargs = [
 # shift and fails with that mutant.
 [[extra_bench]]
 top = "csr_ratio_tb"
-files = ["model/pimseq_model.sv", "tb/clock_source.sv", "tb/phy_model.sv", "tb/pimseq_tb.sv", "tb/csr_ratio_tb.sv"]
+files = ["$build/fix/src/model/pimseq_model.sv", "$build/fix/src/tb/clock_source.sv", "$build/fix/src/tb/phy_model.sv", "$build/fix/src/tb/pimseq_tb.sv", "$build/fix/src/tb/csr_ratio_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=resets_alone +seed=2"]
+
+# The bench of TIMING writes in the exact reserve and free cycles (tb/guard_cycles_tb.sv) names the design's
+# slot counters, which the mutants' flattened designs do not hold, so it runs in make fix-sim-guard-cycles
+# and not here.

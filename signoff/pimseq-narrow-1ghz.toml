@@ -11,7 +11,7 @@ patience = 2
 build = "build"
 
 [files]
-synth = "$build/fix/synth/pimseq.v"
+synth = "$build/synth/pimseq.v"
 def = "$build/flow/results/asap7/pimseq/narrow/6_final.def"
 gds = "$build/flow/results/asap7/pimseq/narrow/6_final.gds"
 
@@ -49,7 +49,7 @@ committed = "narrow/pimseq_shift_fast.lib"
 built = "$build/narrow/views/pimseq_shift_fast.lib"
 
 # BENCHES
-# The fix's own bench at ten core periods per clk_csr cycle, as a 1 GHz part has it on the top's 100 MHz
+# The bench at ten core periods per clk_csr cycle, as a 1 GHz part has it on the top's 100 MHz
 # register clock, with an access in the first clk_csr cycle after each reset release in the drift run
 [[extra_bench]]
 top = "csr_ratio_tb"
