@@ -11,7 +11,7 @@ RTL := $(shell grep -v '^\s*\(#\|//\|$$\)' rtl/files.f)
 BENCH := $(wildcard tb/*.sv tb/macros/*.v)
 # The views and picture scripts read the finished layout and are no input to it
 VIEW_FILES := flow/views.tcl flow/layout_picture.tcl
-# Release 2.2's metal-only fix stage, which runs at tag v3.0 and is no input to any layout here
+# Release 2.2's metal-only fix stage, which runs at commit 4de8c0a and is no input to any layout here
 FIX_FLOW_FILES := flow/metal_fix.tcl
 # The derivative's own stages, which the 1.6:1 slice does not run
 NARROW_FLOW_FILES := flow/hold_eco.tcl
