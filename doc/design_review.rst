@@ -57,8 +57,8 @@ The test column names runs of the testbench (``test=NAME``), checks of the sign-
    * - DR-9
      - The operand SRAM budget claimed 75%. Batches of banks {0, 4, 8, 12, 1, 5, 9, 13} with a new row every eight requests keep SRAM 0 fully busy (four writes and four reads in eight cycles).
      - moderate
-     - The plan states the 100% case. Each holding queue has at least four entries, and writes take every cycle that a read leaves free.
-     - ``test=sram_worst`` and ``test=workload``, which both contain this bank pattern.
+     - The plan states the 100% case and sizes the queues on this set with each request's PC drawn at random (section Operand queues, holding queue and committed tail). Each holding queue has four entries, the packer's write register holds a refused write as a fifth place, and writes take every cycle that a read leaves free.
+     - ``test=sram_worst`` and ``test=workload``, which both contain this bank pattern, and ``test=random_pc``, which holds the rate to one request a cycle with each request's PC drawn at random, at 50% and at 70% on one PC.
    * - DR-10
      - After a lane reset the slice answered commanded batches with a plain error, though the banks had executed them. A requester that retries adds twice.
      - moderate
@@ -212,8 +212,8 @@ The test column names runs of the testbench (``test=NAME``), checks of the sign-
    * - DR-M3
      - Both configurations took their extra benches (the ratio-ten runs) from the shared include, with the testbench in ``tb/``. A 2.2 configuration that includes it runs a testbench that reads ``ID`` as 0x5053_0002 against RTL that gives 0x5053_0003, and an included file cannot be overridden.
      - moderate
-     - Each configuration names the benches of its own RTL, extra benches included: ``pimseq`` and ``pimseq-1ghz`` the 2.1 testbench on the base, ``pimseq-fix`` and ``pimseq-fix-1ghz`` the patched copy's.
-     - Both fix configurations' bench, coverage and mutant checks.
+     - Each configuration names the benches of its own RTL, extra benches included. Since release 3.1 every configuration runs the patched copy's, whose RTL is ``rtl/``.
+     - The bench, coverage and mutant checks of every configuration.
    * - DR-M4
      - A cluster has two NAND2 and two NOR2, and a 5-bit OR of ``used_count`` needs about six gates, so the mapper takes an AOI22 as a NAND2 (B1 and B2 on the low tie) or an OAI22 as a NOR2. A release report that fails every used cell with an input on a tie fails these correct maps.
      - minor
@@ -237,12 +237,12 @@ The test column names runs of the testbench (``test=NAME``), checks of the sign-
    * - DR-D1
      - The only test of a change to a shared script was the 2.1 base record, which holds instances and no metal. A grid setting that moves the first M8 strap of the 1.6:1 slice by one track, or a change that reroutes one net, leaves every instance in place. The record compares equal, the frozen check and the mask list compare two rebuilds that both carry the change, and the slice's views no longer match its masks.
      - serious
-     - A committed mask record of release 2.2: a digest of the shapes on every GDS layer and datatype of the fixed layout, with its generator. Every rebuild of the fixed GDS is compared with it before its views are written, and the build stops on any difference. The derivative gets its own record at its release.
-     - ``make fix-masks`` in ``make``, CI and ``make signoff``, and ``make mask-record-trial``, which fails a copy with one M8 strap moved by one track on M8 alone. Each shared change of release 3.0 rebuilt the slice equal to both records (run r35).
+     - A committed mask record of each product's layout: a digest of the shapes on every GDS layer and datatype, with its generator. Each product's own checks compare its rebuilt GDS with it.
+     - ``make slice-masks`` and ``make narrow-masks`` in ``make signoff``, and ``make mask-record-trial``, which fails a copy with one M8 strap moved by one track on M8 alone. Each shared change of release 3.0 rebuilt the slice equal to release 2.2's records (run r35).
    * - DR-D2
      - CI ran for the derivative only its placement, early sign-off and floorplan check. A derivative setting that drops the dont_touch on the revision ties lets tie repair fold the ``ID`` bits, and the placed netlist no longer equals the RTL, which only equivalence would see.
      - moderate
-     - CI runs two jobs side by side: the sources' checks once (lock, design, bench, coverage, mutants) with the 1.6:1 slice's rebuild against both records and the fix, and the derivative through placement with the equivalence of its placed netlist with the RTL, the early sign-off at both grades, the floorplan check and the timing of the units that move.
+     - CI runs two jobs side by side: the sources' checks once (lock, design, bench, coverage, mutants) with the 1.6:1 slice through placement, and the derivative through placement. Each job proves its placed netlist equal to the RTL and runs the early sign-off at both grades and the floorplan check, and the derivative's job times the units that move.
      - ``.ci/run``, the narrow job's ``narrow-equivalence`` step.
    * - DR-D3
      - The extra 17 um of height was spent twice: keeping each packer's area at 36 um width needs about 16 um more in row B, and regaining row A's middle and the south band about 9 um more, 25 um in all.

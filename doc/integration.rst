@@ -377,6 +377,15 @@ Power
 
 The derivative's grid is the slice's with the M8 and M9 pairs at 10.8 um instead of 21.6 um, so it has twice the supply pins on each layer (19 shapes a rail on M9). The top joins its grid to them from above, at that pitch or a multiple of it, or feeds them from its bumps. With the supply at those pins and the SRAMs at the stated powers, the sign-off measured 0.68% on VDD and 0.54% on VSS at 800 MHz and 0.85% and 0.68% at 1 GHz (run r38). The top's share of the drop is the difference to the chip's budget, as for the slice.
 
+Changes in release 3.1
+----------------------
+
+Release 3.1 mends two faults of the RTL that both products share, and both are laid out again from it. Ports, registers, clocks, modes, budgets and ``ID`` (0x5053_0003) are those of release 3.0.
+
+- Software sees one request a cycle with traffic spread over both PCs, also when requests of one PC come in runs and batches use the banks of two operand SRAMs (the interface page, section Differences from earlier releases). A ``PACK`` write closes a group older than 1023 cycles on time.
+- The top sees both LEFs byte-equal to release 3.0's, so nothing changes at the pins or in the floorplan. It takes the new timing views, netlists and GDS, and balances its clock tree to the insertion that the new views carry, since both products' trees were built again. The slice's flow still holds its mean clock arrivals to release 1.0's.
+- Release 2.2's base and mask records no longer describe the slice. ``base/`` holds the records of the new layout, which a later metal-only release of the slice starts from.
+
 Changes in release 2.2
 ----------------------
 

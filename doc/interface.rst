@@ -1,7 +1,7 @@
 PIMSEQ interface
 ================
 
-PIMSEQ is one HBM3 channel's near-bank atomic command sequencer. This page gives what is seen at its ports and registers in release 2.2, fully enough to build a testbench from. Internal structure is in the plan. The slice comes in two grades, 800 MHz and 1 GHz, from one layout, and the grades differ only in their clocks. All times are in core cycles (1.25 ns at 800 MHz, 1.0 ns at 1 GHz) unless a port's own clock is named.
+PIMSEQ is one HBM3 channel's near-bank atomic command sequencer. This page gives what is seen at its ports and registers in release 3.1, fully enough to build a testbench from. Internal structure is in the plan. The slice comes in two grades, 800 MHz and 1 GHz, from one layout, and the grades differ only in their clocks. All times are in core cycles (1.25 ns at 800 MHz, 1.0 ns at 1 GHz) unless a port's own clock is named.
 
 Clocks and resets
 -----------------
@@ -206,7 +206,7 @@ The PHY has no back-pressure. A PC's operand-load beats and its returned beats s
 
 Two commands of one PC are at least three cycles apart.
 
-With traffic spread over both PCs and batches that average eight banks or more, the slice accepts one request a cycle. A stream to one PC alone stays below the bus bound that the plan derives in section Single-PC rate (it reaches about 0.9 requests a cycle at the reset timing), and no single-PC rate is promised.
+With traffic spread over both PCs and batches that average eight banks or more, the slice accepts one request a cycle. This holds with each request's PC drawn at random and up to 70% of the requests on one PC. A stream to one PC alone stays below the bus bound that the plan derives in section Single-PC rate (it reaches about 0.9 requests a cycle at the reset timing), and no single-PC rate is promised.
 
 Read lanes
 ----------
@@ -422,6 +422,11 @@ Where requests meet
 
 Differences from earlier releases
 ---------------------------------
+
+Release 3.1 keeps the ports, clocks, resets and registers of release 2.2, and ``ID`` still reads 0x5053_0003. Release 3.0 is release 2.2's function in the narrow derivative.
+
+- In release 3.0 and earlier the slice accepts about 0.994 requests a cycle when each request's PC is drawn at random and batches use the banks of two operand SRAMs (for example banks 0, 4, 8, 12, 1, 5, 9 and 13).
+- In release 3.0 and earlier a group's age is taken modulo 1024 cycles, so a group open for more than 1023 cycles can close up to 1023 cycles after the ``close_timeout`` that it has passed.
 
 Release 2.2 enforces the rule on ``TIMING`` writes in hardware. Ports, clocks, resets and every other register are as in release 2.1, whose function is that of release 2.0.
 

@@ -195,6 +195,8 @@ Packing rule
 
 An address is (PC, bank, row, column). Open groups are kept in age order. A request joins an open group of its row only if that group is younger than every open group that already holds the request's bank. Among the eligible groups it takes the oldest. If none is eligible it opens a new group at the tail. The head group closes when a new group is needed and the table is full, when it has been open for ``PACK.close_timeout`` cycles, or after ``PACK.idle_close`` cycles without a request to its PC. A closed group is written to the group store as ``{row[15:0], bank_mask[15:0]}``, and groups issue in closing order.
 
+A group's age comes from a 10-bit stamp of its PC's cycle count, taken when the group opens, and a count of the wraps of the cycle count since then, which stops at two. A group with two wraps, or with one wrap and a stamp at or below the next count, is at least 1,024 cycles old and beyond any close_timeout. The timeout therefore holds at any age, for a group that stayed open while close_timeout was 0 and for one that waited behind a full group store. ``test=pack_age`` writes a close_timeout below the age of groups open for 1,100 to 2,500 cycles.
+
 The rule keeps per-address order. Let request A arrive before request B, both to one bank. If A's group is still open when B arrives, it holds the bank, so B may join only a younger group. If it has closed, all open groups are younger. Either way B lands in a group younger than A's. Groups close oldest first and issue in closing order, and the PHY executes one PC's commands in order, so B's batch executes after A's. A group never holds a bank twice, so two atomics to one address never share a batch.
 
 The same argument fixes the operand order. Each bank has a 64-entry queue in arrival order, and by the rule the groups that hold a bank, taken in age order, hold that bank's requests in arrival order. A batch therefore pops the head entry of each member bank.
@@ -210,9 +212,11 @@ A request's eligibility depends on the table update made by the request before i
 Operand queues, holding queue and committed tail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Bank ``b`` of a PC lives in SRAM ``b mod 4`` of that PC, at address ``{b div 4, index[5:0]}``. An entry is the request's low 64 bits (operand, tag, opcode, type, column). Each bank has a 7-bit wrapping tail (packer), read head and committed tail (operand store).
+Bank ``b`` of a PC lives in SRAM ``b mod 4`` of that PC, at address ``{b div 4, index[5:0]}``. An entry is the request's low 64 bits (operand, tag, opcode, type, column). Each bank has a 7-bit wrapping tail (packer), read head and committed tail (operand store). A bank's writes reach its SRAM in arrival order, so the index of the next write is the bank's committed tail, and a queued write holds only its quad and its entry.
 
-Issue reads own the SRAMs. A read beat reads one quad at once, each SRAM whose bank in that quad is a member. An SRAM without a member in the beat is free for a write in that cycle. Writes wait in a holding queue of at least four entries per SRAM and use each cycle that a read leaves free. The worst case is 100% of one SRAM (DR-9). A batch of banks {0, 4, 8, 12, 1, 5, 9, 13} with a new row every eight requests needs four reads of SRAM 0 and four writes to it in eight cycles.
+Issue reads own the SRAMs. A read beat reads one quad at once, each SRAM whose bank in that quad is a member. An SRAM without a member in the beat is free for a write in that cycle. Writes wait in a four-entry holding queue per SRAM and use each cycle that a read leaves free. A write that finds its queue full stays in the packer's write register, which offers it again every cycle, and the queue takes it in the cycle in which it writes its oldest entry. The register is then a fifth place for whichever SRAM is full, and only the next request of that PC waits.
+
+The queues are sized on the worst bank set (DR-9). Banks {0, 4, 8, 12, 1, 5, 9, 13} fall on SRAMs 0 and 1 alone. A batch of that set writes each of the two SRAMs four times, and its issue reads each of them in four consecutive cycles, so at one request a cycle spread evenly over both PCs each SRAM is busy half the time. The fabric does not alternate the PCs, though. A run of requests to one PC writes one SRAM up to four times in a row while an issue of the same PC may read it for four cycles, and the request buffer has one head, so a stall of one PC stops the credits of both. With four entries alone and a full flag registered one entry early, the slice accepted 0.994 requests a cycle with each request's PC drawn at random. With the write register as the fifth place, ``test=random_pc`` measured one request a cycle in every run of 30,000 cycles with up to 70% of the requests on one PC, the set in order or shuffled within each batch (36 runs at 50, 60 and 70%). With the set shuffled and 75 or 80% on one PC, runs lost up to 9 cycles in 30,000. A fifth queue entry per SRAM reached 85%, but it adds 146 um2 at synthesis against the cell-area goal, so the rate is promised for splits up to 70%.
 
 Because writes can wait, a bank's committed tail advances only when its entry is in the SRAM, and a group becomes ready to issue only when each of its entries is below the committed tail (DR-2). The message model of the protocol checks that no issue read addresses an uncommitted entry, and in every bench run the PHY model checks that each bank executes exactly its oldest pending request. A full bank queue, a full holding queue or a full group store stalls the packer, and the ingress then stops returning request credits.
 
@@ -469,12 +473,12 @@ Most flip-flops are wide data registers.
      - 4,096
    * - Response register sets, 4 x (256 context + 512 beats + mask and state)
      - 3,150
-   * - Operand holding queues, 8 SRAMs x 4 entries x 72
-     - 2,300
+   * - Operand holding queues, 8 SRAMs x 4 entries x 66
+     - 2,100
    * - Ring, 2 x 577
      - 1,150
-   * - Open-group tables, 2 x (``OPEN_GROUPS`` + 1) slots of row, mask, valid and timestamp
-     - 1,400
+   * - Open-group tables, 2 x (``OPEN_GROUPS`` + 1) slots of row, mask, valid, timestamp and wrap count
+     - 1,500
    * - Bank pointers, beat and context registers, PHY output registers, request buffer, slot tables, synchronizers and control
      - 4,400
    * - Total
@@ -1345,10 +1349,23 @@ Both products run the same scripts, with product settings where the step is the 
      - release 1.0's mean arrivals
      - none
    * - Netlist
-     - the 2.1 base's, then the fix's metal
-     - the fix's synthesis
+     - the synthesis of ``rtl/``
+     - the slice's
    * - Own stage
-     - the metal-only fix (``flow/metal_fix.tcl``)
+     - none
      - hold and power on the extraction (``flow/hold_eco.tcl``)
 
-Every change to a script that the slice runs must rebuild the slice equal to its base record and to release 2.2's mask record (DR-D1). ``make fix-patch`` compares the rebuilt base with the base record before the fix is mapped, and ``make fix-masks`` compares the fixed GDS with the mask record before any view is written. The first comparison caught nothing in this release: each shared change (the ring band, the aspect and the top grid pitch as settings, and the fix stage's stop on an untimed endpoint) rebuilt the slice equal to both records.
+In release 3.0 every change to a script that the slice ran had to rebuild the slice equal to its base record and to release 2.2's mask record (DR-D1), and each shared change of that release did. Release 3.1 lays out both products afresh (section Release 3.1), and each product's own checks compare its rebuilt layout with the records written from it.
+
+Release 3.1: the holding-queue and group-age mends
+--------------------------------------------------
+
+Release 3.1 changes the RTL of both products in two places, and both are laid out again from the new RTL.
+
+- A run of requests to one PC could fill an operand SRAM's holding queue while an issue read the same SRAM, and the slice then accepted 0.994 requests a cycle with the plan's worst bank set and each request's PC drawn at random. A write that its queue refuses now stays in the packer's write register and enters the queue in the cycle in which the queue writes its oldest entry (section Operand queues, holding queue and committed tail). The queue no longer holds the write index, which is the bank's committed tail, so the queues lose 192 flip-flops.
+- A group's age was taken modulo 1024, so a group open for more than 1023 cycles could close hundreds of cycles late after a ``PACK`` write. Each slot now counts the wraps of the cycle count since its stamp (section Packing rule), with 100 flip-flops over both packers.
+
+Registers, ports, pins, clocks, modes, budgets and every limit are release 3.0's, and ``ID`` still reads 0x5053_0003. Release 2.2's guard is part of ``rtl/``. The bench and the model keep release 2.2's changes as ``fix/bench.patch`` on a copy, because the model is a locked file. The metal-only fix's steps (``flow/metal_fix.tcl``, ``tools/fix.mk``, ``fix/rtl.patch``, ``fix/patch.tsv``, the fix's scripts and its two sign-off configurations) are no input to the build and run at commit 4de8c0a.
+
+At synthesis the new RTL has 18,623 flip-flops against 18,727 and 17,243.5 um2 against 17,244.9 um2 of cells and macros. A fifth holding-queue entry per SRAM would have served splits up to 85% on one PC for 146 um2 more, which the cell-area goal of 11,020 um2 could not take with the derivative's 10,797 um2.
+

@@ -375,6 +375,33 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - 0
      - 0; drc and routing checks passed
      - as r39
+   * - `r41 <r41_mends_first_layout.rst>`_
+     - the holding-queue and group-age mends in ``rtl/``, the new tests, both products laid out from the new RTL
+     - slice sign-off at 800 MHz stopped: the bench listed 15 runs (at most 12) and ``lane1_valid`` had no port buffer
+     - not judged
+     - 
+     - not judged
+     - 0
+     - not reached
+     - 17,243.5 um2 at synthesis (release 2.2: 17,244.9)
+   * - `r42 <r42_port_buffers.rst>`_
+     - a buffer after global placement for every port that meets logic; the new tests chained after existing runs
+     - slice at 800 MHz: every finished check passed but electrical (slew behind a tie net with 47 ports); stopped
+     - +55.4 (slice, functional, slow corner)
+     - 
+     - not judged
+     - 0
+     - routing check passed, drc not reached
+     - 
+   * - `r43 <r43_tie_ports.rst>`_
+     - ports driven by a tie cell keep it; abstracts and records of both products
+     - slice at 800 MHz: every finished check passed; the run did not finish in the session
+     - +103.1 (slice, functional, slow corner)
+     - 
+     - +11.4 (slice, fast corner)
+     - 0
+     - routing check passed, drc not reached
+     - 
 
 ``signoff.csv`` holds the figures that r39 recorded for release 3.0's 800 MHz configuration, ``pimseq-narrow``, those that r33 recorded for release 2.2's two configurations, ``pimseq-fix`` and ``pimseq-fix-1ghz``, those that r29 recorded for release 2.1's two configurations, ``pimseq`` and ``pimseq-1ghz``, and the rows that r18 recorded for release 1.2's ECO configuration, ``pimseq-eco``, which stands at tag v1.2 (``signoff run --record``). The sign-off command writes it, and its ``record`` check compares later runs against it.
 
