@@ -359,8 +359,8 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - 10,797 um2; logic power 16.77 mW at 1 GHz
    * - `r39 <r39_record_3_0.rst>`_
      - ``make signoff SIGNOFF_FLAGS=--record`` of both products from an empty build folder at commit e12c8a4
-     - SIGNOFF PASS of both 800 MHz configurations; the 1 GHz pair unfinished at the session's end
-     - +40.8 (slice); +218.9 (derivative, 800 MHz)
+     - SIGNOFF PASS of all four configurations; the make's own checks unfinished at the session's end
+     - +40.8 (slice); +218.9 and +52.5 (derivative)
      - 0
      - +11.4 (slice); +10.8 (derivative)
      - 0
@@ -403,5 +403,5 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - routing check passed, drc not reached
      - 
 
-``signoff.csv`` holds the figures that r39 recorded for release 3.0's 800 MHz configuration, ``pimseq-narrow``, those that r33 recorded for release 2.2's two configurations, ``pimseq-fix`` and ``pimseq-fix-1ghz``, those that r29 recorded for release 2.1's two configurations, ``pimseq`` and ``pimseq-1ghz``, and the rows that r18 recorded for release 1.2's ECO configuration, ``pimseq-eco``, which stands at tag v1.2 (``signoff run --record``). The sign-off command writes it, and its ``record`` check compares later runs against it.
+``signoff.csv`` holds the figures that r39 recorded for release 3.0's two configurations, ``pimseq-narrow`` and ``pimseq-narrow-1ghz``, those that r33 recorded for release 2.2's two configurations, ``pimseq-fix`` and ``pimseq-fix-1ghz``, those that r29 recorded for release 2.1's two configurations, ``pimseq`` and ``pimseq-1ghz``, and the rows that r18 recorded for release 1.2's ECO configuration, ``pimseq-eco``, which stands at tag v1.2 (``signoff run --record``). The sign-off command writes it, and its ``record`` check compares later runs against it.
 

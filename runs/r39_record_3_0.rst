@@ -8,9 +8,14 @@ Both 800 MHz configurations gave SIGNOFF PASS::
   SIGNOFF PASS pimseq-fix: 30 passed; not applicable: antenna, levels, faults, record
   SIGNOFF PASS pimseq-narrow: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The 1 GHz pair was still running, in its mutant check after every other check had passed, when the session ended, so its figures are not recorded and ``make signoff`` did not reach its own checks.
+The 1 GHz pair finished last, and both gave SIGNOFF PASS as well::
 
-The fix's 800 MHz rows in ``runs/signoff.csv`` came out unchanged, so the slice's figures are still run r33's. The derivative's 800 MHz rows were written for the first time, and they equal run r38's figures on the same layout:
+  SIGNOFF PASS pimseq-fix-1ghz: 30 passed; not applicable: antenna, levels, faults, record
+  SIGNOFF PASS pimseq-narrow-1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The derivative's 1 GHz rows equal run r38's figures too: setup +52.5 ps, logic power 16.77 mW and power in all 85.16 mW. ``make signoff`` had not reached its own checks when the session ended.
+
+The fix's rows in ``runs/signoff.csv`` came out unchanged, so the slice's figures are still run r33's. The derivative's rows were written for the first time, and they equal run r38's figures on the same layout:
 
 .. list-table:: The derivative in the working build (r38) and from an empty folder (r39)
    :header-rows: 1
