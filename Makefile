@@ -202,7 +202,7 @@ $(BUILD)/equiv_placed/done: $(KEYS)/equiv_placed.key $(BUILD)/flow/place.done
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
 early: $(BUILD)/early/done
-$(BUILD)/early/done: $(KEYS)/early.key $(BUILD)/flow/place.done
+$(BUILD)/early/done: $(KEYS)/early.key $(BUILD)/flow/place.done $(BUILD)/fix/src/done
 	mkdir -p $(@D)
 	$(call write_layout_def,$(ORFS_RESULTS)/3_place.odb,$(BUILD)/early/pimseq.def)
 	signoff run signoff/pimseq.toml -D build=$(BUILD) --early $(BUILD)/early/pimseq.def
@@ -531,7 +531,7 @@ narrow-check-place: $(NARROW)/flow/place.done
 	head -3 $(NARROW)/check/func_timing.rpt
 
 narrow-early: $(NARROW)/early/done
-$(NARROW)/early/done: $(KEYS)/narrow_early.key $(NARROW)/flow/place.done
+$(NARROW)/early/done: $(KEYS)/narrow_early.key $(NARROW)/flow/place.done $(BUILD)/fix/src/done
 	mkdir -p $(@D)
 	$(call write_layout_def,$(NARROW_RESULTS)/3_place.odb,$(NARROW)/early/pimseq.def)
 	signoff run signoff/pimseq-narrow.toml -D build=$(BUILD) --early $(NARROW)/early/pimseq.def
