@@ -453,6 +453,9 @@ NARROW_ECO_HOLD_MARGIN := 9
 # Setup margin in ps at 1 GHz down to which the same stage trades slack for power: the first derivative with the
 # denser grid drew 16.93 mW of logic power at 1 GHz against the 16.9 mW goal (run r36)
 NARROW_ECO_POWER_MARGIN := 40
+# Margin in percent under the transition and capacitance limits to which the same stage repairs nets on the
+# extraction, which read 392 ps where sign-off read 382 ps on the net that broke the slew limit (run r45)
+NARROW_ECO_SLEW_MARGIN := 10
 NARROW_RESULTS := $(ORFS_WORK)/results/asap7/pimseq/narrow
 NARROW_REPORTS := $(ORFS_WORK)/reports/asap7/pimseq/narrow
 NARROW_ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -462,7 +465,7 @@ $(eval $(call content_key,narrow_floorplan,$(KEYS)/synth.key $(FLOW_FILES) $(NAR
 $(eval $(call content_key,narrow_place,$(KEYS)/narrow_floorplan.key,))
 $(eval $(call content_key,narrow_cts,$(KEYS)/narrow_place.key,))
 $(eval $(call content_key,narrow_route,$(KEYS)/narrow_cts.key,))
-$(eval $(call content_key,narrow_eco,$(KEYS)/narrow_route.key $(NARROW_FLOW_FILES),$(NARROW_ECO_HOLD_MARGIN) $(NARROW_ECO_POWER_MARGIN)))
+$(eval $(call content_key,narrow_eco,$(KEYS)/narrow_route.key $(NARROW_FLOW_FILES),$(NARROW_ECO_HOLD_MARGIN) $(NARROW_ECO_POWER_MARGIN) $(NARROW_ECO_SLEW_MARGIN)))
 $(eval $(call content_key,narrow_finish,$(KEYS)/narrow_eco.key,))
 
 .PHONY: narrow-floorplan narrow-place narrow-cts narrow-route narrow-finish
@@ -504,7 +507,7 @@ $(NARROW)/flow/eco.done: $(KEYS)/narrow_eco.key $(NARROW)/flow/route.done
 	rm -rf $(NARROW)/eco && mkdir -p $(NARROW)/eco
 	env PIMSEQ_ECO_START=$(NARROW_RESULTS)/5_4_routed.odb PIMSEQ_ECO_OUT=$(NARROW_RESULTS)/5_route.odb \
 	  PIMSEQ_ECO_REPORTS=$(abspath $(NARROW)/eco) PIMSEQ_ECO_HOLD_MARGIN=$(NARROW_ECO_HOLD_MARGIN) \
-	  PIMSEQ_ECO_POWER_MARGIN=$(NARROW_ECO_POWER_MARGIN) \
+	  PIMSEQ_ECO_POWER_MARGIN=$(NARROW_ECO_POWER_MARGIN) PIMSEQ_ECO_SLEW_MARGIN=$(NARROW_ECO_SLEW_MARGIN) \
 	  PIMSEQ_SDC=$(abspath constraints/func.sdc) \
 	  $(NARROW_ORFS) run RUN_SCRIPT=$(abspath flow/hold_eco.tcl) > $(NARROW)/eco/eco.log 2>&1 || { tail -30 $(NARROW)/eco/eco.log; exit 1; }
 	grep '^ECO:' $(NARROW)/eco/eco.log

@@ -58,7 +58,7 @@ The test column names runs of the testbench (``test=NAME``), checks of the sign-
      - The operand SRAM budget claimed 75%. Batches of banks {0, 4, 8, 12, 1, 5, 9, 13} with a new row every eight requests keep SRAM 0 fully busy (four writes and four reads in eight cycles).
      - moderate
      - The plan states the 100% case and sizes the queues on this set with each request's PC drawn at random (section Operand queues, holding queue and committed tail). Each holding queue has four entries, the packer's write register holds a refused write as a fifth place, and writes take every cycle that a read leaves free.
-     - ``test=sram_worst`` and ``test=workload``, which both contain this bank pattern, and ``test=random_pc``, which holds the rate to one request a cycle with each request's PC drawn at random, at 50% and at 70% on one PC.
+     - ``test=sram_worst`` and ``test=workload``, which both contain this bank pattern, and ``test=random_pc``, which holds the rate to one request a cycle with each request's PC drawn at random, at 50% and at 70% on one PC, and ``test=random_pc_skew``, which fills each PC's holding queues with 95% of the requests on that PC while the model checks every operand.
    * - DR-10
      - After a lane reset the slice answered commanded batches with a plain error, though the banks had executed them. A requester that retries adds twice.
      - moderate

@@ -195,7 +195,7 @@ Packing rule
 
 An address is (PC, bank, row, column). Open groups are kept in age order. A request joins an open group of its row only if that group is younger than every open group that already holds the request's bank. Among the eligible groups it takes the oldest. If none is eligible it opens a new group at the tail. The head group closes when a new group is needed and the table is full, when it has been open for ``PACK.close_timeout`` cycles, or after ``PACK.idle_close`` cycles without a request to its PC. A closed group is written to the group store as ``{row[15:0], bank_mask[15:0]}``, and groups issue in closing order.
 
-A group's age comes from a 10-bit stamp of its PC's cycle count, taken when the group opens, and a count of the wraps of the cycle count since then, which stops at two. A group with two wraps, or with one wrap and a stamp at or below the next count, is at least 1,024 cycles old and beyond any close_timeout. The timeout therefore holds at any age, for a group that stayed open while close_timeout was 0 and for one that waited behind a full group store. ``test=pack_age`` writes a close_timeout below the age of groups open for 1,100 to 2,500 cycles.
+A group's age comes from a 10-bit stamp of its PC's cycle count, taken when the group opens, and a count of the wraps of the cycle count since then, which stops at two. A group with two wraps, or with one wrap and a stamp at or below the next count, is at least 1,024 cycles old and beyond any close_timeout. The timeout therefore holds at any age, for a group that stayed open while close_timeout was 0 and for one that waited behind a full group store. ``test=pack_age`` writes a close_timeout below the age of groups open for 1,100 to 2,500 cycles, and on each PC below the age modulo 1,024 of a group open for about 4,300 cycles, past four wraps; it also holds a group that later requests join open until a close_timeout of 1,023 across a wrap.
 
 The rule keeps per-address order. Let request A arrive before request B, both to one bank. If A's group is still open when B arrives, it holds the bank, so B may join only a younger group. If it has closed, all open groups are younger. Either way B lands in a group younger than A's. Groups close oldest first and issue in closing order, and the PHY executes one PC's commands in order, so B's batch executes after A's. A group never holds a bank twice, so two atomics to one address never share a batch.
 

@@ -113,6 +113,26 @@ if {[info exists ::env(PIMSEQ_ECO_POWER_MARGIN)] && $::env(PIMSEQ_ECO_POWER_MARG
   eco_hold
 }
 
+# SLEW REPAIR
+# The route-time repair judges wires by their estimate. On the extraction one net of the derivative, a NAND2x2
+# driving 285 um of wire to six loads, reached 392 ps of transition at the slow corner against the limit of
+# 320 ps (run r45), so the limits are repaired here on the extracted wires, after power recovery has sized
+# cells down, with the ring path cells held. Hold is then repaired again.
+set held {}
+foreach inst [ring_path_cells] {
+  if {![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+repair_design -slew_margin $::env(PIMSEQ_ECO_SLEW_MARGIN) -verbose
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+puts "ECO: slew after repair"
+report_check_types -max_slew -max_capacitance -violators
+eco_hold
+
 foreach inst $spare_flops {
   $inst setDoNotTouch 0
 }
