@@ -28,6 +28,7 @@ proc extract_and_report {label} {
   report_worst_slack -max
   report_worst_slack -min
   report_checks -path_delay min -group_path_count 5 -format end
+  report_check_types -max_slew -max_capacitance -violators
 }
 extract_and_report before
 
@@ -126,10 +127,63 @@ foreach inst [ring_path_cells] {
   }
 }
 repair_design -slew_margin $::env(PIMSEQ_ECO_SLEW_MARGIN) -verbose
+
+# repair_design leaves a net whose wire it does not cut for length (RSZ-9430 on that net in run r45). Each net
+# with a pin that still breaks its transition limit gets a buffer at its driver's place for each direction in
+# which it has loads farther than 30 um, so that the long branches hang on buffers and the driver sees short
+# wires. The nets come from the limit check's own report.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set over_nets [dict create]
+foreach line [split $slew_report \n] {
+  if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "slew violator $name is no instance pin on a net"
+    }
+    dict set over_nets [[$iterm getNet] getName] 1
+  }
+}
+set split_nets 0
+set splits {}
+foreach name [dict keys $over_nets] {
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq "" || [[$driver getInst] isDoNotTouch]} {
+    puts "ECO: net $name breaks the transition limit and has no driver that may change"
+    continue
+  }
+  lassign [$driver getAvgXY] found dx dy
+  set groups [dict create]
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || [[$iterm getInst] isDoNotTouch]} { continue }
+    lassign [$iterm getAvgXY] found lx ly
+    set ddx [expr {$lx - $dx}]
+    set ddy [expr {$ly - $dy}]
+    if {abs($ddx) + abs($ddy) < 30000} { continue }
+    set side [expr {abs($ddx) > abs($ddy) ? ($ddx > 0 ? "east" : "west") : ($ddy > 0 ? "north" : "south")}]
+    dict lappend groups $side "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  lappend splits [list $name $dx $dy $groups]
+}
+# Every net is chosen before the first buffer goes in, since an insertion times the changed nets anew
+foreach split $splits {
+  lassign $split name dx dy groups
+  dict for {side pins} $groups {
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $pins] \
+      -location [list [expr {$dx / 1000.0}] [expr {$dy / 1000.0}]] -buffer_name slew_split -net_name slew_split
+  }
+  puts "ECO: net $name split in [dict size $groups] directions"
+  incr split_nets
+}
 foreach inst $held {
   $inst setDoNotTouch 0
 }
-puts "ECO: slew after repair"
+puts "ECO: slew after repair, $split_nets nets split"
 report_check_types -max_slew -max_capacitance -violators
 eco_hold
 
