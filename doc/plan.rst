@@ -1322,6 +1322,8 @@ The flow repairs hold on the global routes with 3 ps for its own estimate over t
 
 The same stage keeps the logic power under its goal. The derivative's hold repair placed 4,071 hold cells against release 2.2's 2,711, most of the difference on the ring's port paths, and its logic power at 1 GHz came to 16.93 mW against the 16.9 mW goal (run r36). The stage therefore trades setup slack for power on the extraction down to a margin of 40 ps at 1 GHz (``NARROW_ECO_POWER_MARGIN``), by smaller cells and higher thresholds, and repairs hold once more. Every kept cell is locked while the changed ones are legalized, and only the changed cells' nets are routed again. The spare flops, which carry no dont_touch so that the tree builder can take them, are held through the stage, or the recovery resizes them and breaks their clusters (run r37). The ring flops and every buffer and hold cell between them and the ring pins are held through the recovery, since the ring path between two abutted slices is judged by the abstract's acceptance and not by the block's constraints. On the layout of this release the stage changed 5,248 cells and rerouted 11,333 nets, and the logic power at 1 GHz fell to 16.77 mW while sign-off setup stayed at +52.5 ps, since the worst path is the reset synchronizer's under its 800 ps bound (run r38).
 
+From release 3.1 the stage also repairs transition and capacitance limits after the recovery, with 10% in hand (``NARROW_ECO_SLEW_MARGIN``) and the ring path cells held, and repairs hold once more. On release 3.1's first derivative layout one net, a NAND2x2 in the middle of the die with 285 um of wire to six loads, broke the 320 ps limit in sign-off (382 ps) and ``repair_design`` left it, since it does not cut a routed wire for length. Each net that the limit check still reports therefore gets a buffer at its driver for each direction in which it has loads farther than 30 um. The stage split that one net three ways (run r45).
+
 One repository, two products
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

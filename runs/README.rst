@@ -393,6 +393,24 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - 0
      - routing check passed, drc not reached
      - 
+   * - `r44 <r44_ci_mutants.rst>`_
+     - CI on commit dece594, and tests for the mutant check's survivors (commits 48f20d0 and 97abeac)
+     - CI failed: the sources' mutants 83.3% against 85%, and the derivative's early sign-off without the bench's copy; the second answer's runs catch survivors 25, 27 and 29 in the check's own mutated netlist
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `r45 <r45_record_3_1.rst>`_
+     - release 3.1 from an empty build folder, the steps of ``make signoff SIGNOFF_FLAGS=--record`` side by side; the derivative's stage repairs transition limits (commit 7b36c68)
+     - slice 800 MHz SIGNOFF PASS; slice 1 GHz FAIL on the cell-area goal; derivative SIGNOFF PASS at both grades; the derivative's own checks fail the ring path at 1 GHz (488.6 ps against 480) and the spare reach
+     - +103.1 (slice), +210.9 and +55.1 (derivative at 800 MHz and 1 GHz)
+     - 0
+     - +11.4 (slice), +9.5 (derivative)
+     - 0
+     - 0
+     - slice 11,049.8 um2, derivative 10,821.1 um2
    * - `r43 <r43_tie_ports.rst>`_
      - ports driven by a tie cell keep it; abstracts and records of both products
      - slice at 800 MHz: every finished check passed; the run did not finish in the session
@@ -403,5 +421,5 @@ One row for each run that decided something. Slack is at the slow corner in the 
      - routing check passed, drc not reached
      - 
 
-``signoff.csv`` holds the figures that r39 recorded for release 3.0's two configurations, ``pimseq-narrow`` and ``pimseq-narrow-1ghz``, those that r33 recorded for release 2.2's two configurations, ``pimseq-fix`` and ``pimseq-fix-1ghz``, those that r29 recorded for release 2.1's two configurations, ``pimseq`` and ``pimseq-1ghz``, and the rows that r18 recorded for release 1.2's ECO configuration, ``pimseq-eco``, which stands at tag v1.2 (``signoff run --record``). The sign-off command writes it, and its ``record`` check compares later runs against it.
+``signoff.csv`` holds the figures that r45 recorded for release 3.1's slice at 800 MHz, ``pimseq``, and for its derivative at both grades, ``pimseq-narrow`` and ``pimseq-narrow-1ghz`` (release 3.0's rows of the derivative, from r39, stand at commit 78739e9), those that r33 recorded for release 2.2's two configurations, ``pimseq-fix`` and ``pimseq-fix-1ghz``, those that r29 recorded for release 2.1's 1 GHz configuration, ``pimseq-1ghz``, which release 3.1's slice does not yet pass, and the rows that r18 recorded for release 1.2's ECO configuration, ``pimseq-eco``, which stands at tag v1.2 (``signoff run --record``). The sign-off command writes it, and its ``record`` check compares later runs against it.
 

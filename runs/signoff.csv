@@ -1,23 +1,23 @@
 name,figure,value
-pimseq,bench_cycles,12533
+pimseq,bench_cycles,12541
 pimseq,bench_req_per_cycle,1
 pimseq,bench_rsp_per_cycle,1
-pimseq,bench_single_pc_req_per_cycle,0.5703
+pimseq,bench_single_pc_req_per_cycle,0.5701
 pimseq,bench_window_end_ns,12605
 pimseq,bench_window_start_ns,2605
-pimseq,cell_area_um2,10908.7
+pimseq,cell_area_um2,11049.8
 pimseq,core_area_um2,33533.7
 pimseq,die_area_um2,34351.4
 pimseq,excepted_endpoints,2540
 pimseq,exceptions,45
-pimseq,hold_slack_ns,0.011405
+pimseq,hold_slack_ns,0.011438
 pimseq,max_delays_ns,0.8
 pimseq,period_ns,1.25
-pimseq,power_mw,68.413
-pimseq,setup_slack_ns,0.040758
-pimseq,synth_cells,43817
-pimseq,timed_endpoints,100227
-pimseq,wire_length_um,725685
+pimseq,power_mw,68.3607
+pimseq,setup_slack_ns,0.103056
+pimseq,synth_cells,43930
+pimseq,timed_endpoints,99730
+pimseq,wire_length_um,701146
 pimseq-1ghz,bench_cycles,12532
 pimseq-1ghz,bench_req_per_cycle,1
 pimseq-1ghz,bench_rsp_per_cycle,1
@@ -100,39 +100,39 @@ pimseq-fix-1ghz,wire_length_um,726230
 pimseq-narrow,bench_cycles,12541
 pimseq-narrow,bench_req_per_cycle,1
 pimseq-narrow,bench_rsp_per_cycle,1
-pimseq-narrow,bench_single_pc_req_per_cycle,0.5703
+pimseq-narrow,bench_single_pc_req_per_cycle,0.5701
 pimseq-narrow,bench_window_end_ns,12605
 pimseq-narrow,bench_window_start_ns,2605
-pimseq-narrow,cell_area_um2,10797.1
+pimseq-narrow,cell_area_um2,10821.1
 pimseq-narrow,core_area_um2,33536.3
 pimseq-narrow,die_area_um2,34338.2
 pimseq-narrow,excepted_endpoints,2540
 pimseq-narrow,exceptions,45
-pimseq-narrow,hold_slack_ns,0.010832
+pimseq-narrow,hold_slack_ns,0.009465
 pimseq-narrow,max_delays_ns,0.8
 pimseq-narrow,period_ns,1.25
-pimseq-narrow,power_mw,68.4451
-pimseq-narrow,setup_slack_ns,0.218874
-pimseq-narrow,synth_cells,43678
-pimseq-narrow,timed_endpoints,100196
-pimseq-narrow,wire_length_um,667088
+pimseq-narrow,power_mw,68.3851
+pimseq-narrow,setup_slack_ns,0.210864
+pimseq-narrow,synth_cells,43930
+pimseq-narrow,timed_endpoints,99730
+pimseq-narrow,wire_length_um,679632
 pimseq-narrow-1ghz,bench_cycles,12540
 pimseq-narrow-1ghz,bench_req_per_cycle,1
 pimseq-narrow-1ghz,bench_rsp_per_cycle,1
-pimseq-narrow-1ghz,bench_single_pc_req_per_cycle,0.5703
+pimseq-narrow-1ghz,bench_single_pc_req_per_cycle,0.5701
 pimseq-narrow-1ghz,bench_window_end_ns,10083
 pimseq-narrow-1ghz,bench_window_start_ns,2083
-pimseq-narrow-1ghz,cell_area_um2,10797.1
+pimseq-narrow-1ghz,cell_area_um2,10821.1
 pimseq-narrow-1ghz,core_area_um2,33536.3
 pimseq-narrow-1ghz,die_area_um2,34338.2
 pimseq-narrow-1ghz,excepted_endpoints,2540
 pimseq-narrow-1ghz,exceptions,45
-pimseq-narrow-1ghz,hold_slack_ns,0.010832
-pimseq-narrow-1ghz,logic_power_mw,16.77
+pimseq-narrow-1ghz,hold_slack_ns,0.009465
+pimseq-narrow-1ghz,logic_power_mw,16.6883
 pimseq-narrow-1ghz,max_delays_ns,0.8
 pimseq-narrow-1ghz,period_ns,1
-pimseq-narrow-1ghz,power_mw,85.1642
-pimseq-narrow-1ghz,setup_slack_ns,0.052467
-pimseq-narrow-1ghz,synth_cells,43678
-pimseq-narrow-1ghz,timed_endpoints,100196
-pimseq-narrow-1ghz,wire_length_um,667088
+pimseq-narrow-1ghz,power_mw,85.0891
+pimseq-narrow-1ghz,setup_slack_ns,0.055136
+pimseq-narrow-1ghz,synth_cells,43930
+pimseq-narrow-1ghz,timed_endpoints,99730
+pimseq-narrow-1ghz,wire_length_um,679632
