@@ -116,3 +116,23 @@ pimseq-narrow,setup_slack_ns,0.218874
 pimseq-narrow,synth_cells,43678
 pimseq-narrow,timed_endpoints,100196
 pimseq-narrow,wire_length_um,667088
+pimseq-narrow-1ghz,bench_cycles,12540
+pimseq-narrow-1ghz,bench_req_per_cycle,1
+pimseq-narrow-1ghz,bench_rsp_per_cycle,1
+pimseq-narrow-1ghz,bench_single_pc_req_per_cycle,0.5703
+pimseq-narrow-1ghz,bench_window_end_ns,10083
+pimseq-narrow-1ghz,bench_window_start_ns,2083
+pimseq-narrow-1ghz,cell_area_um2,10797.1
+pimseq-narrow-1ghz,core_area_um2,33536.3
+pimseq-narrow-1ghz,die_area_um2,34338.2
+pimseq-narrow-1ghz,excepted_endpoints,2540
+pimseq-narrow-1ghz,exceptions,45
+pimseq-narrow-1ghz,hold_slack_ns,0.010832
+pimseq-narrow-1ghz,logic_power_mw,16.77
+pimseq-narrow-1ghz,max_delays_ns,0.8
+pimseq-narrow-1ghz,period_ns,1
+pimseq-narrow-1ghz,power_mw,85.1642
+pimseq-narrow-1ghz,setup_slack_ns,0.052467
+pimseq-narrow-1ghz,synth_cells,43678
+pimseq-narrow-1ghz,timed_endpoints,100196
+pimseq-narrow-1ghz,wire_length_um,667088
