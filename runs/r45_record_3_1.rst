@@ -58,4 +58,4 @@ Own checks: ``make own-signoff`` on the slice passed whole (74,049 checks, the b
 
 ``runs/signoff.csv`` takes the rows of the slice at 800 MHz and of the derivative at both grades. The slice's 1 GHz rows that this run wrote are not committed, since the configuration failed.
 
-Not run: ``make signoff`` as one command, any configuration with the release bars, and ``.ci/run``.
+Not run: ``make signoff`` as one command, and any configuration with the release bars. ``.ci/run`` passed afterwards from a fresh clone with an empty HOME at commit 8acf49f (1,521 s, 19 steps).
