@@ -13,9 +13,23 @@ BENCH := $(wildcard tb/*.sv tb/macros/*.v)
 VIEW_FILES := flow/views.tcl flow/layout_picture.tcl
 # Release 2.2's metal-only fix stage, which runs at commit 4de8c0a and is no input to any layout here
 FIX_FLOW_FILES := flow/metal_fix.tcl
-# The derivative's own stages, which the 1.6:1 slice does not run
-NARROW_FLOW_FILES := flow/hold_eco.tcl
-FLOW_FILES := flow/config.mk flow/spare_sites.py $(filter-out $(VIEW_FILES) $(FIX_FLOW_FILES) $(NARROW_FLOW_FILES),$(wildcard flow/*.tcl))
+# The stage on the routed layout's extraction, which both products run after routing
+ECO_FLOW_FILES := flow/hold_eco.tcl
+FLOW_FILES := flow/config.mk flow/spare_sites.py $(filter-out $(VIEW_FILES) $(FIX_FLOW_FILES) $(ECO_FLOW_FILES),$(wildcard flow/*.tcl))
+
+# ECO ON THE EXTRACTION
+# Settings of the stage that both products run on their routed layout
+# Hold margin of the ECO on the layout's own extraction, in ps: the plan's 6 ps inside the block and 3 ps for the
+# extraction, which read the worst SRAM input 2.6 ps earlier than sign-off in run r35. The constraints add the
+# port paths' own margin.
+ECO_HOLD_MARGIN := 9
+# Setup margin in ps at 1 GHz down to which the same stage trades slack for power and area: the first derivative
+# with the denser grid drew 16.93 mW of logic power at 1 GHz against the 16.9 mW goal (run r36), and release
+# 3.1's first slice took 11,049.8 um2 of cell area against the 11,020 um2 goal (run r45)
+ECO_POWER_MARGIN := 40
+# Margin in percent under the transition and capacitance limits to which the same stage repairs nets on the
+# extraction, which read 392 ps where sign-off read 382 ps on the net that broke the slew limit (run r45)
+ECO_SLEW_MARGIN := 10
 
 .DEFAULT_GOAL := all
 
@@ -32,7 +46,7 @@ ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/pimseq/base
 ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) $(ORFS_TOOL_VARS)
 
-.PHONY: all synth floorplan place cts route finish views picture check-place equiv equiv-placed early model signoff ci clean tools-check FORCE
+.PHONY: all synth floorplan place cts route eco finish views picture check-place equiv equiv-placed early model signoff ci clean tools-check FORCE
 all: views check-place equiv early early-1ghz fix-sim fix-sim-1ghz fix-sim-csr-ratio fix-sim-guard-cycles \
   narrow-views narrow-equiv
 
@@ -52,7 +66,8 @@ $(eval $(call content_key,floorplan,$(KEYS)/synth.key $(FLOW_FILES),$(LAYOUT_VER
 $(eval $(call content_key,place,$(KEYS)/floorplan.key,))
 $(eval $(call content_key,cts,$(KEYS)/place.key,))
 $(eval $(call content_key,route,$(KEYS)/cts.key,))
-$(eval $(call content_key,finish,$(KEYS)/route.key,))
+$(eval $(call content_key,eco,$(KEYS)/route.key $(ECO_FLOW_FILES),$(ECO_HOLD_MARGIN) $(ECO_POWER_MARGIN) $(ECO_SLEW_MARGIN)))
+$(eval $(call content_key,finish,$(KEYS)/eco.key,))
 $(eval $(call content_key,views,$(KEYS)/finish.key constraints/shift.sdc $(VIEW_FILES),))
 $(eval $(call content_key,equiv,$(KEYS)/finish.key $(EQUIV_INPUTS),$(EQUIV_VERSION)))
 $(eval $(call content_key,early,$(KEYS)/place.key signoff/pimseq.toml signoff/pimseq.common.toml signoff/pimseq.limits.toml constraints/shift.sdc,))
@@ -69,6 +84,17 @@ $(BUILD)/synth/done: $(KEYS)/synth.key
 	cp constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	touch $@
+
+# The stage's run: $(1) flow command, $(2) results folder, $(3) reports folder
+define run_eco
+	rm -rf $(3) && mkdir -p $(3)
+	env PIMSEQ_ECO_START=$(2)/5_4_routed.odb PIMSEQ_ECO_OUT=$(2)/5_route.odb \
+	  PIMSEQ_ECO_REPORTS=$(abspath $(3)) PIMSEQ_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  PIMSEQ_ECO_POWER_MARGIN=$(ECO_POWER_MARGIN) PIMSEQ_ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+	  PIMSEQ_SDC=$(abspath constraints/func.sdc) \
+	  $(1) run RUN_SCRIPT=$(abspath flow/hold_eco.tcl) > $(3)/eco.log 2>&1 || { tail -30 $(3)/eco.log; exit 1; }
+	grep '^ECO:' $(3)/eco.log
+endef
 
 # LAYOUT STAGES
 floorplan: $(BUILD)/flow/floorplan.done
@@ -89,10 +115,20 @@ $(BUILD)/flow/cts.done: $(KEYS)/cts.key $(BUILD)/flow/place.done
 route: $(BUILD)/flow/route.done
 $(BUILD)/flow/route.done: $(KEYS)/route.key $(BUILD)/flow/cts.done
 	$(ORFS) do-route
+	cp $(ORFS_RESULTS)/5_route.odb $(ORFS_RESULTS)/5_4_routed.odb
+	touch $@
+
+# HOLD, POWER AND SLEW ECO
+# The routed layout is timed on its own extraction. The last hold misses against the plan's margins are
+# mended by hold cells in place, cells with setup slack to spare are made smaller, transition limits are
+# repaired, and only the nets of the changed cells are routed again (flow/hold_eco.tcl).
+eco: $(BUILD)/flow/eco.done
+$(BUILD)/flow/eco.done: $(KEYS)/eco.key $(BUILD)/flow/route.done
+	$(call run_eco,$(ORFS),$(ORFS_RESULTS),$(BUILD)/eco)
 	touch $@
 
 finish: $(BUILD)/flow/finish.done
-$(BUILD)/flow/finish.done: $(KEYS)/finish.key $(BUILD)/flow/route.done
+$(BUILD)/flow/finish.done: $(KEYS)/finish.key $(BUILD)/flow/eco.done
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	touch $@
@@ -446,16 +482,6 @@ fix-hand-mutants: $(FIX_SRC)/done
 # slice. Its settings are the slice's with the product's own outline, ring band and trees (flow/narrow.mk).
 NARROW := $(BUILD)/narrow
 NARROW_CONFIG := flow/narrow.mk
-# Hold margin of the ECO on the layout's own extraction, in ps: the plan's 6 ps inside the block and 3 ps for the
-# extraction, which read the worst SRAM input 2.6 ps earlier than sign-off in run r35. The constraints add the
-# port paths' own margin.
-NARROW_ECO_HOLD_MARGIN := 9
-# Setup margin in ps at 1 GHz down to which the same stage trades slack for power: the first derivative with the
-# denser grid drew 16.93 mW of logic power at 1 GHz against the 16.9 mW goal (run r36)
-NARROW_ECO_POWER_MARGIN := 40
-# Margin in percent under the transition and capacitance limits to which the same stage repairs nets on the
-# extraction, which read 392 ps where sign-off read 382 ps on the net that broke the slew limit (run r45)
-NARROW_ECO_SLEW_MARGIN := 10
 NARROW_RESULTS := $(ORFS_WORK)/results/asap7/pimseq/narrow
 NARROW_REPORTS := $(ORFS_WORK)/reports/asap7/pimseq/narrow
 NARROW_ORFS = env -u MAKEFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -465,7 +491,7 @@ $(eval $(call content_key,narrow_floorplan,$(KEYS)/synth.key $(FLOW_FILES) $(NAR
 $(eval $(call content_key,narrow_place,$(KEYS)/narrow_floorplan.key,))
 $(eval $(call content_key,narrow_cts,$(KEYS)/narrow_place.key,))
 $(eval $(call content_key,narrow_route,$(KEYS)/narrow_cts.key,))
-$(eval $(call content_key,narrow_eco,$(KEYS)/narrow_route.key $(NARROW_FLOW_FILES),$(NARROW_ECO_HOLD_MARGIN) $(NARROW_ECO_POWER_MARGIN) $(NARROW_ECO_SLEW_MARGIN)))
+$(eval $(call content_key,narrow_eco,$(KEYS)/narrow_route.key $(ECO_FLOW_FILES),$(ECO_HOLD_MARGIN) $(ECO_POWER_MARGIN) $(ECO_SLEW_MARGIN)))
 $(eval $(call content_key,narrow_finish,$(KEYS)/narrow_eco.key,))
 
 .PHONY: narrow-floorplan narrow-place narrow-cts narrow-route narrow-finish
@@ -497,20 +523,12 @@ $(NARROW)/flow/route.done: $(KEYS)/narrow_route.key $(NARROW)/flow/cts.done
 	cp $(NARROW_RESULTS)/5_route.odb $(NARROW_RESULTS)/5_4_routed.odb
 	touch $@
 
-# HOLD AND POWER ECO
-# The routed derivative is timed on its own extraction. The last hold misses against the plan's margins are
-# mended by hold cells in place, cells with setup slack to spare are made smaller, and only the nets of the
-# changed cells are routed again.
+# HOLD, POWER AND SLEW ECO
+# The slice's stage on the routed derivative, with the same settings
 .PHONY: narrow-eco
 narrow-eco: $(NARROW)/flow/eco.done
 $(NARROW)/flow/eco.done: $(KEYS)/narrow_eco.key $(NARROW)/flow/route.done
-	rm -rf $(NARROW)/eco && mkdir -p $(NARROW)/eco
-	env PIMSEQ_ECO_START=$(NARROW_RESULTS)/5_4_routed.odb PIMSEQ_ECO_OUT=$(NARROW_RESULTS)/5_route.odb \
-	  PIMSEQ_ECO_REPORTS=$(abspath $(NARROW)/eco) PIMSEQ_ECO_HOLD_MARGIN=$(NARROW_ECO_HOLD_MARGIN) \
-	  PIMSEQ_ECO_POWER_MARGIN=$(NARROW_ECO_POWER_MARGIN) PIMSEQ_ECO_SLEW_MARGIN=$(NARROW_ECO_SLEW_MARGIN) \
-	  PIMSEQ_SDC=$(abspath constraints/func.sdc) \
-	  $(NARROW_ORFS) run RUN_SCRIPT=$(abspath flow/hold_eco.tcl) > $(NARROW)/eco/eco.log 2>&1 || { tail -30 $(NARROW)/eco/eco.log; exit 1; }
-	grep '^ECO:' $(NARROW)/eco/eco.log
+	$(call run_eco,$(NARROW_ORFS),$(NARROW_RESULTS),$(NARROW)/eco)
 	touch $@
 
 narrow-finish: $(NARROW)/flow/finish.done

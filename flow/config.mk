@@ -61,6 +61,9 @@ export PIMSEQ_GRID_TOP_PITCH = 21.6
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/spare_cells.tcl
+# The clusters cover every flop within the spare reaches less this margin in um, since flops still move in the
+# tree's and the repairs' legalization after the clusters are fixed
+export PIMSEQ_SPARE_MARGIN = 0.5
 
 # CLOCK TREE
 # LVT tree sized by level for M5 wire: BUFx16f at the root, BUFx12f between and BUFx6f at the leaves,

@@ -61,6 +61,36 @@ proc eco_hold {} {
   unset_dont_use $::hold_barred
   set_dont_use $::hold_cells
 }
+# RING OUTPUT HOLD CELLS
+# The ring path between two abutted slices is judged by the abstract's acceptance, where the neighbour's ring
+# input adds its load to each ring output. The flow's hold repair on the global routes left HB4xp67 cells
+# driving 46 of the derivative's ring outputs, whose hold at the fast corner held by 27 ps and more without
+# them at the end; there the weak cell took 195 ps at the slow corner, and the ring path arrived 488.6 ps after
+# the neighbour's mean clock at 1 GHz against the 480 ps budget (run r45). Each hold cell that drives a ring
+# output is taken out, and the hold repair below puts back what an end needs against the margins.
+set ring_hold_cells {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^ring_out_} [$bterm getName]] || [$bterm getNet] eq "NULL"} { continue }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match $::env(PIMSEQ_HOLD_CELLS) [[$inst getMaster] getName]]
+        && ![$inst isDoNotTouch]} {
+      lappend ring_hold_cells [$inst getName]
+    }
+  }
+}
+puts "ECO: [llength $ring_hold_cells] hold cells drive ring outputs"
+set channel [open $reports/ring_hold_cells.txt w]
+puts $channel [join [lsort $ring_hold_cells] \n]
+close $channel
+# remove_buffers without a name strips every buffer, so it runs only with names
+if {[llength $ring_hold_cells]} {
+  remove_buffers {*}$ring_hold_cells
+  foreach name $ring_hold_cells {
+    if {[$block findInst $name] ne "NULL"} { error "hold cell $name on a ring output was not removed" }
+  }
+}
+
 eco_hold
 
 # RING PORT PATHS

@@ -24,3 +24,8 @@ export PIMSEQ_GRID_TOP_PITCH = 10.8
 # The trees are built afresh, and the top balances the derivative against its own abstract, so no
 # clock is brought to the 1.6:1 slice's published arrival
 export PIMSEQ_ARRIVAL_TARGETS =
+
+# SPARE CELLS
+# With 0.5 um, 8 of the derivative's flops ended up to 1.7 um beyond the 20 um cluster reach and one packer
+# flop 1.1 um beyond the 10 um gate reach after the tree and the repairs (run r45)
+export PIMSEQ_SPARE_MARGIN = 2.5

@@ -72,7 +72,7 @@ close $facts
 # Cluster sites are chosen by coverage and then by control registers, and every cell gets a legal site
 set plan_path $work_dir/spare_plan.tsv
 exec python3 [file join $flow_dir spare_sites.py] --facts $facts_path --plan $plan_path \
-  --core-chains 11 --report $work_dir/spare_plan.txt >@ stdout 2>@ stderr
+  --core-chains 11 --margin $::env(PIMSEQ_SPARE_MARGIN) --report $work_dir/spare_plan.txt >@ stdout 2>@ stderr
 
 # CELLS
 # Gates and ties are fixed at their sites and dont_touch with their nets. Spare flops stay free, so that
