@@ -374,7 +374,7 @@ The domain of a flop is the clock port reached by tracing its clock pin back thr
 Spare cells
 -----------
 
-The 165 spare clusters and the 16 revision tie pairs are placed by the spare stage on free sites of the legal placement (the plan, section The production base). The map shows each cluster's cells in yellow inside a box 1 um larger than their extent, and the tie pairs in cyan, over the dimmed units (``make spare-map``, from the layout of run r27, whose spare placement is that of run r25).
+The slice's 167 spare clusters and its 16 revision tie pairs are placed by the spare stage on free sites of the legal placement (the plan, section The production base). The map shows each cluster's cells in yellow inside a box 1 um larger than their extent, and the tie pairs in cyan, over the dimmed units (``make spare-map``, from the slice's layout of run r46). The derivative plans its clusters with 2.5 um of each reach in hand, against the slice's 0.5 um, and has 225 (run r46).
 
 .. image:: spares.png
 

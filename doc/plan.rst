@@ -987,7 +987,7 @@ The spare stage (``flow/spare_cells.tcl`` with the planner ``flow/spare_sites.py
 3. Every domain's remaining flops, by a greedy cover in which a control register (a register of 16 bits or fewer, such as a state, a counter, a handshake or a register field) weighs three times a data bit.
 4. Clusters that a later one made redundant are removed, and clusters are added where the packers' gates are farthest until the core's spare flops fill the eleven core chains evenly.
 
-Each cell then takes the free sites nearest its cluster's centre, the four gates that the packers need first. The stage runs on the legal placement rather than on the global one, so no later legalization moves a spare from its registers. Gates and ties are fixed and dont_touch, with their tie nets. The spare flops stay free, so the tree builder takes them as sinks and the chains take them as any other flop. The planner keeps 0.5 um of each reach for the small moves of flops in later repair.
+Each cell then takes the free sites nearest its cluster's centre, the four gates that the packers need first. The stage runs on the legal placement rather than on the global one, so no later legalization moves a spare from its registers. Gates and ties are fixed and dont_touch, with their tie nets. The spare flops stay free, so the tree builder takes them as sinks and the chains take them as any other flop. The planner keeps a margin of each reach for the moves of flops in the tree's and the repairs' legalization (``PIMSEQ_SPARE_MARGIN``): 0.5 um on the slice, and 2.5 um on the derivative, where with 0.5 um eight flops ended up to 1.7 um beyond the cluster reach and one packer flop 1.1 um beyond the gate reach (run r45).
 
 The layout has 165 clusters, 147 on ``clk_core``, four on each lane clock and two on ``clk_csr``, in 2,475 cells and 334.4 um2 (run r25). That is more than the 80 to 110 that the plan first expected. The packers' and the egress' 6,208 flops are spread over about 10,500 um2 of the placement, partly into the ring band and row A, and a 10 um reach covers at most 200 um2 of it, so the gate reach alone needs 106 clusters. The floorplan document has the map of the clusters.
 
@@ -1318,16 +1318,20 @@ The trees are built afresh with the slice's settings. The top balances the deriv
 Hold and power on the extraction
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The flow repairs hold on the global routes with 3 ps for its own estimate over the plan's 6 ps inside margin. On the first derivative layout that estimate read one SRAM data input 5 ps later than sign-off, which gave it 4.1 ps (run r35). The derivative therefore has one more stage before finishing (``flow/hold_eco.tcl``, ``make narrow-eco``). It extracts the routed layout and repairs with hold cells only the ends under 9 ps on that extraction, the inside margin and 3 ps for the extraction, which read that end 2.6 ps later than sign-off. On the first layout it changed one cell.
+The flow repairs hold on the global routes with 3 ps for its own estimate over the plan's 6 ps inside margin. On the first derivative layout that estimate read one SRAM data input 5 ps later than sign-off, which gave it 4.1 ps (run r35). The derivative therefore has one more stage before finishing (``flow/hold_eco.tcl``, ``make narrow-eco``), and from release 3.1 the slice runs it too (``make eco``), with the same settings. It extracts the routed layout and repairs with hold cells only the ends under 9 ps on that extraction, the inside margin and 3 ps for the extraction, which read that end 2.6 ps later than sign-off. On the first layout it changed one cell.
 
-The same stage keeps the logic power under its goal. The derivative's hold repair placed 4,071 hold cells against release 2.2's 2,711, most of the difference on the ring's port paths, and its logic power at 1 GHz came to 16.93 mW against the 16.9 mW goal (run r36). The stage therefore trades setup slack for power on the extraction down to a margin of 40 ps at 1 GHz (``NARROW_ECO_POWER_MARGIN``), by smaller cells and higher thresholds, and repairs hold once more. Every kept cell is locked while the changed ones are legalized, and only the changed cells' nets are routed again. The spare flops, which carry no dont_touch so that the tree builder can take them, are held through the stage, or the recovery resizes them and breaks their clusters (run r37). The ring flops and every buffer and hold cell between them and the ring pins are held through the recovery, since the ring path between two abutted slices is judged by the abstract's acceptance and not by the block's constraints. On the layout of this release the stage changed 5,248 cells and rerouted 11,333 nets, and the logic power at 1 GHz fell to 16.77 mW while sign-off setup stayed at +52.5 ps, since the worst path is the reset synchronizer's under its 800 ps bound (run r38).
+The same stage keeps the logic power under its goal. The derivative's hold repair placed 4,071 hold cells against release 2.2's 2,711, most of the difference on the ring's port paths, and its logic power at 1 GHz came to 16.93 mW against the 16.9 mW goal (run r36). The stage therefore trades setup slack for power on the extraction down to a margin of 40 ps at 1 GHz (``ECO_POWER_MARGIN``), by smaller cells and higher thresholds, and repairs hold once more. Every kept cell is locked while the changed ones are legalized, and only the changed cells' nets are routed again. The spare flops, which carry no dont_touch so that the tree builder can take them, are held through the stage, or the recovery resizes them and breaks their clusters (run r37). The ring flops and every buffer and hold cell between them and the ring pins are held through the recovery, since the ring path between two abutted slices is judged by the abstract's acceptance and not by the block's constraints. On the layout of this release the stage changed 5,248 cells and rerouted 11,333 nets, and the logic power at 1 GHz fell to 16.77 mW while sign-off setup stayed at +52.5 ps, since the worst path is the reset synchronizer's under its 800 ps bound (run r38).
 
-From release 3.1 the stage also repairs transition and capacitance limits after the recovery, with 10% in hand (``NARROW_ECO_SLEW_MARGIN``) and the ring path cells held, and repairs hold once more. On release 3.1's first derivative layout one net, a NAND2x2 in the middle of the die with 285 um of wire to six loads, broke the 320 ps limit in sign-off (382 ps) and ``repair_design`` left it, since it does not cut a routed wire for length. Each net that the limit check still reports therefore gets a buffer at its driver for each direction in which it has loads farther than 30 um. The stage split that one net three ways (run r45).
+From release 3.1 the stage also repairs transition and capacitance limits after the recovery, with 10% in hand (``ECO_SLEW_MARGIN``) and the ring path cells held, and repairs hold once more. On release 3.1's first derivative layout one net, a NAND2x2 in the middle of the die with 285 um of wire to six loads, broke the 320 ps limit in sign-off (382 ps) and ``repair_design`` left it, since it does not cut a routed wire for length. Each net that the limit check still reports therefore gets a buffer at its driver for each direction in which it has loads farther than 30 um. The stage split that one net three ways (run r45).
+
+Before its first hold repair the stage takes out every hold cell that drives a ring output, and the repair puts back what an end needs against the margins. On release 3.1's first derivative layout the flow's hold repair on the global routes had left HB4xp67 cells on 46 ring outputs, whose hold at the fast corner held by 27 ps or more without them at the end. Behind the port load and the neighbour's ring input such a cell took up to 195 ps at the slow corner, and the ring path between two abutted derivatives arrived 488.6 ps after the neighbour's mean clock at 1 GHz against the 480 ps budget (run r45).
+
+The slice runs the stage from release 3.1 because its cell area came to 11,049.8 um2 against the 11,020 um2 goal at 1 GHz (run r45), while its setup kept 103 ps, all on the reset synchronizer's 800 ps bound and more on the core paths. On the slice's layout of run r46 the stage changed 7,613 cells and rerouted 15,544 nets, and sign-off read 10,780.1 um2 of cell area, 16.38 mW of logic power and +55.4 ps of setup at 1 GHz. On the derivative's layout of that run the flow left no hold cell on a ring output, and the ring path arrived 368.9 ps after the neighbour's mean clock at 1 GHz.
 
 One repository, two products
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both products run the same scripts, with product settings where the step is the same. The derivative's floorplan has the slice's structure (two SRAM rows, the ring band, fences found by query), so it needs no floorplan script of its own.
+Both products run the same scripts, the stage on the extraction included, with product settings where the step is the same. The derivative's floorplan has the slice's structure (two SRAM rows, the ring band, fences found by query), so it needs no floorplan script of its own.
 
 .. list-table:: Product settings
    :header-rows: 1
@@ -1353,9 +1357,9 @@ Both products run the same scripts, with product settings where the step is the 
    * - Netlist
      - the synthesis of ``rtl/``
      - the slice's
-   * - Own stage
-     - none
-     - hold and power on the extraction (``flow/hold_eco.tcl``)
+   * - ``PIMSEQ_SPARE_MARGIN`` (um of each spare reach kept in hand)
+     - 0.5
+     - 2.5
 
 In release 3.0 every change to a script that the slice ran had to rebuild the slice equal to its base record and to release 2.2's mask record (DR-D1), and each shared change of that release did. Release 3.1 lays out both products afresh (section Release 3.1), and each product's own checks compare its rebuilt layout with the records written from it.
 
