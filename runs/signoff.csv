@@ -35,8 +35,8 @@ pimseq-1ghz,max_delays_ns,0.8
 pimseq-1ghz,period_ns,1
 pimseq-1ghz,power_mw,84.7683
 pimseq-1ghz,setup_slack_ns,0.055414
-pimseq-1ghz,synth_cells,43817
-pimseq-1ghz,timed_endpoints,100227
+pimseq-1ghz,synth_cells,43930
+pimseq-1ghz,timed_endpoints,99730
 pimseq-1ghz,wire_length_um,699489
 pimseq-eco,bench_cycles,12533
 pimseq-eco,bench_req_per_cycle,1
