@@ -114,7 +114,7 @@ pimseq-narrow,period_ns,1.25
 pimseq-narrow,power_mw,67.9958
 pimseq-narrow,setup_slack_ns,0.163752
 pimseq-narrow,synth_cells,43930
-pimseq-narrow,timed_endpoints,99730
+pimseq-narrow,timed_endpoints,100078
 pimseq-narrow,wire_length_um,658099
 pimseq-narrow-1ghz,bench_cycles,12540
 pimseq-narrow-1ghz,bench_req_per_cycle,1
@@ -134,5 +134,5 @@ pimseq-narrow-1ghz,period_ns,1
 pimseq-narrow-1ghz,power_mw,84.6031
 pimseq-narrow-1ghz,setup_slack_ns,0.033752
 pimseq-narrow-1ghz,synth_cells,43930
-pimseq-narrow-1ghz,timed_endpoints,99730
+pimseq-narrow-1ghz,timed_endpoints,100078
 pimseq-narrow-1ghz,wire_length_um,658099
