@@ -383,7 +383,7 @@ Changes in release 3.1
 Release 3.1 mends two faults of the RTL that both products share, and both are laid out again from it. Ports, registers, clocks, modes, budgets and ``ID`` (0x5053_0003) are those of release 3.0.
 
 - Software sees one request a cycle with traffic spread over both PCs, also when requests of one PC come in runs and batches use the banks of two operand SRAMs (the interface page, section Differences from earlier releases). A ``PACK`` write closes a group older than 1023 cycles on time.
-- The top sees both LEFs byte-equal to release 3.0's, so nothing changes at the pins or in the floorplan. It takes the new timing views, netlists and GDS, and balances its clock tree to the insertion that the new views carry, since both products' trees were built again. The slice's flow still holds its mean clock arrivals to release 1.0's.
+- The top sees both LEFs byte-equal to release 3.0's, so nothing changes at the pins or in the floorplan. It takes the new timing views, netlists and GDS, and balances its clock tree to the insertion that the new views carry, since both products' trees were built again. The slice's flow still holds its mean clock arrivals to release 1.0's. On release 3.1's layouts (run r47), the slice's mean arrivals at the fast corner are within 3.1 ps of release 1.0's for every clock. The derivative's, slow / fast, are ``clk_core`` 262.3 / 155.1 ps, ``clk_lane0`` to ``clk_lane3`` 172.3 / 96.1, 174.8 / 98.7, 170.8 / 96.0 and 174.2 / 93.8 ps, and ``clk_csr`` 119.0 / 67.1 ps, with ``clk_core`` insertion 275.3 / 162.7 ps and skew 48.3 / 27.0 ps; the table under Clock insertion and mean arrival gives release 3.0's.
 - Release 2.2's base and mask records no longer describe the slice. ``base/`` holds the records of the new layout, which a later metal-only release of the slice starts from.
 
 Changes in release 2.2

@@ -46,7 +46,7 @@ Record runs, in the working clone at commit 7369032, each with three cores and a
      - 16.20
      - 84.60
 
-The slice's 1 GHz rows of ``runs/signoff.csv`` had stayed release 2.1's since run r45 failed that configuration. Its synthesis, constraint and exception figures (``synth_cells``, ``timed_endpoints``, ``excepted_endpoints``, ``exceptions``, ``max_delays_ns``) were renewed by a run of their own, ``--record --only size,constrained,exceptions``.
+The slice's 1 GHz rows of ``runs/signoff.csv`` had stayed release 2.1's since run r45 failed that configuration, and the derivative's 225 spare clusters add timed endpoints. The synthesis, constraint and exception figures (``synth_cells``, ``timed_endpoints``, ``excepted_endpoints``, ``exceptions``, ``max_delays_ns``) of those three configurations were renewed by runs of their own, ``--record --only size,constrained,exceptions``, once three of the four release runs of run r47 had ended; the first start of the slice's, beside the release runs, was ended by the machine's memory limit.
 
 In the fresh clone, beside the record runs: both equivalences with the RTL passed (``make equiv``, ``make narrow-equiv``), and so did the bench at both grades, the ratio-ten bench and the guard-cycle bench. ``make narrow-own-signoff`` there, run before any sign-off run of that build, failed its clock-arrival check, which reads the sign-off's extraction and found none; its other checks passed, among them the spare report (225 of 225 clusters complete, 0 flip-flops beyond 20 um, 0 flip-flop and type pairs beyond 10 um), both records, and the abstract's acceptance at both grades, whose ring path arrives 368.9 ps after the neighbour's mean clock at 1 GHz (budget 480 ps) and 52.0 ps at the earliest. The own checks of both products run again after the release runs (run r47).
 
